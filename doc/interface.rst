@@ -1,0 +1,342 @@
+Abacus-RTR interface
+====================
+
+Abacus-RTR is the router of one node of an 8x8x4 torus. It has six link ports, one local port to the chip's network-on-chip, a register port, and scan. This document gives everything that is seen at those ports, and is the reference for the testbench.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``clk_core``
+     - in
+     - Core clock, 850 MHz (1.176 ns). Every port except the register port is sampled and driven on its rising edge.
+   * - ``clk_reg``
+     - in
+     - Register port clock, 100 MHz, asynchronous to ``clk_core``.
+   * - ``rst_core_n``
+     - in
+     - Core reset, active low, asynchronous assertion.
+   * - ``rst_reg_n``
+     - in
+     - Register-domain reset, active low, asynchronous assertion.
+   * - ``scan_en``
+     - in
+     - Scan shift enable. Held low in functional operation.
+   * - ``scan_in[15:0]``
+     - in
+     - Scan chain inputs. Chain 15 holds the ``clk_reg`` flops.
+   * - ``scan_out[15:0]``
+     - out
+     - Scan chain outputs. Low in the RTL, connected when the chains are stitched.
+
+Each reset is asserted asynchronously at the pin and released through a two-stage synchronizer in its own domain, followed by one distribution register. The logic uses the distributed reset synchronously.
+
+Packets and flits
+-----------------
+
+A packet is 2 to 9 flits of 128 bits. The first flit is the head and carries the header. The last is the tail. The others are body flits.
+
+.. list-table:: Head flit fields
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Description
+   * - ``[7:0]``
+     - ``dest``
+     - Final destination node
+   * - ``[15:8]``
+     - ``inter``
+     - Intermediate node, written by the source router
+   * - ``[23:16]``
+     - ``src``
+     - Source node, written by the source router
+   * - ``[39:24]``
+     - ``seq``
+     - Sequence number for the destination, written by the source router
+   * - ``[42:40]``
+     - ``len``
+     - Packet length in flits, less two (0 is 2 flits, 7 is 9 flits)
+   * - ``[127:43]``
+     - payload
+     - Carried unchanged
+
+A node address is 8 bits: ``x`` in ``[2:0]`` (0 to 7), ``y`` in ``[5:3]`` (0 to 7) and ``z`` in ``[7:6]`` (0 to 3). Body and tail flits are carried unchanged.
+
+.. list-table:: Flit type on the links
+   :header-rows: 1
+
+   * - ``type[1:0]``
+     - Flit
+   * - ``01``
+     - head
+   * - ``00``
+     - body
+   * - ``10``
+     - tail
+   * - ``11``
+     - never sent by the router; received as a body flit
+
+Routing
+-------
+
+Every packet routes in two phases. Phase 0 goes from the source to the intermediate node on virtual channel 0, and phase 1 from the intermediate node to the destination on virtual channel 1. The ``vc`` bit of every flit equals the packet's phase. The method follows the reference paper on fault-tolerant routing through intermediate nodes (Section II, The Methodology).
+
+For a head flit in phase ``p`` at node ``n`` (the ``NODE`` register), the router computes:
+
+1. The target ``t`` is ``inter`` in phase 0 and ``dest`` in phase 1.
+2. If ``p`` is 0 and ``t`` equals ``n``, the packet changes to phase 1 in this router, without ejection, and ``t`` becomes ``dest``.
+3. If ``t`` equals ``n`` in phase 1, the packet is ejected to ``noc_out``.
+4. Otherwise the packet leaves in the first dimension, in the order X, Y, Z, in which ``t`` and ``n`` differ. With ``k`` the ring size (8 for X and Y, 4 for Z) and ``d = (t - n) mod k`` in that dimension, it goes in the positive direction when ``d`` is at most ``k/2`` and in the negative direction otherwise. A tie at ``k/2`` goes positive.
+
+An intermediate equal to the source, to the destination or to the node itself is legal. A packet injected at node ``n`` with ``inter`` equal to ``n`` starts in phase 1. A packet whose destination and intermediate are both ``n`` is ejected at ``n``.
+
+The positive X output is ``link_xp_out``, which connects to the neighbor at ``x+1``. Flits from that neighbor arrive on ``link_xp_in``. The same holds for the other five links.
+
+Link ports
+----------
+
+There are six links, named by ``d`` in ``xp``, ``xn``, ``yp``, ``yn``, ``zp`` and ``zn``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``link_<d>_in_flit[127:0]``
+     - in
+     - Flit from the neighbor
+   * - ``link_<d>_in_valid``
+     - in
+     - A flit is present in this cycle
+   * - ``link_<d>_in_type[1:0]``
+     - in
+     - Flit type
+   * - ``link_<d>_in_vc``
+     - in
+     - Virtual channel of the flit
+   * - ``link_<d>_in_credit[1:0]``
+     - in
+     - Slot returns for flits that this router sent on link ``d``, one bit per virtual channel
+   * - ``link_<d>_out_flit[127:0]``
+     - out
+     - Flit to the neighbor
+   * - ``link_<d>_out_valid``
+     - out
+     - A flit is present in this cycle
+   * - ``link_<d>_out_type[1:0]``
+     - out
+     - Flit type
+   * - ``link_<d>_out_vc``
+     - out
+     - Virtual channel of the flit
+   * - ``link_<d>_out_credit[1:0]``
+     - out
+     - Slot returns for flits that this router received on link ``d``, one bit per virtual channel
+
+A flit is transferred in every cycle in which ``valid`` is high. There is no ready signal. ``flit``, ``type`` and ``vc`` are don't-care while ``valid`` is low. All outputs come straight from registers.
+
+Slots and credits
+~~~~~~~~~~~~~~~~~
+
+Flow control is virtual cut-through, counted in packet slots. Each virtual channel of a link input holds 7 slots of 9 flits, and a packet takes one slot whatever its length.
+
+The sender keeps a count of free slots for each link output and virtual channel. The count is 7 after reset. It falls by one when a packet is granted the output, and rises by one for each cycle in which the matching ``link_<d>_in_credit`` bit is high. A slot returned in the same cycle as a grant is counted in that cycle, and can be used by a grant in the next cycle.
+
+The receiver sends one pulse, one cycle long, on ``link_<d>_out_credit[v]`` for each packet of virtual channel ``v`` whose tail leaves its queue. Pulses for two packets of one channel are sent in separate cycles.
+
+A neighbor must never send a packet without a free slot, and must never return more slots than it was sent packets.
+
+Bubble rule
+~~~~~~~~~~~
+
+A packet is granted a link output only with enough free slots on the virtual channel that it will use there:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Packet class
+     - Free slots needed
+   * - continues in the dimension and phase in which it arrived
+     - 1
+   * - injection from ``noc_in``
+     - 2
+   * - turn into a new dimension
+     - 2
+   * - phase change at this node
+     - 2
+
+The rule applies to link outputs only. A packet is granted the ejection output when the ejection buffer has room for the whole packet, whatever its class.
+
+Ordering on links
+~~~~~~~~~~~~~~~~~
+
+Packets are never interleaved on a link output. Once a head flit has been sent, the flits that follow on that output until its tail belong to the same packet, though ``valid`` may be low for some cycles in between. Flits of one virtual channel leave in the order in which they arrived, and packets of one input and channel that leave on one output keep their order.
+
+Malformed input
+~~~~~~~~~~~~~~~
+
+A body or tail flit that arrives on a virtual channel with no open packet (no head since the last tail, or since reset) is discarded, and the ``DROP`` counter of that link is incremented. Other malformed input (a head inside an open packet, a packet over 9 flits, a packet sent without a free slot) breaks the link contract and its outcome is not specified.
+
+Local port
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``noc_in_data[127:0]``
+     - in
+     - Flit from the network-on-chip
+   * - ``noc_in_valid``
+     - in
+     - ``noc_in_data`` holds a flit
+   * - ``noc_in_ready``
+     - out
+     - The router accepts a flit in this cycle
+   * - ``noc_out_data[127:0]``
+     - out
+     - Flit to the network-on-chip
+   * - ``noc_out_valid``
+     - out
+     - ``noc_out_data`` holds a flit
+   * - ``noc_out_ready``
+     - in
+     - The network-on-chip accepts a flit in this cycle
+
+A flit moves in each cycle in which ``valid`` and ``ready`` are both high. A sender must hold its data while ``valid`` is high and ``ready`` is low. ``noc_out_valid`` never falls without a transfer. ``noc_in_ready`` may fall and rise at any time.
+
+Injection
+~~~~~~~~~
+
+The first flit transferred on ``noc_in`` after reset is a head, and the flit after each packet's last flit is the next head. The router finds the end of each packet from ``len`` in its head. The network-on-chip sets ``dest``, ``len`` and the payload. The router writes ``src`` (the ``NODE`` register), ``inter`` and ``seq`` into the head before the packet leaves:
+
+- ``inter`` is one of the four candidates in ``CAND[dest]``, chosen by a free-running pseudo-random sequence. Which of the four is used is not predictable at the ports, and each candidate is used.
+- ``seq`` is the value of ``SEQ[dest]``, which is then incremented by one, modulo 2^16. The packets for one destination carry consecutive numbers in the order in which they were accepted at ``noc_in``.
+
+The injection FIFO holds 8 flits (``INJ_FIFO_DEPTH``).
+
+Ejection
+~~~~~~~~
+
+Packets for this node leave on ``noc_out`` whole and in order of grant, with no interleaving. The header arrives as the source router wrote it. ``noc_out`` carries one flit per cycle while ``noc_out_ready`` is high and flits are waiting.
+
+Register port
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``reg_req``
+     - in
+     - Request
+   * - ``reg_write``
+     - in
+     - 1 for a write, 0 for a read
+   * - ``reg_addr[15:0]``
+     - in
+     - Register address (one address per 32-bit register)
+   * - ``reg_wdata[31:0]``
+     - in
+     - Write data
+   * - ``reg_ack``
+     - out
+     - Acknowledge
+   * - ``reg_rdata[31:0]``
+     - out
+     - Read data, valid while ``reg_ack`` is high after a read
+
+Every signal of the register port is sampled and driven on ``clk_reg``. The handshake has four phases. The requester raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable, and holds them until ``reg_ack`` is high. The router performs the access in the core domain and raises ``reg_ack``. The requester then lowers ``reg_req``, and the router lowers ``reg_ack``. A new request may be raised once ``reg_ack`` is low. An access takes about 10 ``clk_reg`` cycles, plus the wait for the injection SRAM port.
+
+Registers
+~~~~~~~~~
+
+Every register lives in the core domain. An access to an address that is not listed reads 0, writes nothing, and is acknowledged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - ``0x0000``
+     - ``NODE``
+     - read/write
+     - 0
+     - ``[7:0]`` node address of this router. Bits ``[31:8]`` read 0.
+   * - ``0x0010`` to ``0x0015``
+     - ``DROP[k]``
+     - read, write clears
+     - 0
+     - Discarded headless flits on link ``k`` (0 ``xp``, 1 ``xn``, 2 ``yp``, 3 ``yn``, 4 ``zp``, 5 ``zn``), both channels. 16 bits, saturating at ``0xffff``. Any write sets it to 0.
+   * - ``0x0100 + D``
+     - ``CAND[D]``
+     - read/write
+     - none
+     - Four candidate intermediates for destination ``D`` (0 to 255), candidate ``c`` in bits ``[8c+7:8c]``.
+   * - ``0x0200 + D``
+     - ``SEQ[D]``
+     - read/write
+     - none
+     - ``[15:0]`` next sequence number for destination ``D``. Bits ``[31:16]`` read 0 and are ignored on write.
+
+``NODE`` must be written before any traffic reaches the router. ``CAND[D]`` and ``SEQ[D]`` live in the injection SRAM, whose contents are undefined after power-up and are not changed by reset. Firmware writes both for every destination before it injects a packet for it. Firmware computes candidates off-line so that they avoid failed links.
+
+Requests that meet on one resource
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - A ``CAND[D]`` or ``SEQ[D]`` access while packets for ``D`` are injected
+     - Each access is performed whole, in one order with the packets' look-ups. Firmware wins the SRAM port in a tie. No sequence number is repeated or skipped, and no write is lost. Every packet accepted at ``noc_in`` after ``reg_ack`` rises for a ``CAND[D]`` write uses the new candidates. A ``SEQ[D]`` write sets the number of the next packet whose look-up follows it. Which packets accepted before the acknowledge see the write is free.
+   * - Register accesses during full-rate injection
+     - Every access completes. Firmware has priority on the SRAM port, so injection pauses for the access.
+   * - Flits of both virtual channels of one link input
+     - Both are accepted in every cycle, in any mix. The order in which the queue's single SRAM port serves them is internal. Each channel's flits leave in order.
+   * - Several inputs request one output in one cycle
+     - One is granted. The priority rotates every cycle, and the order is otherwise free.
+   * - A slot returned in the cycle of a grant
+     - Both count. The returned slot is available to grants from the next cycle on.
+   * - An input that holds two packets, one on each channel
+     - The input offers one channel at a time. The choice is free, and a blocked channel does not hold the other back forever.
+   * - A register access during a core reset
+     - The access waits. It is performed, and ``reg_ack`` rises, after the core reset ends.
+
+Resets
+------
+
+The edges below count rising edges of the domain's clock. After a reset pin rises, edge ``R1`` is the first at which the pin is high. After it falls, edge ``F1`` is the first after the fall.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Behavior
+   * - ``rst_core_n`` low
+     - From edge ``F2`` on, and for as long as the pin is low, every ``link_<d>_out_valid``, ``link_<d>_out_credit``, ``noc_out_valid`` and ``noc_in_ready`` is low, and the link inputs and ``noc_out_ready`` are ignored.
+   * - ``rst_core_n`` released
+     - The core leaves reset with empty queues, full slot counts (7), free outputs, and registers at their reset values. Link flits and credits in the cycle that ends at edge ``R4`` are the first accepted. ``noc_in_ready`` is first high in the cycle that ends at edge ``R5``, so the first flit is accepted at that edge.
+   * - ``rst_reg_n`` low
+     - ``reg_ack`` falls at edge ``F2`` and the access in progress is abandoned. If the core had already started it, it completes there, otherwise it is not performed. A write may therefore be performed or not, but never in part. The core's registers and traffic are not affected.
+   * - ``rst_reg_n`` released
+     - ``reg_req`` is first sampled at edge ``R4``. If an abandoned access is still finishing in the core, the new request waits for it, and is then served.
+   * - A register access while ``rst_core_n`` is low
+     - Waits, as above.
+
+A core reset is a link reset. The links have no reset wire of their own, so the chip's link layer drains or resets both ends of every link together with the router, and resets the network-on-chip port with the core. After a core reset the router may receive body flits of packets whose heads it never saw. It discards and counts them.
