@@ -147,7 +147,7 @@ Slots and credits
 
 Flow control is virtual cut-through, counted in packet slots. Each virtual channel of a link input holds 7 slots of 9 flits, and a packet takes one slot whatever its length.
 
-The sender keeps a count of free slots for each link output and virtual channel. The count is 7 after reset. It falls by one when a packet is granted the output, and rises by one for each cycle in which the matching ``link_<d>_in_credit`` bit is high. A slot returned in the same cycle as a grant is counted in that cycle, and can be used by a grant in the next cycle.
+The sender keeps a count of free slots for each link output and virtual channel. The count is 7 after reset. It falls by one when a packet is granted the output, and rises by one for each cycle in which the matching ``link_<d>_in_credit`` bit is high. A slot returned in the same cycle as a grant is counted in that cycle, and can be used by a grant in the next cycle. A head leaves on the output pins two cycles after its grant, and a credit bit that is high at the pins in cycle ``c`` reaches the count in time for a head that leaves in cycle ``c+4``.
 
 The receiver sends one pulse, one cycle long, on ``link_<d>_out_credit[v]`` for each packet of virtual channel ``v`` whose tail leaves its queue. Pulses for two packets of one channel are sent in separate cycles.
 
@@ -257,7 +257,7 @@ Register port
      - out
      - Read data, valid while ``reg_ack`` is high after a read
 
-Every signal of the register port is sampled and driven on ``clk_reg``. The handshake has four phases. The requester raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable, and holds them until ``reg_ack`` is high. The router performs the access in the core domain and raises ``reg_ack``. The requester then lowers ``reg_req``, and the router lowers ``reg_ack``. A new request may be raised once ``reg_ack`` is low. An access takes about 10 ``clk_reg`` cycles, plus the wait for the injection SRAM port.
+Every signal of the register port is sampled and driven on ``clk_reg``. The handshake has four phases. The requester raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable, and holds them until ``reg_ack`` is high. The router performs the access in the core domain and raises ``reg_ack``. The requester then lowers ``reg_req``, and the router lowers ``reg_ack``. A new request may be raised once ``reg_ack`` is low. ``reg_ack`` rises 4 to 5 ``clk_reg`` cycles after ``reg_req``, and the four phases take at most 7 cycles, plus a few core cycles of wait for the injection SRAM port.
 
 Registers
 ~~~~~~~~~
@@ -281,7 +281,7 @@ Every register lives in the core domain. An access to an address that is not lis
      - ``DROP[k]``
      - read, write clears
      - 0
-     - Discarded headless flits on link ``k`` (0 ``xp``, 1 ``xn``, 2 ``yp``, 3 ``yn``, 4 ``zp``, 5 ``zn``), both channels. 16 bits, saturating at ``0xffff``. Any write sets it to 0.
+     - Discarded headless flits on link ``k`` (0 ``xp``, 1 ``xn``, 2 ``yp``, 3 ``yn``, 4 ``zp``, 5 ``zn``), both channels. 16 bits, saturating at ``0xffff``. Any write sets it to 0. A flit discarded in the cycle of the clearing write is counted after the clear, so the counter then reads 1.
    * - ``0x0100 + D``
      - ``CAND[D]``
      - read/write
@@ -294,6 +294,8 @@ Every register lives in the core domain. An access to an address that is not lis
      - ``[15:0]`` next sequence number for destination ``D``. Bits ``[31:16]`` read 0 and are ignored on write.
 
 ``NODE`` must be written before any traffic reaches the router. ``CAND[D]`` and ``SEQ[D]`` live in the injection SRAM, whose contents are undefined after power-up and are not changed by reset. Firmware writes both for every destination before it injects a packet for it. Firmware computes candidates off-line so that they avoid failed links.
+
+A core reset loses the packets waiting in the injection FIFO, whose sequence numbers were already taken, and can lose the last increment of ``SEQ[D]``. Firmware therefore writes ``SEQ[D]`` again after a core reset for every destination in use, as part of the link reset that the core reset belongs to.
 
 Requests that meet on one resource
 ----------------------------------
