@@ -312,7 +312,7 @@ Requests that meet on one resource
    * - Flits of both virtual channels of one link input
      - Both are accepted in every cycle, in any mix. The order in which the queue's single SRAM port serves them is internal. Each channel's flits leave in order.
    * - Several inputs request one output in one cycle
-     - One is granted. The priority rotates every cycle, and the order is otherwise free.
+     - One is granted. The priority rotates in every cycle with a grant, and the order is otherwise free.
    * - A slot returned in the cycle of a grant
      - Both count. The returned slot is available to grants from the next cycle on.
    * - An input that holds two packets, one on each channel

@@ -63,7 +63,9 @@ module switch_alloc
     end
   end
 
-  // wavefront, cell (i, o) on diagonal (i + o) mod 7, leading diagonal rotating every cycle
+  // wavefront, cell (i, o) on diagonal (i + o) mod 7
+  // The leading diagonal moves on only in a cycle with a grant. Moving it every cycle locks it to
+  // 7-flit packets, and one input can then win a contested output again and again.
   // each input requests one output, so no cell loses its row token, and the column tokens are
   // found in parallel instead of rippling through seven diagonals, to keep the grant in one cycle
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0][NUM_PORTS-1:0] ahead;
@@ -138,7 +140,9 @@ module switch_alloc
       sel <= sel_next;
       in_busy <= input_won | (in_busy & ~last);
       out_busy <= output_won | (out_busy & ~owner_last);
-      diagonal <= {diagonal[NUM_PORTS-2:0], diagonal[NUM_PORTS-1]};
+      if (|input_won) begin
+        diagonal <= {diagonal[NUM_PORTS-2:0], diagonal[NUM_PORTS-1]};
+      end
     end
   end
 

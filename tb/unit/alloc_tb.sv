@@ -114,6 +114,7 @@ module alloc_tb;
   int      slots [NUM_LINKS][2];
   int      room;
   int      edges_since_reset;
+  int      lead;
   int      delivered;
   int      busy_cycles [P];
   int      first_busy [P];
@@ -275,6 +276,7 @@ module alloc_tb;
 
     if (!rst_n) begin
       predicted = 1'b0;
+      lead = 0;
       previous_noc_stall = 1'b0;
       previous_transfer = 1'b0;
       previous_return = '0;
@@ -459,8 +461,11 @@ module alloc_tb;
           eligible_port[i][o] = output_free && fits;
         end
       end
-      predict(eligible_port, edges_since_reset % P, winners, win_out);
+      predict(eligible_port, lead, winners, win_out);
       expect_grant = winners;
+      if (winners != '0) begin
+        lead = (lead + 1) % P;
+      end
       predicted = 1'b1;
 
       // slot returns, one per cycle and channel, optionally in the cycle of a grant
@@ -768,6 +773,42 @@ module alloc_tb;
     finish_test("ejection room");
   endtask
 
+  // longest run of grants to one input while inputs 1 and 2 both wait, counted while watch_runs is set
+  bit watch_runs;
+  int run_input;
+  int run_length;
+  int longest_run;
+
+  always @(posedge clk) begin
+    if (watch_runs && rst_n && fifo_size(SOURCE + 1) > 0 && fifo_size(SOURCE + 2) > 0) begin
+      for (int i = 0; i < P; i++) begin
+        if (grant[i]) begin
+          run_length = (i == run_input) ? run_length + 1 : 1;
+          run_input = i;
+          longest_run = (run_length > longest_run) ? run_length : longest_run;
+        end
+      end
+    end
+  end
+
+  task automatic test_fairness();
+    reset_dut();
+    run_input = -1;
+    run_length = 0;
+    longest_run = 0;
+    watch_runs = 1'b1;
+    for (int n = 0; n < 30; n++) begin
+      add_packet(1, 0, 1, 0, 7);
+      add_packet(2, 0, 1, 0, 7);
+    end
+    drain(2000);
+    watch_runs = 1'b0;
+    if (longest_run > 6) begin
+      fail($sformatf("one input won output 0 %0d times in a row against a waiting input", longest_run));
+    end
+    finish_test("no lock-out with back-to-back 7-flit packets");
+  endtask
+
   task automatic test_priority();
     reset_dut();
     for (int n = 0; n < 12; n++) begin
@@ -867,6 +908,7 @@ module alloc_tb;
     test_bubble();
     test_room();
     test_priority();
+    test_fairness();
     test_throughput();
     test_random(3000);
     test_reset();
