@@ -1,0 +1,260 @@
+const
+  NODES : 3;
+  SLOTS : 3;
+  SHORT : 1;
+  LONG : 2;
+  FLITS : SLOTS * LONG;
+  DEPTH : FLITS / SHORT;
+  COUNT_IN_FLITS : false;
+  ALL_ENTRIES : true;
+
+type
+  node_t : 0..NODES-1;
+  vc_t : 0..1;
+  units_t : 0..FLITS;
+  length_t : SHORT..LONG;
+  kind_t : enum { PACKET, CREDIT };
+
+  packet_t : record
+    length : length_t;
+    left : 0..1;
+  end;
+
+  message_t : record
+    kind : kind_t;
+    vc : vc_t;
+    packet : packet_t;
+  end;
+
+  queue_t : record
+    count : 0..DEPTH;
+    held : units_t;
+    entry : array [0..DEPTH-1] of packet_t;
+  end;
+
+var
+  queue : array [node_t] of array [vc_t] of queue_t;
+  free : array [node_t] of array [vc_t] of units_t;
+  ejecting : array [node_t] of boolean;
+
+function next(n : node_t) : node_t;
+begin
+  return (n + 1) % NODES;
+end;
+
+function previous(n : node_t) : node_t;
+begin
+  return (n + NODES - 1) % NODES;
+end;
+
+function capacity() : units_t;
+begin
+  if COUNT_IN_FLITS then
+    return FLITS;
+  else
+    return SLOTS;
+  endif;
+end;
+
+function units(length : length_t) : units_t;
+begin
+  if COUNT_IN_FLITS then
+    return length;
+  else
+    return 1;
+  endif;
+end;
+
+-- injection, a turn and the phase change keep room for one more packet
+function enter_need() : units_t;
+begin
+  if COUNT_IN_FLITS then
+    return 2 * LONG;
+  else
+    return 2;
+  endif;
+end;
+
+-- every message that a node can receive, in every state
+procedure receive(n : node_t; m : message_t);
+begin
+  switch m.kind
+  case PACKET:
+    if queue[n][m.vc].count = DEPTH | queue[n][m.vc].held + units(m.packet.length) > capacity() then
+      error "packet arrives at a full queue";
+    endif;
+    queue[n][m.vc].entry[queue[n][m.vc].count] := m.packet;
+    queue[n][m.vc].count := queue[n][m.vc].count + 1;
+    queue[n][m.vc].held := queue[n][m.vc].held + units(m.packet.length);
+  case CREDIT:
+    if free[n][m.vc] = capacity() then
+      error "credit returned to a full count";
+    endif;
+    free[n][m.vc] := free[n][m.vc] + 1;
+  endswitch;
+end;
+
+procedure send(n : node_t; v : vc_t; p : packet_t);
+var m : message_t;
+begin
+  free[n][v] := free[n][v] - units(p.length);
+  m.kind := PACKET;
+  m.vc := v;
+  m.packet := p;
+
+  -- no guard reads the length when slots are counted, so it is not kept
+  if !COUNT_IN_FLITS then
+    m.packet.length := SHORT;
+  endif;
+  receive(next(n), m);
+end;
+
+procedure pop(n : node_t; v : vc_t);
+var length : length_t;
+var m : message_t;
+begin
+  length := queue[n][v].entry[0].length;
+  for i : 0..DEPTH-2 do
+    if i + 1 < queue[n][v].count then
+      queue[n][v].entry[i] := queue[n][v].entry[i + 1];
+    endif;
+  endfor;
+  undefine queue[n][v].entry[queue[n][v].count - 1];
+  queue[n][v].count := queue[n][v].count - 1;
+  queue[n][v].held := queue[n][v].held - units(length);
+
+  -- one credit per unit once the tail has left
+  m.kind := CREDIT;
+  m.vc := v;
+  for i : 1..LONG do
+    if i <= units(length) then
+      receive(previous(n), m);
+    endif;
+  endfor;
+end;
+
+function head_can_move(n : node_t; v : vc_t) : boolean;
+var p : packet_t;
+begin
+  if queue[n][v].count = 0 then
+    return false;
+  endif;
+  p := queue[n][v].entry[0];
+  if p.left = 1 then
+    return free[n][v] >= units(p.length);
+  elsif v = 1 then
+    return !ejecting[n];
+  else
+    return free[n][1] >= enter_need();
+  endif;
+end;
+
+function empty() : boolean;
+begin
+  return forall n : node_t do forall v : vc_t do queue[n][v].count = 0 endforall endforall;
+end;
+
+-- new packets only take room, so nothing moves again
+function stuck() : boolean;
+begin
+  return !empty() & forall n : node_t do
+    !ejecting[n] & !head_can_move(n, 0) & !head_can_move(n, 1)
+  endforall;
+end;
+
+startstate
+begin
+  for n : node_t do
+    for v : vc_t do
+      queue[n][v].count := 0;
+      queue[n][v].held := 0;
+      undefine queue[n][v].entry;
+      free[n][v] := capacity();
+    endfor;
+    ejecting[n] := false;
+  endfor;
+end;
+
+-- injection, or a turn from another dimension, for one or two hops
+ruleset n : node_t; length : length_t; left : 0..1 do
+  rule "enter"
+    (ALL_ENTRIES | left = 1) & free[n][0] >= enter_need()
+  ==>
+  var p : packet_t;
+  begin
+    p.length := length;
+    p.left := left;
+    send(n, 0, p);
+  end;
+endruleset;
+
+-- an intermediate equal to the source starts in phase 1
+ruleset n : node_t; length : length_t do
+  rule "enter on channel 1"
+    ALL_ENTRIES & free[n][1] >= enter_need()
+  ==>
+  var p : packet_t;
+  begin
+    p.length := length;
+    p.left := 0;
+    send(n, 1, p);
+  end;
+endruleset;
+
+ruleset n : node_t do
+  rule "continue"
+    queue[n][0].count > 0 & queue[n][0].entry[0].left = 1 & head_can_move(n, 0)
+  ==>
+  var p : packet_t;
+  begin
+    p := queue[n][0].entry[0];
+    pop(n, 0);
+    p.left := 0;
+    send(n, 0, p);
+  end;
+endruleset;
+
+ruleset n : node_t do
+  rule "phase change"
+    queue[n][0].count > 0 & queue[n][0].entry[0].left = 0 & head_can_move(n, 0)
+  ==>
+  var p : packet_t;
+  begin
+    p := queue[n][0].entry[0];
+    pop(n, 0);
+    send(n, 1, p);
+  end;
+endruleset;
+
+-- ejection takes the whole packet into the buffer
+ruleset n : node_t do
+  rule "eject"
+    queue[n][1].count > 0 & head_can_move(n, 1)
+  ==>
+  begin
+    ejecting[n] := true;
+    pop(n, 1);
+  end;
+endruleset;
+
+ruleset n : node_t do
+  rule "ejection buffer drains"
+    ejecting[n]
+  ==>
+  begin
+    ejecting[n] := false;
+  end;
+endruleset;
+
+invariant "units conserved"
+  forall n : node_t do
+    forall v : vc_t do
+      free[n][v] + queue[next(n)][v].held = capacity()
+    endforall
+  endforall;
+
+invariant "no packet stuck"
+  !stuck();
+
+liveness "network drains"
+  empty();
