@@ -1,0 +1,958 @@
+module abacus_rtr_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import abacus_tb_pkg::*;
+  import abacus_bench_pkg::*;
+
+  logic clk_core = 1'b0;
+  logic clk_reg = 1'b0;
+  logic rst_core_n = 1'b1;
+  logic rst_reg_n = 1'b1;
+  real period_ns = 1.176;
+
+  logic [127:0] link_in_flit [6];
+  logic link_in_valid [6];
+  logic [1:0] link_in_type [6];
+  logic link_in_vc [6];
+  logic [1:0] link_in_credit [6];
+  logic [127:0] link_out_flit [6];
+  logic link_out_valid [6];
+  logic [1:0] link_out_type [6];
+  logic link_out_vc [6];
+  logic [1:0] link_out_credit [6];
+  logic [127:0] noc_in_data = '0;
+  logic noc_in_valid = 1'b0;
+  logic noc_in_ready;
+  logic [127:0] noc_out_data;
+  logic noc_out_valid;
+  logic noc_out_ready = 1'b1;
+  logic reg_req = 1'b0;
+  logic reg_write = 1'b0;
+  logic [15:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  logic reg_ack;
+  logic [31:0] reg_rdata;
+  logic [15:0] scan_out;
+
+  abacus_rtr dut (
+    .clk_core(clk_core),
+    .clk_reg(clk_reg),
+    .rst_core_n(rst_core_n),
+    .rst_reg_n(rst_reg_n),
+    .scan_en(1'b0),
+    .scan_in(16'h0000),
+    .scan_out(scan_out),
+    .link_xp_in_flit(link_in_flit[0]),
+    .link_xp_in_valid(link_in_valid[0]),
+    .link_xp_in_type(link_in_type[0]),
+    .link_xp_in_vc(link_in_vc[0]),
+    .link_xp_in_credit(link_in_credit[0]),
+    .link_xp_out_flit(link_out_flit[0]),
+    .link_xp_out_valid(link_out_valid[0]),
+    .link_xp_out_type(link_out_type[0]),
+    .link_xp_out_vc(link_out_vc[0]),
+    .link_xp_out_credit(link_out_credit[0]),
+    .link_xn_in_flit(link_in_flit[1]),
+    .link_xn_in_valid(link_in_valid[1]),
+    .link_xn_in_type(link_in_type[1]),
+    .link_xn_in_vc(link_in_vc[1]),
+    .link_xn_in_credit(link_in_credit[1]),
+    .link_xn_out_flit(link_out_flit[1]),
+    .link_xn_out_valid(link_out_valid[1]),
+    .link_xn_out_type(link_out_type[1]),
+    .link_xn_out_vc(link_out_vc[1]),
+    .link_xn_out_credit(link_out_credit[1]),
+    .link_yp_in_flit(link_in_flit[2]),
+    .link_yp_in_valid(link_in_valid[2]),
+    .link_yp_in_type(link_in_type[2]),
+    .link_yp_in_vc(link_in_vc[2]),
+    .link_yp_in_credit(link_in_credit[2]),
+    .link_yp_out_flit(link_out_flit[2]),
+    .link_yp_out_valid(link_out_valid[2]),
+    .link_yp_out_type(link_out_type[2]),
+    .link_yp_out_vc(link_out_vc[2]),
+    .link_yp_out_credit(link_out_credit[2]),
+    .link_yn_in_flit(link_in_flit[3]),
+    .link_yn_in_valid(link_in_valid[3]),
+    .link_yn_in_type(link_in_type[3]),
+    .link_yn_in_vc(link_in_vc[3]),
+    .link_yn_in_credit(link_in_credit[3]),
+    .link_yn_out_flit(link_out_flit[3]),
+    .link_yn_out_valid(link_out_valid[3]),
+    .link_yn_out_type(link_out_type[3]),
+    .link_yn_out_vc(link_out_vc[3]),
+    .link_yn_out_credit(link_out_credit[3]),
+    .link_zp_in_flit(link_in_flit[4]),
+    .link_zp_in_valid(link_in_valid[4]),
+    .link_zp_in_type(link_in_type[4]),
+    .link_zp_in_vc(link_in_vc[4]),
+    .link_zp_in_credit(link_in_credit[4]),
+    .link_zp_out_flit(link_out_flit[4]),
+    .link_zp_out_valid(link_out_valid[4]),
+    .link_zp_out_type(link_out_type[4]),
+    .link_zp_out_vc(link_out_vc[4]),
+    .link_zp_out_credit(link_out_credit[4]),
+    .link_zn_in_flit(link_in_flit[5]),
+    .link_zn_in_valid(link_in_valid[5]),
+    .link_zn_in_type(link_in_type[5]),
+    .link_zn_in_vc(link_in_vc[5]),
+    .link_zn_in_credit(link_in_credit[5]),
+    .link_zn_out_flit(link_out_flit[5]),
+    .link_zn_out_valid(link_out_valid[5]),
+    .link_zn_out_type(link_out_type[5]),
+    .link_zn_out_vc(link_out_vc[5]),
+    .link_zn_out_credit(link_out_credit[5]),
+    .noc_in_data(noc_in_data),
+    .noc_in_valid(noc_in_valid),
+    .noc_in_ready(noc_in_ready),
+    .noc_out_data(noc_out_data),
+    .noc_out_valid(noc_out_valid),
+    .noc_out_ready(noc_out_ready),
+    .reg_req(reg_req),
+    .reg_write(reg_write),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_ack(reg_ack),
+    .reg_rdata(reg_rdata)
+  );
+
+  abacus_bench b;
+
+  // core edge: the bench samples the outputs and sets the inputs of the next cycle
+  always @(posedge clk_core) begin
+    if (b != null) begin
+      b.rst_core_n = rst_core_n;
+      for (int i = 0; i < 6; i++) begin
+        b.out_flit[i] = link_out_flit[i];
+        b.out_valid[i] = link_out_valid[i];
+        b.out_type[i] = link_out_type[i];
+        b.out_vc[i] = link_out_vc[i];
+        b.out_credit[i] = link_out_credit[i];
+      end
+      b.noc_in_ready = noc_in_ready;
+      b.noc_out_data = noc_out_data;
+      b.noc_out_valid = noc_out_valid;
+      b.core_edge();
+      for (int i = 0; i < 6; i++) begin
+        link_in_flit[i] <= b.in_flit[i];
+        link_in_valid[i] <= b.in_valid[i];
+        link_in_type[i] <= b.in_type[i];
+        link_in_vc[i] <= b.in_vc[i];
+        link_in_credit[i] <= b.in_credit[i];
+      end
+      noc_in_data <= b.noc_in_data;
+      noc_in_valid <= b.noc_in_valid;
+      noc_out_ready <= b.noc_out_ready;
+    end
+  end
+
+  always @(posedge clk_reg) begin
+    if (b != null) begin
+      b.rst_reg_n = rst_reg_n;
+      b.reg_ack = reg_ack;
+      b.reg_edge();
+    end
+  end
+
+  // clocks
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk_core = ~clk_core;
+  end
+
+  initial begin
+    #3.3;
+    forever #5.0 clk_reg = ~clk_reg;
+  end
+
+  // register port: the requester drives and samples 1 ns after the clk_reg edge
+  task automatic serve_register_request();
+    int waited;
+    if (b.reg_op_after_reset)
+      while (!(rst_reg_n && b.reg_rise_edge == 3)) begin
+        @(posedge clk_reg);
+        #1;
+      end
+    reg_req = 1'b1;
+    reg_write = b.reg_op_write;
+    reg_addr = b.reg_op_address;
+    reg_wdata = b.reg_op_data;
+    waited = 0;
+    forever begin
+      @(posedge clk_reg);
+      #1;
+      if (!rst_reg_n) begin
+        reg_req = 1'b0;
+        b.reg_busy = 1'b0;
+        return;
+      end
+      if (reg_ack === 1'b1) break;
+      waited++;
+      if (waited > REG_TIMEOUT) begin
+        b.fail($sformatf("register access %s %h not acknowledged", b.reg_op_write ? "write" : "read",
+                         b.reg_op_address));
+        reg_req = 1'b0;
+        b.reg_busy = 1'b0;
+        return;
+      end
+    end
+    b.reg_result = reg_rdata;
+    b.reg_done = 1'b1;
+    if (b.trace)
+      $display("%0d register %s %h: %h", b.cycle, b.reg_op_write ? "write" : "read", b.reg_op_address,
+               b.reg_op_write ? b.reg_op_data : reg_rdata);
+    b.last_ack_cycle = b.cycle;
+    b.last_ack_time = $realtime;
+    reg_req = 1'b0;
+    reg_write = 1'(b.rand32());
+    reg_addr = 16'(b.rand32());
+    waited = 0;
+    forever begin
+      @(posedge clk_reg);
+      #1;
+      if (!rst_reg_n || reg_ack === 1'b0) break;
+      waited++;
+      if (waited > REG_TIMEOUT) begin
+        b.fail($sformatf("reg_ack stays high after an access to %h", b.reg_op_address));
+        break;
+      end
+    end
+    b.reg_busy = 1'b0;
+  endtask
+
+  initial begin
+    forever begin
+      @(posedge clk_reg);
+      #1;
+      if (b != null && b.reg_busy) serve_register_request();
+    end
+  end
+
+  task automatic reg_op(input bit write, input logic [15:0] address, input logic [31:0] data);
+    b.reg_request(write, address, data, 1'b0);
+    while (b.reg_busy) @(posedge clk_reg);
+  endtask
+
+  task automatic reg_expect(input logic [15:0] address, input logic [31:0] expected);
+    reg_op(1'b0, address, '0);
+    b.check_read(address, expected);
+  endtask
+
+  task automatic write_node(input logic [7:0] node);
+    reg_op(1'b1, ADDR_NODE, {24'(b.rand32()), node});
+    b.node_model = node;
+    reg_expect(ADDR_NODE, {24'h0, node});
+  endtask
+
+  task automatic write_cand(input logic [7:0] dest, input logic [31:0] value);
+    int k;
+    k = b.cand_begin(dest, value);
+    reg_op(1'b1, ADDR_CAND + 16'(dest), value);
+    b.cand_end(dest, k);
+  endtask
+
+  task automatic write_seq(input logic [7:0] dest, input logic [15:0] value);
+    int k;
+    k = b.seq_begin(dest, value);
+    reg_op(1'b1, ADDR_SEQ + 16'(dest), {16'(b.rand32()), value});
+    b.seq_end(dest, k);
+  endtask
+
+  task automatic setup_dest(input logic [7:0] dest, input logic [31:0] candidates);
+    write_cand(dest, candidates);
+    write_seq(dest, 16'(b.rand32()));
+  endtask
+
+  task automatic check_seq_quiet(input logic [7:0] dest);
+    reg_op(1'b0, ADDR_SEQ + 16'(dest), '0);
+    b.check_seq_read(dest);
+  endtask
+
+  task automatic check_drops();
+    for (int i = 0; i < 6; i++) reg_expect(ADDR_DROP + 16'(i), 32'(b.drop_value(i)));
+  endtask
+
+  // waiting
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge clk_core);
+  endtask
+
+  task automatic wait_delivered(input int id, input int limit, input string what);
+    int waited;
+    waited = 0;
+    while (!b.packets[id].delivered && waited < limit) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    b.check_delivered(id, what);
+  endtask
+
+  // stop new traffic, release held slots and wait until every packet and slot is back
+  task automatic drain(input int limit);
+    int waited;
+    b.release_all();
+    waited = 0;
+    while (!b.quiet() && waited < limit) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    b.check_drained(limit);
+    wait_cycles(20);
+    b.walk_sequences();
+  endtask
+
+  // resets change away from the clock edges
+  task automatic assert_core_reset();
+    @(posedge clk_core);
+    #(period_ns * 0.3);
+    rst_core_n = 1'b0;
+  endtask
+
+  task automatic release_core_reset();
+    @(posedge clk_core);
+    #(period_ns * 0.45);
+    rst_core_n = 1'b1;
+    b.core_release_time = $realtime;
+  endtask
+
+  // both resets fall shortly after time zero, so that their asynchronous assertion sees an edge
+  task automatic bring_up();
+    #0.2;
+    rst_core_n = 1'b0;
+    rst_reg_n = 1'b0;
+    repeat (4) @(posedge clk_reg);
+    #2.1;
+    rst_reg_n = 1'b1;
+    wait_cycles(3);
+    release_core_reset();
+    while (!(b.core_rise_edge >= 6 && b.reg_rise_edge >= 5)) @(posedge clk_core);
+  endtask
+
+  // full-rate permutation traffic
+  task automatic run_workload();
+    logic [7:0] dests [4];
+    logic [31:0] candidates;
+    real share;
+    real lowest;
+    b.watchdog_cycles = 12000;
+    b.age_limit = 300;
+    b.idle_noise = 1'b0;
+    write_node(8'h6b);
+    for (int k = 0; k < 4; k++) begin
+      dests[k] = target_for(b.node_model, PORT_XN, b.rand32());
+      while (k > 0 && (dests[k] == dests[0] || dests[k] == dests[k - 1] || (k == 3 && dests[k] == dests[1])))
+        dests[k] = target_for(b.node_model, PORT_XN, b.rand32());
+      candidates = b.candidates_to(PORT_XN);
+      if (k == 0) candidates[7:0] = b.node_model;
+      setup_dest(dests[k], candidates);
+      b.add_inject_dest(dests[k]);
+    end
+
+    // each input to its own output
+    b.up_target[PORT_XN] = PORT_XP;
+    b.up_target[PORT_XP] = PORT_YN;
+    b.up_target[PORT_YN] = PORT_YP;
+    b.up_target[PORT_YP] = PORT_ZN;
+    b.up_target[PORT_ZN] = PORT_ZP;
+    b.up_target[PORT_ZP] = PORT_LOCAL;
+    for (int i = 0; i < 6; i++) begin
+      b.up_mode[i] = GEN_PERMUTATION;
+      b.up_rate[i] = 1000;
+    end
+    b.len_mode = LEN_MIXED;
+    b.inject_mode = GEN_RANDOM;
+    b.inject_rate = 1000;
+    b.noc_out_ready_rate = 1000;
+
+    wait_cycles(600);
+    b.measuring = 1'b1;
+    wait_cycles(3000);
+    b.measuring = 1'b0;
+    lowest = 100.0;
+    for (int port = 0; port < 7; port++) begin
+      share = 100.0 * real'(b.busy[port]) / real'(b.measured_cycles);
+      $display("output %s busy %.2f%% of %0d cycles", port_name(port), share, b.measured_cycles);
+      if (share < lowest) lowest = share;
+    end
+    $display("FIGURE output_busy_min_pct %.2f", lowest);
+
+    drain(3000);
+    for (int k = 0; k < 4; k++) begin
+      b.check_candidate_use(dests[k], 64);
+      check_seq_quiet(dests[k]);
+    end
+  endtask
+
+  // one packet at a time over every pair of ports
+  task automatic run_latency();
+    logic [7:0] dest_to [7];
+    int id;
+    int latency;
+    int worst;
+    int vc;
+    int waited;
+    b.watchdog_cycles = 12000;
+    write_node(8'h6b);
+    for (int port = 0; port < 7; port++) begin
+      dest_to[port] = target_for(b.node_model, port, b.rand32());
+      write_cand(dest_to[port], {4{dest_to[port]}});
+      write_seq(dest_to[port], 16'(b.rand32()));
+    end
+    b.age_limit = 100;
+    worst = 0;
+    for (int in_port = 0; in_port < 7; in_port++)
+      for (int out_port = 0; out_port < 7; out_port++) begin
+        if (in_port == PORT_LOCAL) begin
+          id = b.create_injected_packet(dest_to[out_port], 1);
+          b.script_inject(id);
+        end else begin
+          vc = consistent(in_port, out_port) ? 1 : 0;
+          id = b.create_link_packet(in_port, vc, out_port, 1'b0, 1);
+          b.script_link(in_port, id);
+        end
+        wait_delivered(id, 300, "latency");
+        waited = 0;
+        while (!b.quiet() && waited < 300) begin
+          wait_cycles(1);
+          waited++;
+        end
+        latency = int'(b.packets[id].out_cycle - b.packets[id].in_cycle);
+        $display("latency %s to %s: %0d cycles", port_name(in_port), port_name(out_port), latency);
+        if (latency > worst) worst = latency;
+      end
+    $display("FIGURE header_latency_cycles %0d", worst);
+    drain(1000);
+  endtask
+
+  // destinations for random traffic: this node, and others with the source, the destination and random nodes
+  task automatic setup_random_dests(input int count);
+    logic [7:0] dest;
+    logic [31:0] candidates;
+    b.clear_inject_dests();
+    for (int k = 0; k < count; k++) begin
+      dest = (k == 0) ? b.node_model : 8'(b.rand32());
+      for (int c = 0; c < 4; c++)
+        case (b.urange(0, 3))
+          0: candidates[8*c +: 8] = b.node_model;
+          1: candidates[8*c +: 8] = dest;
+          default: candidates[8*c +: 8] = 8'(b.rand32());
+        endcase
+      if (b.cand_count[dest] == 0) setup_dest(dest, candidates);
+      b.add_inject_dest(dest);
+    end
+  endtask
+
+  task automatic start_random_traffic(input int low_rate);
+    for (int i = 0; i < 6; i++) begin
+      b.up_mode[i] = GEN_RANDOM;
+      b.up_rate[i] = b.urange(low_rate, 1000);
+      b.up_interleave[i] = 1'b1;
+      b.up_odd_body[i] = 1'b1;
+    end
+    b.inject_mode = GEN_RANDOM;
+    b.inject_rate = b.urange(low_rate, 1000);
+    b.len_mode = LEN_ALL;
+  endtask
+
+  task automatic add_headless(input int i, input int count);
+    for (int n = 0; n < count; n++)
+      b.script_headless(i, 4 * b.urange(0, 1) + (b.urange(0, 2) == 0 ? 0 : (b.urange(0, 1) ? 2 : 3)));
+  endtask
+
+  // random traffic: seeds 3k at full rate with a hot output, 3k+1 mixed, 3k+2 under heavy back-pressure
+  task automatic run_random();
+    int style;
+    b.watchdog_cycles = 16000;
+    style = int'(b.seed % 3);
+    write_node(8'(b.rand32()));
+    setup_random_dests(6);
+    start_random_traffic(300);
+    for (int i = 0; i < 6; i++) begin
+      b.dn_delay_min[i] = 1;
+      b.dn_delay_max[i] = b.urange(4, 40);
+    end
+    case (style)
+      0: begin
+        for (int i = 0; i < 6; i++) begin
+          b.up_rate[i] = 1000;
+          b.dn_delay_min[i] = NEIGHBOR_SLOT_DELAY;
+          b.dn_delay_max[i] = NEIGHBOR_SLOT_DELAY;
+        end
+        b.inject_rate = 1000;
+        b.hot_port = b.urange(0, 6);
+        b.len_mode = LEN_SHORT;
+        b.noc_out_ready_rate = 1000;
+      end
+      1: begin
+        b.noc_out_ready_rate = b.urange(300, 900);
+        b.dn_hold_rate = 40;
+      end
+      default: begin
+        b.noc_out_ready_rate = b.urange(100, 400);
+        for (int i = 0; i < 6; i++) b.dn_delay_max[i] = 80;
+        b.dn_hold_rate = 200;
+      end
+    endcase
+    $display("node %h, noc_out ready %0d per mille, hot output %0d", b.node_model, b.noc_out_ready_rate,
+             b.hot_port);
+    for (int step = 0; step < 10; step++) begin
+      wait_cycles(700);
+      add_headless(b.urange(0, 5), b.urange(1, 3));
+      if (style == 0 && step == 4) b.len_mode = LEN_ALL;
+    end
+    drain(5000);
+    check_drops();
+    for (int k = 0; k < b.inject_dest_count(); k++) check_seq_quiet(b.inject_dest(k));
+  endtask
+
+  // free slots brought to exactly 2, 1 and 0 on one output and channel
+  task automatic threshold_case(input int port, input int vc, input int straight_in, input int turn_in,
+                                input bit turn_change, input int side_out, input logic [7:0] inject_dest);
+    int straight [8];
+    int turn;
+    int injected;
+    int side;
+    int late;
+    int sent;
+    string where;
+    where = $sformatf("%s vc %0d", port_name(port), vc);
+    b.dn_hold[port][vc] = 1'b1;
+    b.dn_release[port][vc] = 0;
+
+    // six packets that continue leave one slot
+    for (int n = 0; n < 6; n++) begin
+      straight[n] = b.create_link_packet(straight_in, vc, port, 1'b0, (n % 2 == 0) ? 0 : 7);
+      b.script_link(straight_in, straight[n]);
+    end
+    for (int n = 0; n < 6; n++) wait_delivered(straight[n], 400, {where, " six packets with free slots"});
+
+    // one slot: injection and turn wait, the other channel of the turning input goes on
+    turn = b.create_link_packet(turn_in, turn_change ? 0 : vc, port, turn_change, 0);
+    b.script_link(turn_in, turn);
+    side = b.create_link_packet(turn_in, turn_change ? 1 : 1 - vc, side_out, 1'b0, 3);
+    b.script_link(turn_in, side);
+    injected = b.create_injected_packet(inject_dest, 7);
+    b.script_inject(injected);
+    wait_delivered(side, 300, {where, " other channel behind a blocked packet"});
+    wait_cycles(150);
+    b.expect_held(turn, {where, " turn or phase change with one free slot"});
+    b.expect_held(injected, {where, " injection with one free slot"});
+
+    // one slot is enough to continue
+    straight[6] = b.create_link_packet(straight_in, vc, port, 1'b0, 7);
+    b.script_link(straight_in, straight[6]);
+    wait_delivered(straight[6], 300, {where, " continuing packet with one free slot"});
+
+    // none left
+    straight[7] = b.create_link_packet(straight_in, vc, port, 1'b0, 0);
+    b.script_link(straight_in, straight[7]);
+    wait_cycles(150);
+    b.expect_held(straight[7], {where, " continuing packet with no free slot"});
+    b.dn_release[port][vc] = 1;
+    wait_delivered(straight[7], 300, {where, " continuing packet after one slot returned"});
+
+    // back to one, then two
+    b.dn_release[port][vc] = 1;
+    wait_cycles(150);
+    b.expect_held(turn, {where, " turn or phase change with one free slot"});
+    b.expect_held(injected, {where, " injection with one free slot"});
+    b.dn_release[port][vc] = 1;
+    wait_cycles(200);
+    sent = int'(b.packets[turn].head_seen) + int'(b.packets[injected].head_seen);
+    if (sent != 1) b.fail($sformatf("%s: %0d of two waiting packets sent with two free slots", where, sent));
+    wait_cycles(150);
+    sent = int'(b.packets[turn].head_seen) + int'(b.packets[injected].head_seen);
+    if (sent != 1) b.fail($sformatf("%s: %0d of two waiting packets sent, one free slot left", where, sent));
+    b.dn_release[port][vc] = 1;
+    late = b.packets[turn].head_seen ? injected : turn;
+    wait_delivered(late, 300, {where, " second waiting packet with two free slots"});
+    b.dn_hold[port][vc] = 1'b0;
+    b.dn_release[port][vc] = 0;
+    drain(1000);
+  endtask
+
+  task automatic run_slots();
+    int side_packets [6];
+    logic [7:0] dest_zp;
+    logic [7:0] dest_xp;
+    logic [31:0] candidates;
+    b.watchdog_cycles = 16000;
+    write_node(8'h6b);
+
+    // injection on zp vc 0, and on xp vc 1 through a phase change at the source
+    dest_zp = target_for(b.node_model, PORT_ZP, b.rand32());
+    setup_dest(dest_zp, b.candidates_to(PORT_ZP));
+    dest_xp = target_for(b.node_model, PORT_XP, b.rand32());
+    setup_dest(dest_xp, {4{b.node_model}});
+
+    threshold_case(PORT_ZP, 0, PORT_ZN, PORT_XP, 1'b0, PORT_YP, dest_zp);
+    threshold_case(PORT_XP, 1, PORT_XN, PORT_ZP, 1'b1, PORT_LOCAL, dest_xp);
+
+    // two inputs with back-to-back 7-flit packets for one output take turns
+    b.up_mode[PORT_XN] = GEN_PERMUTATION;
+    b.up_target[PORT_XN] = PORT_XP;
+    b.up_mode[PORT_ZP] = GEN_PERMUTATION;
+    b.up_target[PORT_ZP] = PORT_XP;
+    b.len_mode = LEN_FIXED;
+    b.fixed_code = 5;
+    wait_cycles(200);
+    b.fair_port = PORT_XP;
+    wait_cycles(1500);
+    b.fair_port = -1;
+    $display("FIGURE longest_run_packets %0d", b.fair_longest);
+    if (b.fair_longest > 7)
+      b.fail($sformatf("one input sent %0d packets in a row on xp while another waited", b.fair_longest));
+    drain(1000);
+
+    // every input with ejection blocked on vc 0 still sends on vc 1
+    b.noc_out_ready_rate = 0;
+    for (int i = 0; i < 6; i++) begin
+      for (int n = 0; n < 4; n++) b.script_link(i, b.create_link_packet(i, 0, PORT_LOCAL, 1'b1, 7));
+      side_packets[i] = b.create_link_packet(i, 1, continue_port(i), 1'b0, 1);
+      b.script_link(i, side_packets[i]);
+    end
+    for (int i = 0; i < 6; i++) wait_delivered(side_packets[i], 400, "vc 1 packet behind a blocked vc 0");
+    drain(2000);
+
+    // random traffic against neighbors that hold their slots
+    setup_random_dests(4);
+    start_random_traffic(500);
+    for (int i = 0; i < 6; i++) begin
+      b.dn_delay_min[i] = 1;
+      b.dn_delay_max[i] = 60;
+    end
+    b.dn_hold_rate = 200;
+    b.noc_out_ready_rate = 800;
+    wait_cycles(3000);
+    drain(4000);
+  endtask
+
+  // register port
+  task automatic run_registers();
+    logic [15:0] unlisted [10];
+    logic [7:0] dest;
+    logic [7:0] other;
+    logic [31:0] value;
+    logic [31:0] data;
+    logic [15:0] seq;
+    b.watchdog_cycles = 30000;
+    reg_expect(ADDR_NODE, 32'h0);
+    write_node(8'h6b);
+
+    // unlisted addresses read 0 and write nothing
+    dest = 8'h35;
+    other = 8'h36;
+    setup_dest(dest, 32'h01234567);
+    reg_expect(ADDR_CAND + 16'(dest), 32'h01234567);
+    write_seq(dest, 16'hbeef);
+    reg_expect(ADDR_SEQ + 16'(dest), 32'h0000beef);
+    write_seq(other, 16'h1234);
+    write_cand(other, 32'h89abcdef);
+    unlisted = '{16'h0001, 16'h000f, 16'h0016, 16'h0020, 16'h00ff, 16'h0300 + 16'(dest),
+                 16'h0400 + 16'(dest), 16'h1100 + 16'(dest), 16'h8000, 16'hffff};
+    for (int k = 0; k < 10; k++) begin
+      reg_expect(unlisted[k], 32'h0);
+      reg_op(1'b1, unlisted[k], b.rand32());
+      reg_expect(unlisted[k], 32'h0);
+    end
+    reg_expect(ADDR_NODE, {24'h0, b.node_model});
+    reg_expect(ADDR_CAND + 16'(dest), 32'h01234567);
+    reg_expect(ADDR_SEQ + 16'(dest), 32'h0000beef);
+    reg_expect(ADDR_CAND + 16'(other), 32'h89abcdef);
+    reg_expect(ADDR_SEQ + 16'(other), 32'h00001234);
+    for (int i = 0; i < 6; i++) reg_expect(ADDR_DROP + 16'(i), 32'h0);
+
+    // headless flits, some beside an open packet on the other channel
+    for (int i = 0; i < 6; i++) begin
+      b.up_interleave[i] = 1'b1;
+      b.up_odd_body[i] = 1'b1;
+      b.script_link(i, b.create_link_packet(i, 0, PORT_LOCAL, 1'b0, 7));
+      add_headless(i, i + 2);
+    end
+    wait_cycles(200);
+    check_drops();
+    for (int i = 0; i < 6; i++) begin
+      reg_op(1'b1, ADDR_DROP + 16'(i), b.rand32());
+      b.drop_expect[i] = 0;
+    end
+    check_drops();
+    for (int i = 0; i < 6; i++) b.script_headless(i, 4 * (i % 2) + 2);
+    wait_cycles(50);
+    check_drops();
+
+    // candidate and sequence writes against full-rate injection to one destination
+    dest = target_for(b.node_model, PORT_YN, b.rand32());
+    setup_dest(dest, {target_for(b.node_model, PORT_XP, b.rand32()), target_for(b.node_model, PORT_YN, b.rand32()),
+                      target_for(b.node_model, PORT_ZP, b.rand32()), b.node_model});
+    write_seq(dest, 16'hfff0);
+    b.clear_inject_dests();
+    b.add_inject_dest(dest);
+    b.len_mode = LEN_SHORT;
+    b.inject_mode = GEN_RANDOM;
+    b.inject_rate = 1000;
+    wait_cycles(100);
+    for (int round = 0; round < 5; round++) begin
+      value = {target_for(b.node_model, PORT_ZN, b.rand32()), target_for(b.node_model, PORT_XN, b.rand32()),
+               target_for(b.node_model, PORT_YP, b.rand32()), target_for(b.node_model, round % 2 ? PORT_XP : PORT_ZP, b.rand32())};
+      write_cand(dest, value);
+      reg_expect(ADDR_CAND + 16'(dest), value);
+      seq = b.seq_expect[dest] + 16'h4000 + 16'(b.urange(0, 4000));
+      write_seq(dest, seq);
+      reg_op(1'b0, ADDR_SEQ + 16'(dest), '0);
+      b.note_seq_read(dest);
+      if (b.reg_result[31:16] !== 16'h0) b.fail($sformatf("SEQ[%h] read %h", dest, b.reg_result));
+      wait_cycles(60);
+    end
+    drain(2000);
+    check_seq_quiet(dest);
+    b.check_candidate_use(dest, 64);
+
+    b.check_seq_reads();
+  endtask
+
+  // core reset in mid-traffic, with transfers offered in the first accepted cycles
+  task automatic run_core_reset();
+    int first [6];
+    int zp_packets [8];
+    int injected;
+    int delivered;
+    b.watchdog_cycles = 20000;
+    write_node(8'h6b);
+    setup_random_dests(5);
+    start_random_traffic(600);
+    for (int i = 0; i < 6; i++) begin
+      b.dn_delay_min[i] = 2;
+      b.dn_delay_max[i] = 12;
+    end
+    b.noc_out_ready_rate = 700;
+    wait_cycles(800);
+
+    b.reset_garbage = 1'b1;
+    assert_core_reset();
+    wait_cycles(4);
+    b.stop_traffic();
+
+    // offers for the first accepted cycles, routed with NODE at its reset value
+    for (int i = 0; i < 6; i++) begin
+      if (i == PORT_ZN) begin
+        for (int n = 0; n < 8; n++) begin
+          zp_packets[n] = b.create_link_packet(PORT_ZN, 1, PORT_ZP, 1'b0, n % 3 == 0 ? 7 : n % 3);
+          b.script_link(PORT_ZN, zp_packets[n]);
+        end
+        first[i] = zp_packets[0];
+      end else begin
+        first[i] = b.create_link_packet(i, 1, i == PORT_ZP ? PORT_LOCAL : continue_port(i), 1'b0, b.urange(0, 7));
+        b.script_link(i, first[i]);
+      end
+      b.up_rate[i] = 1000;
+      b.up_interleave[i] = 1'b0;
+    end
+    injected = b.create_injected_packet(b.inject_dest(1), 3);
+    b.script_inject(injected);
+    b.inject_rate = 1000;
+    b.noc_out_ready_rate = 1000;
+    b.dn_hold[PORT_ZP][1] = 1'b1;
+    wait_cycles(4);
+    release_core_reset();
+    while (b.core_rise_edge < 8) @(posedge clk_core);
+    b.reset_garbage = 1'b0;
+    for (int i = 0; i < 6; i++)
+      if (b.packets[first[i]].in_cycle != b.core_r1_cycle + 3)
+        b.fail($sformatf("%s first flit after reset offered in cycle %0d, R4 is %0d", port_name(i),
+                       b.packets[first[i]].in_cycle, b.core_r1_cycle + 3));
+    if (!b.packets[injected].accepted || b.packets[injected].in_cycle != b.core_r1_cycle + 4)
+      b.fail($sformatf("noc_in head offered at R5 accepted in cycle %0d, R5 is %0d", b.packets[injected].in_cycle,
+                     b.core_r1_cycle + 4));
+
+    // full slot counts after reset: seven of eight go while the neighbor holds its slots
+    wait_cycles(300);
+    delivered = 0;
+    for (int n = 0; n < 8; n++) delivered += int'(b.packets[zp_packets[n]].delivered);
+    if (delivered != 7) b.fail($sformatf("%0d of 8 packets sent on zp vc 1 after reset, expected 7", delivered));
+    for (int i = 0; i < 6; i++) add_headless(i, 2);
+    wait_cycles(100);
+    check_drops();
+    reg_expect(ADDR_NODE, 32'h0);
+    b.dn_hold[PORT_ZP][1] = 1'b0;
+    drain(1000);
+
+    // traffic again, then a short reset under load
+    write_node(8'h6b);
+    start_random_traffic(600);
+    b.noc_out_ready_rate = 600;
+    wait_cycles(600);
+    assert_core_reset();
+    wait_cycles(2);
+    b.stop_traffic();
+    release_core_reset();
+    while (b.core_rise_edge < 6) @(posedge clk_core);
+    for (int i = 0; i < 6; i++) add_headless(i, 1);
+    drain(1000);
+    check_drops();
+    write_node(8'h6b);
+    start_random_traffic(600);
+    wait_cycles(500);
+    drain(2000);
+    for (int k = 0; k < b.inject_dest_count(); k++) check_seq_quiet(b.inject_dest(k));
+  endtask
+
+  // register reset at several points of an access, with traffic running
+  task automatic run_reg_reset();
+    int delays [8];
+    logic [7:0] spare;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] data;
+    bit done;
+    b.watchdog_cycles = 30000;
+    write_node(8'h6b);
+    setup_random_dests(4);
+    spare = b.node_model + 8'h11;
+    old_value = b.rand32();
+    write_cand(spare, old_value);
+    start_random_traffic(300);
+    b.noc_out_ready_rate = 800;
+    delays = '{0, 1, 2, 4, 6, 9, 13, 30};
+    for (int k = 0; k < 8; k++) begin
+      new_value = b.rand32();
+      b.reg_request(1'b1, ADDR_CAND + 16'(spare), new_value, 1'b0);
+      repeat (delays[k] + 1) @(posedge clk_reg);
+      #2.7;
+      rst_reg_n = 1'b0;
+      while (b.reg_busy) @(posedge clk_reg);
+      done = b.reg_done;
+
+      // a read waits while the pin is low, then starts in the first cycle after the reset
+      b.reg_request(1'b0, ADDR_CAND + 16'(spare), '0, 1'b1);
+      repeat (3) @(posedge clk_reg);
+      #4.1;
+      rst_reg_n = 1'b1;
+      while (b.reg_busy) @(posedge clk_reg);
+      if (!b.reg_done) b.fail("read in the first cycle after a register reset not completed");
+      data = b.reg_result;
+      if (done && data !== new_value)
+        b.fail($sformatf("CAND[%h] read %h after an acknowledged write of %h", spare, data, new_value));
+      if (data !== old_value && data !== new_value)
+        b.fail($sformatf("CAND[%h] read %h after an abandoned write, old %h new %h", spare, data, old_value, new_value));
+      $display("register reset %0d cycles into a write: %s, %s", delays[k], done ? "acknowledged" : "abandoned",
+               data === new_value ? "performed" : "not performed");
+      old_value = data;
+      reg_expect(ADDR_NODE, {24'h0, b.node_model});
+    end
+    drain(3000);
+
+    // a register access during a core reset waits for its end
+    assert_core_reset();
+    wait_cycles(4);
+    b.reg_request(1'b1, ADDR_NODE, 32'h0000005a, 1'b0);
+    wait_cycles(60);
+    release_core_reset();
+    while (b.reg_busy) @(posedge clk_reg);
+    if (b.last_ack_time < b.core_release_time)
+      b.fail($sformatf("register write during core reset acknowledged at %0t, reset ended at %0t", b.last_ack_time,
+                     b.core_release_time));
+    b.node_model = 8'h5a;
+    reg_expect(ADDR_NODE, 32'h0000005a);
+    check_drops();
+    start_random_traffic(300);
+    wait_cycles(600);
+    drain(3000);
+    for (int k = 0; k < b.inject_dest_count(); k++) check_seq_quiet(b.inject_dest(k));
+  endtask
+
+  // DROP counters saturate at 0xffff
+  task automatic run_saturation();
+    b.watchdog_cycles = 80000;
+    write_node(8'h6b);
+    for (int i = 0; i < 6; i++) b.headless_flood[i] = 65533 + i;
+    while (!b.quiet()) wait_cycles(100);
+    wait_cycles(20);
+    check_drops();
+    for (int i = 0; i < 6; i++) begin
+      reg_op(1'b1, ADDR_DROP + 16'(i), 32'hffffffff);
+      b.drop_expect[i] = 0;
+    end
+    check_drops();
+    for (int i = 0; i < 6; i++) b.script_link(i, b.create_link_packet(i, 1, PORT_LOCAL, 1'b0, 7));
+    drain(500);
+  endtask
+
+  // ejection: intermediate equal to destination, packets to their own source, self-addressed injection
+  task automatic run_eject();
+    int id;
+    longint start_busy;
+    real share;
+    b.watchdog_cycles = 16000;
+    write_node(8'h6b);
+    setup_dest(b.node_model, {4{b.node_model}});
+    for (int i = 0; i < 6; i++)
+      for (int n = 0; n < 4; n++) begin
+        id = b.create_link_packet(i, n % 2, PORT_LOCAL, n % 2 == 0, b.urange(0, 7));
+        if (n % 2 == 1) b.packets[id].head[23:16] = b.node_model;
+        b.script_link(i, id);
+      end
+    b.noc_out_ready_rate = 500;
+    drain(2000);
+
+    // self-addressed injection at full rate
+    b.clear_inject_dests();
+    b.add_inject_dest(b.node_model);
+    b.inject_mode = GEN_RANDOM;
+    b.inject_rate = 1000;
+    b.len_mode = LEN_SHORT;
+    wait_cycles(200);
+    b.measuring = 1'b1;
+    wait_cycles(1000);
+    b.measuring = 1'b0;
+    share = 100.0 * real'(b.busy[PORT_LOCAL]) / real'(b.measured_cycles);
+    $display("FIGURE eject_busy_short_pct %.2f", share);
+    start_busy = b.busy[PORT_LOCAL];
+    b.measured_cycles = 0;
+    b.len_mode = LEN_MIXED;
+    wait_cycles(100);
+    b.measuring = 1'b1;
+    wait_cycles(1000);
+    b.measuring = 1'b0;
+    share = 100.0 * real'(b.busy[PORT_LOCAL] - start_busy) / real'(b.measured_cycles);
+    $display("FIGURE eject_busy_mixed_pct %.2f", share);
+
+    // every input ejecting against a stalling network-on-chip
+    for (int i = 0; i < 6; i++) begin
+      b.up_mode[i] = GEN_PERMUTATION;
+      b.up_target[i] = PORT_LOCAL;
+      b.up_rate[i] = 300;
+      b.up_interleave[i] = 1'b1;
+    end
+    b.len_mode = LEN_ALL;
+    b.noc_out_ready_rate = 600;
+    wait_cycles(1500);
+    drain(4000);
+    check_seq_quiet(b.node_model);
+  endtask
+
+
+  initial begin
+    b = new();
+    void'($value$plusargs("test=%s", b.test_name));
+    void'($value$plusargs("seed=%d", b.seed));
+    b.trace = $test$plusargs("trace");
+    $display("run %s seed %0d, core clock %.3f ns, slot return delay %0d cycles", b.test_name, b.seed, period_ns,
+             NEIGHBOR_SLOT_DELAY);
+    bring_up();
+    case (b.test_name)
+      "workload": run_workload();
+      "latency": run_latency();
+      "random": run_random();
+      "slots": run_slots();
+      "registers": run_registers();
+      "core_reset": run_core_reset();
+      "reg_reset": run_reg_reset();
+      "eject": run_eject();
+      "saturation": run_saturation();
+      default: b.fail($sformatf("unknown test %s", b.test_name));
+    endcase
+    b.finish_run();
+  end
+
+endmodule

@@ -1,0 +1,3 @@
+tb/abacus_tb_pkg.sv
+tb/abacus_bench_pkg.sv
+tb/abacus_rtr_tb.sv
