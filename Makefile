@@ -1,0 +1,122 @@
+DESIGN_TOP = abacus_rtr
+BUILD ?= build/$(DESIGN_TOP)
+CPU_SET ?= 0-7
+PLACE_DENSITY ?= 0.60
+PYTHON ?= python3
+
+RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"] or []))' 2>/dev/null)
+
+-include model/model.mk
+-include tb/bench.mk
+include tools/tools.mk
+
+SYNTH_DIR = $(BUILD)/synth
+RULES_DIR = $(BUILD)/rules
+LAYOUT_DIR = $(BUILD)/layout
+stamp = $(PYTHON) scripts/content_stamp.py
+
+export BUILD_DIR = $(LAYOUT_DIR)
+export NETLIST = $(SYNTH_DIR)/synth.v
+export RULES_TCL = $(RULES_DIR)/rules.tcl
+export PLACE_DENSITY
+
+.PHONY: all synth rules floorplan scan global-place stitch place check-floorplan check-floorplan-cases check-flow-cases \
+        equivalence early ci test clean-layout FORCE
+
+all: place
+
+# synthesis
+$(SYNTH_DIR)/inputs.stamp: FORCE
+	@test -n "$(RTL_FILES)" || (echo "no RTL files in design.json" && false)
+	@$(stamp) $@ $(RTL_FILES) constraints/func.sdc tools/synth.tcl "=$(SLOW_LIBS)"
+
+$(SYNTH_DIR)/synth.v: $(SYNTH_DIR)/inputs.stamp
+	@mkdir -p $(SYNTH_DIR)
+	$(synth_command) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log && false)
+	@$(call synth_summary,$(SYNTH_DIR)/synth.log)
+
+synth: $(SYNTH_DIR)/synth.v
+
+# manufacturability rules from the kit
+$(RULES_DIR)/inputs.stamp: FORCE
+	@$(stamp) $@ scripts/manufacturing_rules.py $(TECH_LEF) $(CELL_LEFS) $(KIT_TRACKS)
+
+$(RULES_DIR)/rules.tcl: $(RULES_DIR)/inputs.stamp
+	$(PYTHON) scripts/manufacturing_rules.py --tech-lef $(TECH_LEF) $(addprefix --cell-lef ,$(CELL_LEFS)) \
+	    --tracks $(KIT_TRACKS) --out $(RULES_DIR)
+
+rules: $(RULES_DIR)/rules.tcl
+
+# layout stages, each restarted only when the content of its inputs changes
+layout_common = flow/setup.tcl constraints/func.sdc $(RULES_DIR)/rules.tcl "=$(SLOW_LIBS) $(CELL_LEFS) $(MACRO_LEFS)"
+
+$(LAYOUT_DIR)/floorplan.stamp: $(SYNTH_DIR)/synth.v $(RULES_DIR)/rules.tcl FORCE
+	@$(stamp) $@ $(layout_common) flow/floorplan.tcl flow/pins.order $(SYNTH_DIR)/synth.v
+$(LAYOUT_DIR)/scan.stamp: $(LAYOUT_DIR)/floorplan.odb FORCE
+	@$(stamp) $@ $(layout_common) flow/scan_swap.tcl $(LAYOUT_DIR)/floorplan.odb
+$(LAYOUT_DIR)/global_place.stamp: $(LAYOUT_DIR)/scan.odb FORCE
+	@$(stamp) $@ $(layout_common) flow/global_place.tcl $(LAYOUT_DIR)/scan.odb "=$(PLACE_DENSITY)"
+$(LAYOUT_DIR)/stitch.stamp: $(LAYOUT_DIR)/global_place.odb FORCE
+	@$(stamp) $@ $(layout_common) flow/stitch.tcl $(LAYOUT_DIR)/global_place.odb
+$(LAYOUT_DIR)/placed.stamp: $(LAYOUT_DIR)/stitch.odb FORCE
+	@$(stamp) $@ $(layout_common) flow/detail_place.tcl flow/check_place.tcl $(LAYOUT_DIR)/stitch.odb
+
+$(LAYOUT_DIR)/floorplan.odb: $(LAYOUT_DIR)/floorplan.stamp
+	$(call run_layout,floorplan,floorplan)
+$(LAYOUT_DIR)/scan.odb: $(LAYOUT_DIR)/scan.stamp
+	$(call run_layout,scan_swap,scan)
+$(LAYOUT_DIR)/global_place.odb: $(LAYOUT_DIR)/global_place.stamp
+	$(call run_layout,global_place,global_place)
+$(LAYOUT_DIR)/stitch.odb: $(LAYOUT_DIR)/stitch.stamp
+	$(call run_layout,stitch,stitch)
+$(LAYOUT_DIR)/placed.odb: $(LAYOUT_DIR)/placed.stamp
+	$(call run_layout,detail_place,placed)
+
+floorplan: $(LAYOUT_DIR)/floorplan.odb
+scan: $(LAYOUT_DIR)/scan.odb
+global-place: $(LAYOUT_DIR)/global_place.odb
+stitch: $(LAYOUT_DIR)/stitch.odb
+place: $(LAYOUT_DIR)/placed.odb
+
+# floorplan and scan targets held against the placed design
+check_floorplan = $(PYTHON) scripts/check_floorplan.py --pins flow/pins.order --floorplan flow/floorplan.tcl \
+    --rules $(RULES_DIR)/rules.json --lef $(TECH_LEF) $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEFS))
+
+check-floorplan: $(LAYOUT_DIR)/placed.odb
+	$(check_floorplan) --settings flow/global_place.tcl --def $(LAYOUT_DIR)/placed.def --stitched
+
+# each bad case must be caught
+check-floorplan-cases: $(LAYOUT_DIR)/placed.odb
+	$(PYTHON) tests/cases/run_floorplan_cases.py --def $(LAYOUT_DIR)/placed.def --out $(BUILD)/cases -- $(check_floorplan)
+
+# each fault the flow must stop on, planted in the placed design
+FLOW_CASES = unconstrained_endpoint illegal_macro unconnected_supply unmatched_constraint
+check-flow-cases: $(LAYOUT_DIR)/placed.odb
+	@mkdir -p $(BUILD)/cases
+	sed -e '/^# clk_core: local port/,/^$$/d' constraints/func.sdc > $(BUILD)/cases/unconstrained_endpoint.sdc
+	cat constraints/func.sdc tests/cases/unmatched_port.sdc > $(BUILD)/cases/unmatched_constraint.sdc
+	@passed=0; failed=0; for case in $(FLOW_CASES); do \
+	    CASE=$$case CASE_DIR=$(BUILD)/cases CASE_SDC=$(BUILD)/cases/$$case.sdc \
+	        $(layout_command) tests/cases/place_check_case.tcl > $(BUILD)/cases/$$case.log 2>&1; status=$$?; \
+	    if [ $$case = unmatched_constraint ]; then \
+	        if $(call unmatched_constraints,$(BUILD)/cases/$$case.log) > /dev/null; then status=0; else status=1; fi; \
+	    fi; \
+	    if [ $$status = 0 ]; then echo "caught $$case"; passed=$$((passed + 1)); \
+	    else echo "MISS $$case, see $(BUILD)/cases/$$case.log"; failed=$$((failed + 1)); fi; \
+	done; echo "$$passed passed, $$failed failed"; [ $$failed = 0 ]
+
+# equivalence of the placed netlist with the rtl
+equivalence: $(LAYOUT_DIR)/placed.odb
+	$(equivalence_command)
+
+# sign-off's early checks on the placed DEF
+early: $(LAYOUT_DIR)/placed.odb
+	signoff run signoff/$(DESIGN_TOP).toml -j $(THREADS) --early $(LAYOUT_DIR)/placed.def --out $(BUILD)/early
+
+ci: place check-floorplan check-floorplan-cases check-flow-cases equivalence early
+
+# the model and bench includes add their own targets to TEST_TARGETS
+test: $(TEST_TARGETS) ci
+
+clean-layout:
+	rm -rf $(LAYOUT_DIR)

@@ -1,0 +1,236 @@
+source flow/setup.tcl
+
+read_verilog $::env(NETLIST)
+link_design $design
+read_timing
+
+set die_outline [list 0 0 $die_width 0 $die_width $notch_y $notch_x $notch_y $notch_x $die_height 0 $die_height]
+
+# core edges on the site grid, about 2 um in from the die
+set site_width 0.054
+set row_height 0.27
+set core_low 2.16
+set core_right [expr {$core_low + floor(($die_width - 2 * $core_low) / $site_width) * $site_width}]
+set core_inner_x [expr {$core_low + floor(($notch_x - 2 * $core_low) / $site_width) * $site_width}]
+set core_inner_y [expr {$core_low + floor(($notch_y - 2 * $core_low) / $row_height) * $row_height}]
+set core_top [expr {$core_low + floor(($die_height - 2 * $core_low) / $row_height) * $row_height}]
+set core_outline [list $core_low $core_low $core_right $core_low $core_right $core_inner_y \
+    $core_inner_x $core_inner_y $core_inner_x $core_top $core_low $core_top]
+
+initialize_floorplan -die_area $die_outline -core_area $core_outline -site asap7sc7p5t
+source $platform/openRoad/make_tracks.tcl
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$tech getDbUnitsPerMicron]
+proc to_dbu {value} {
+    global dbu
+    expr {round($value * $dbu)}
+}
+
+# notch keep-out on every layer
+set notch [list [to_dbu $notch_x] [to_dbu $notch_y] [to_dbu $die_width] [to_dbu $die_height]]
+odb::dbBlockage_create $block {*}$notch
+foreach layer [$tech getLayers] {
+    if {[$layer getType] eq "ROUTING"} {
+        odb::dbObstruction_create $block $layer {*}$notch
+    }
+}
+
+# reserved M7 tracks, every fourth from the die origin
+set m7 [$tech findLayer M7]
+set half_width [expr {$reserved_m7_width / 2.0}]
+set reserved_count [expr {int(ceil(($die_width - $reserved_m7_offset) / $reserved_m7_pitch))}]
+for {set track 0} {$track < $reserved_count} {incr track} {
+    set x [expr {$reserved_m7_offset + $track * $reserved_m7_pitch}]
+    set top [expr {$x < $notch_x ? $die_height : $notch_y}]
+    odb::dbObstruction_create $block $m7 [to_dbu [expr {$x - $half_width}]] 0 [to_dbu [expr {$x + $half_width}]] [to_dbu $top]
+}
+
+# pins from the pin-order file
+set edge_layers {
+    south {M3 M5}
+    north {M3 M5}
+    notch_south {M3 M5}
+    west {M4 M6}
+    notch_west {M4 M6}
+}
+set pin_depth 0.4
+set edge_margin 1.0
+
+proc bit_order {name} {
+    if {[regexp {^(.*)\[([0-9]+)\]$} $name -> base bit]} {
+        return [list $base $bit]
+    }
+    return [list $name -1]
+}
+
+proc ports_matching {patterns} {
+    global block
+    set names {}
+    foreach bterm [$block getBTerms] {
+        lappend names [$bterm getName]
+    }
+    set ordered {}
+    foreach pattern $patterns {
+        set found {}
+        foreach name $names {
+            if {[string match $pattern $name] && $name ni $ordered} {
+                lappend found [concat [bit_order $name] [list $name]]
+            }
+        }
+        foreach entry [lsort -index 0 [lsort -integer -index 1 $found]] {
+            lappend ordered [lindex $entry 2]
+        }
+    }
+    return $ordered
+}
+
+proc snap_to_track {layer value} {
+    global block
+    set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    if {[[[ord::get_db_tech] findLayer $layer] getDirection] eq "VERTICAL"} {
+        set lines [$grid getGridX]
+    } else {
+        set lines [$grid getGridY]
+    }
+    set target [expr {round($value * $dbu)}]
+    set best [lindex $lines 0]
+    foreach line $lines {
+        if {abs($line - $target) < abs($best - $target)} {
+            set best $line
+        }
+    }
+    expr {double($best) / $dbu}
+}
+
+set pin_file [open flow/pins.order]
+set placed_ports {}
+while {[gets $pin_file line] >= 0} {
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} {
+        continue
+    }
+    set edge [lindex $line 0]
+    set from [lindex $line 1]
+    set to [lindex $line 2]
+    set ports [ports_matching [lrange $line 3 end]]
+    if {![llength $ports]} {
+        error "pins.order: no port matches [lrange $line 3 end]"
+    }
+    set layers [dict get $edge_layers $edge]
+    set step [expr {($to - $from - 2 * $edge_margin) / [llength $ports]}]
+    set index 0
+    foreach port $ports {
+        set layer [lindex $layers [expr {$index % 2}]]
+        set along [snap_to_track $layer [expr {$from + $edge_margin + ($index + 0.5) * $step}]]
+        switch $edge {
+            south { set location [list $along [expr {$pin_depth / 2}]] }
+            north { set location [list $along [expr {$die_height - $pin_depth / 2}]] }
+            notch_south { set location [list $along [expr {$notch_y - $pin_depth / 2}]] }
+            west { set location [list [expr {$pin_depth / 2}] $along] }
+            notch_west { set location [list [expr {$notch_x - $pin_depth / 2}] $along] }
+        }
+        set width [[[ord::get_db_tech] findLayer $layer] getWidth]
+        set width [expr {double($width) / $dbu}]
+        if {$edge in {west notch_west}} {
+            set size [list $pin_depth $width]
+        } else {
+            set size [list $width $pin_depth]
+        }
+        place_pin -pin_name $port -layer $layer -location $location -pin_size $size
+        lappend placed_ports $port
+        incr index
+    }
+}
+close $pin_file
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && [$bterm getName] ni $placed_ports} {
+        error "pins.order: port [$bterm getName] has no edge"
+    }
+}
+
+# macros by master and by the link in the instance path
+# queue srams: a few rows in from their own link's pins, pin edge toward the unit logic
+set queue_places {
+    xn {48.0 8.1 MY}
+    xp {96.0 8.1 MY}
+    yn {166.0 8.1 R0}
+    yp {246.0 8.1 R0}
+    zn {8.0 21.6 MY}
+    zp {8.0 99.9 MY}
+}
+# injection sram: west arm, beside the notch's west edge
+set injection_place {128.0 99.9 MY}
+set placed_macros 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    set name [$inst getName]
+    switch $master {
+        fakeram7_64x256 {
+            if {![regexp {(?:^|[^a-z])(xp|xn|yp|yn|zp|zn)(?:[^a-z]|$)} $name -> link]} {
+                error "queue sram $name names no link"
+            }
+            lassign [dict get $queue_places $link] x y orientation
+        }
+        fakeram_256x64 {
+            lassign $injection_place x y orientation
+        }
+        default {
+            continue
+        }
+    }
+    place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+    incr placed_macros
+}
+if {$placed_macros != 7} {
+    error "expected 7 srams, placed $placed_macros"
+}
+
+# rows, end caps and taps, with a 2 um halo around each macro
+set tap_cell TAPCELL_ASAP7_75t_R
+tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell -halo_width_x 2.0 -halo_width_y 2.0
+
+# power grid
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -name core -voltage_domains CORE
+
+# rails and lower straps
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+
+# M7 joins M6 to M8 only, on minimum-width straps centred between two reserved tracks
+# a wider strap there would break the M7 spacing table against the reserved tracks
+set m7_width 0.032
+set m7_pitch [expr {10 * $reserved_m7_pitch}]
+set m7_first [expr {$reserved_m7_offset + 9 * $reserved_m7_pitch + $reserved_m7_pitch / 2.0 - $m7_width / 2.0}]
+set m7_spacing [expr {5 * $reserved_m7_pitch - $m7_width}]
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset [expr {$m7_first - $core_low}]
+
+# top straps under the bumps, 50 um per rail with the rails 25 um apart
+set bump_pitch 50.0
+set bump_offset 12.5
+set m9_width 1.6
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing [expr {12.5 - 1.6}] -pitch 25.0 -offset [expr {$bump_offset - 0.8 - $core_low}]
+add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$bump_pitch / 2 - $m9_width}] -pitch $bump_pitch -offset [expr {$bump_offset - $m9_width / 2 - $core_low}]
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# srams join the M5 straps from their M4 pins
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram7_64x256 fakeram_256x64} -halo {2.0 2.0 2.0 2.0}
+add_pdn_connect -grid sram -layers {M4 M5}
+
+pdngen
+
+save_stage floorplan

@@ -1,0 +1,110 @@
+#!/usr/bin/env python3
+"""Plant one fault at a time in a copy of the placed DEF or the settings, and
+require the floorplan check to fail on it with the expected message.
+
+The check command follows '--', without its --def, --settings and --stitched.
+"""
+import argparse
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+HERE = Path(__file__).resolve().parent
+
+
+def move_macro_into_notch(text):
+    return re.sub(r"(- \S*u_macro fakeram7_64x256 \+ FIXED \( )\d+ \d+( \) \w+)", r"\g<1>200000 100000\2", text, count=1)
+
+
+def flip_macro(text):
+    return re.sub(r"(- \S*u_in_xn\S*u_macro fakeram7_64x256 \+ FIXED \( \d+ \d+ \) )FN", r"\1N", text, count=1)
+
+
+def pin_on_wrong_edge(text):
+    pattern = re.compile(r"(- link_zn_in_flit\[0\] .*?\+ FIXED \( )\d+ \d+( \) )\w+", re.S)
+    return pattern.sub(r"\g<1>100000 200\2N", text, count=1)
+
+
+def cell_in_notch(text):
+    pattern = re.compile(r"(- \S+ SDFH\S+ \+ PLACED \( )\d+ \d+( \))")
+    return pattern.sub(r"\g<1>240000 120000\2", text, count=1)
+
+
+def clock_from_register_domain(text):
+    nets = text[text.index("\nNETS "):]
+    core = re.search(r"^    - clk_core (.*?);", nets, re.M | re.S)
+    flop = re.search(r"\( (\S+) CLK \)", core.group(1)) if core else None
+    if not flop:
+        return text
+    name = re.escape(flop.group(1))
+    text = re.sub(r"\( %s CLK \) ?" % name, "", text, count=1)
+    return re.sub(r"(^    - clk_reg \( PIN clk_reg \))", r"\1 ( %s CLK )" % flop.group(1).replace("\\", "\\\\"), text, count=1, flags=re.M)
+
+
+def drop_notch_blockage(text):
+    return re.sub(r"^    - LAYER M3 RECT \( 160000 80000 \) \( 320000 160000 \) ;\n", "", text, count=1, flags=re.M)
+
+
+def crowd_padded_cell(text):
+    padded = re.search(r"- \S+ (?:OAI|AOI)\S+ \+ PLACED \( (\d+) (\d+) \) (\w+)", text)
+    if not padded:
+        return text
+    x, y, orientation = padded.groups()
+    pattern = re.compile(r"(- \S+ (?:AND|OR)\d\S+ \+ PLACED \( )\d+ \d+ \) \w+")
+    return pattern.sub(r"\g<1>%d %s ) %s" % (int(x) + 54, y, orientation), text, count=1)
+
+
+CASES = [
+    ("macro_in_notch", move_macro_into_notch, None, "lies in the notch"),
+    ("macro_orientation", flip_macro, None, "the floorplan states MY"),
+    ("pin_wrong_edge", pin_on_wrong_edge, None, "is not on the west edge"),
+    ("cell_in_notch", cell_in_notch, None, "lies in the notch"),
+    ("chain_across_domains", clock_from_register_domain, None, "crosses clock domains"),
+    ("notch_without_m3_blockage", drop_notch_blockage, None, "no routing blockage covers the notch on M3"),
+    ("padding_lost", crowd_padded_cell, None, "padding lost"),
+    ("signal_on_power_layers", None, HERE / "bad_routing_layers.tcl", "reach beyond M1-M7"),
+]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--settings", default="flow/global_place.tcl")
+    parser.add_argument("--out", required=True)
+    parser.add_argument("command", nargs=argparse.REMAINDER)
+    args = parser.parse_args()
+    command = args.command[1:] if args.command[:1] == ["--"] else args.command
+    if not command:
+        raise SystemExit("no check command given")
+
+    good = Path(args.def_file).read_text()
+    out = Path(args.out)
+    out.mkdir(parents=True, exist_ok=True)
+    passed = failed = 0
+    for name, mutate, settings, expected in CASES:
+        text = good
+        if mutate:
+            text = mutate(good)
+            if text == good:
+                print(f"MISS {name}: the fault could not be planted")
+                failed += 1
+                continue
+        case_def = out / f"{name}.def"
+        case_def.write_text(text)
+        result = subprocess.run(command + ["--def", str(case_def), "--settings", str(settings or args.settings), "--stitched"],
+                                capture_output=True, text=True)
+        caught = result.returncode != 0 and expected in result.stdout
+        if caught:
+            print(f"caught {name}: {expected}")
+            passed += 1
+        else:
+            print(f"MISS {name}: exit {result.returncode}, expected '{expected}'")
+            print(result.stdout[-2000:])
+            failed += 1
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
