@@ -20,8 +20,8 @@ export NETLIST = $(SYNTH_DIR)/synth.v
 export RULES_TCL = $(RULES_DIR)/rules.tcl
 export PLACE_DENSITY
 
-.PHONY: all synth rules floorplan scan global-place stitch place check-floorplan check-floorplan-cases check-flow-cases \
-        equivalence early ci test clean-layout FORCE
+.PHONY: all synth rules floorplan scan global-place stitch place paths picture check-floorplan check-floorplan-cases check-flow-cases \
+        equivalence early ci test unit model-test function clean-layout FORCE
 
 all: place
 
@@ -78,6 +78,17 @@ global-place: $(LAYOUT_DIR)/global_place.odb
 stitch: $(LAYOUT_DIR)/stitch.odb
 place: $(LAYOUT_DIR)/placed.odb
 
+# worst placed path of each one-cycle class
+paths: $(LAYOUT_DIR)/placed.odb
+	$(call run_layout,report_paths,paths)
+	@cat $(LAYOUT_DIR)/paths.rpt
+
+# picture of the placed layout
+picture: $(LAYOUT_DIR)/placed.odb
+	PICTURE_DEF=$(abspath $(LAYOUT_DIR))/placed.def PICTURE_PNG=$(abspath $(LAYOUT_DIR))/placed.png QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -exit scripts/layout_picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1 \
+	    || (tail -20 $(LAYOUT_DIR)/picture.log && false)
+
 # floorplan and scan targets held against the placed design
 check_floorplan = $(PYTHON) scripts/check_floorplan.py --pins flow/pins.order --floorplan flow/floorplan.tcl \
     --rules $(RULES_DIR)/rules.json --lef $(TECH_LEF) $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEFS))
@@ -115,8 +126,37 @@ early: $(LAYOUT_DIR)/placed.odb
 
 ci: place check-floorplan check-floorplan-cases check-flow-cases equivalence early
 
-# the model and bench includes add their own targets to TEST_TARGETS
-test: $(TEST_TARGETS) ci
+# unit benches of the RTL
+UNIT_BENCHES = alloc link_input injection reg_block
+unit:
+	@mkdir -p $(BUILD)/unit
+	@passed=0; failed=0; for bench in $(UNIT_BENCHES); do \
+	    verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	        -f tb/unit/$$bench.f --top-module $${bench}_tb --Mdir $(BUILD)/unit/$$bench > $(BUILD)/unit/$$bench.build.log 2>&1 \
+	        && $(BUILD)/unit/$$bench/V$${bench}_tb +verilator+quiet > $(BUILD)/unit/$$bench.log 2>&1; status=$$?; \
+	    grep -E "[0-9]+ (tests )?passed" $(BUILD)/unit/$$bench.log | tail -1 | sed "s/^/$$bench: /"; \
+	    if [ $$status = 0 ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; echo "unit benches: $$passed passed, $$failed failed"; [ $$failed = 0 ]
+
+# reference model
+model-test:
+	$(PYTHON) -m pytest -q model
+
+# sign-off's function checks on the RTL and bench
+SIGNOFF_JOBS ?= 8
+function:
+	signoff run signoff/$(DESIGN_TOP).toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/function
+
+# every step of CI, run to the end, with one closing count
+TEST_STEPS = unit model-test function $(TEST_TARGETS) place check-floorplan check-floorplan-cases check-flow-cases equivalence early
+test:
+	@mkdir -p $(BUILD)
+	@passed=0; failed=0; for step in $(TEST_STEPS); do \
+	    echo "== $$step"; start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $$step; then result=pass; passed=$$((passed + 1)); \
+	    else result=FAIL; failed=$$((failed + 1)); fi; \
+	    echo "== $$step $$result $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/test_times.txt; \
+	done; echo "$$passed passed, $$failed failed"; [ $$failed = 0 ]
 
 clean-layout:
 	rm -rf $(LAYOUT_DIR)

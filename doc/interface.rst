@@ -219,10 +219,10 @@ Injection
 
 The first flit transferred on ``noc_in`` after reset is a head, and the flit after each packet's last flit is the next head. The router finds the end of each packet from ``len`` in its head. The network-on-chip sets ``dest``, ``len`` and the payload. The router writes ``src`` (the ``NODE`` register), ``inter`` and ``seq`` into the head before the packet leaves:
 
-- ``inter`` is one of the four candidates in ``CAND[dest]``, chosen by a free-running pseudo-random sequence. Which of the four is used is not predictable at the ports, and each candidate is used.
+- ``inter`` is candidate ``c`` of ``CAND[dest]``, where ``c`` is bits ``[1:0]`` of a 16-bit linear feedback shift register. The register holds ``0xace1`` while the core is in reset, and from edge ``R4`` on it shifts left at every ``clk_core`` edge, taking bit 15 XOR bit 13 XOR bit 12 XOR bit 10 into bit 0. A head transferred at edge ``T`` into an empty injection FIFO, with no register access and no other packet in the look-up, uses the register's value after edge ``T+1``. Under load the look-up may come later, and every candidate is used.
 - ``seq`` is the value of ``SEQ[dest]``, which is then incremented by one, modulo 2^16. The packets for one destination carry consecutive numbers in the order in which they were accepted at ``noc_in``.
 
-The injection FIFO holds 8 flits (``INJ_FIFO_DEPTH``).
+The injection FIFO holds 6 flits (``INJ_FIFO_DEPTH``).
 
 Ejection
 ~~~~~~~~
@@ -295,7 +295,7 @@ Every register lives in the core domain. An access to an address that is not lis
 
 ``NODE`` must be written before any traffic reaches the router. ``CAND[D]`` and ``SEQ[D]`` live in the injection SRAM, whose contents are undefined after power-up and are not changed by reset. Firmware writes both for every destination before it injects a packet for it. Firmware computes candidates off-line so that they avoid failed links.
 
-A core reset loses the packets waiting in the injection FIFO, whose sequence numbers were already taken, and can lose the last increment of ``SEQ[D]``. Firmware therefore writes ``SEQ[D]`` again after a core reset for every destination in use, as part of the link reset that the core reset belongs to.
+A core reset loses the packets waiting in the injection FIFO, whose sequence numbers were already taken, and can lose the last increment of ``SEQ[D]``. A write whose acknowledge was already on its way when the core reset came can also be lost. Firmware therefore writes ``CAND[D]`` and ``SEQ[D]`` again after a core reset for every destination in use, as part of the link reset that the core reset belongs to.
 
 Requests that meet on one resource
 ----------------------------------
@@ -340,5 +340,7 @@ The edges below count rising edges of the domain's clock. After a reset pin rise
      - ``reg_req`` is first sampled at edge ``R4``. If an abandoned access is still finishing in the core, the new request waits for it, and is then served.
    * - A register access while ``rst_core_n`` is low
      - Waits, as above.
+   * - ``rst_core_n`` falls while an access is in the core
+     - The access is abandoned in the core and performed again from the start after the core reset ends, since ``reg_req`` is still high. ``reg_ack`` rises after that. A write can therefore be performed twice with the same data.
 
 A core reset is a link reset. The links have no reset wire of their own, so the chip's link layer drains or resets both ends of every link together with the router, and resets the network-on-chip port with the core. After a core reset the router may receive body flits of packets whose heads it never saw. It discards and counts them.
