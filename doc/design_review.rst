@@ -1,0 +1,54 @@
+Design review
+=============
+
+The plan of record was reviewed before design work, by readers who had only the requirements and the plan, for three classes of failure: ordinary operation, limits and mode changes, and budgets. Each row gives the failing case, its severity, the fix, and the test or run that covers it. Bench runs are named by their plusargs (``+test=NAME``), and the protocol models by their files under ``model/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A +Z ring of four 64-flit queues, three full and one with 18 flits free. A 2-flit injection and an 8-flit continuing packet leave 16 flits free in the ring, split 8 and 8, and every head is a 9-flit packet that needs 9. Nothing moves.
+     - serious
+     - The bubble is counted in slots of one maximum packet: 7 slots per channel, one per packet, slots returned by the credit bits, one free slot to continue and two to inject, turn or change phase.
+     - ``model/messages.m`` with packets of two lengths (no deadlock with slots; the flit-counting variant finds the deadlock, trace in ``tests/cases/``); bench runs ``slots`` and ``random`` (mixed lengths at the thresholds).
+   * - R2
+     - The injection SRAM has no write mask. Injection reads ``{C_old, n}``, firmware writes ``{C_new, s}``, and the write-back ``{C_old, n+1}`` lands after it, so a candidate update is lost or a number repeats. At full rate of 2-flit packets the port is busy every cycle and a register access can starve.
+     - serious
+     - The injection unit is the only writer. Firmware accesses are read-modify-writes in its pipeline, merged by field, every read is merged with every pending write to its address, and firmware has priority for the port.
+     - ``model/pipeline.m`` (no number repeated or skipped, no candidate write lost, every access completes); bench run ``registers`` (candidate and sequence writes to the destination being injected at full rate); unit bench ``tb/unit/injection_tb.sv``.
+   * - R3
+     - An intermediate equal to the destination, or a packet to its own source, is a phase change or an injection whose output is ejection. Under the two-slot rule an ejection buffer under 18 flits never grants it, and at exactly 18 flits 2-flit packets reach only 40% of cycles at ``noc_out``.
+     - serious
+     - The bubble rule applies to link outputs only. Ejection needs room for its packet whatever its class, and the buffer (13 places) is sized from its room loop.
+     - Bench run ``eject`` (intermediate equal to source, to destination and to this node, a self-addressed workload at full rate), and ``workload`` (ejection busy figure).
+   * - R4
+     - The router resets while it sends a 9-flit packet on +X. The neighbor holds an output for a tail that never comes, holds 44 flits against a count that restarts at full, and its own upstream keeps sending into a router that drops them.
+     - serious
+     - A core reset is a link reset under the static fault model. The chip's link layer drains or resets both ends and the local port resets with the core. The router drives its outputs idle from the second edge after the reset pin falls, ignores its inputs in reset, restarts empty with full slot counts, and discards and counts headless body flits.
+     - Bench run ``core_reset`` (reset in mid-traffic with the neighbors following the contract, a flit offered in the first accepted cycle, headless flits after the reset).
+   * - R5
+     - Link to ``noc_out`` with a registered ejection FIFO reaches cycle 11, and local to local lands at 10 or 11, while the latency figure covered the link ports only.
+     - minor
+     - The bound applies to every port pair, ejection passes straight to the ``noc_out`` register when its buffer is empty, and the latency run reports the worst pair.
+     - Bench run ``latency`` (all 49 port pairs, ``FIGURE header_latency_cycles``).
+   * - R6
+     - A 4-bit length of 15 takes a slot that it overflows, and lengths 0 and 1 never produce a tail, so a held grant is never released.
+     - minor
+     - The length is coded in 3 bits as the length less two, so every code is legal.
+     - Bench runs ``random`` and ``eject`` (every length code on links and at injection).
+   * - R7
+     - The plan's 0.6 ns for pin-to-register paths did not say what it counted from.
+     - minor
+     - Port budgets count from the mean clock arrival at the registers, so the insertion delay cancels, and no logic stands between an output register and its pin.
+     - The sign-off command's sdc and slack checks in ``func``, and its early check in CI on the placed layout.
+   * - R8
+     - The SRAM's 50 ps hold, derated by 10% and with 8 ps of uncertainty, is 63 ps, against 35 to 43 ps from a scan flop at FF. About 1,700 hold cells are needed on the 1,658 SRAM inputs and were not budgeted.
+     - minor
+     - The plan states 63 ps and counts the hold cells in the area budget. The SRAM clock pins stay on the register tree.
+     - Hold slack at FF in the full sign-off run, and the hold cell count recorded in ``runs/`` once the clock tree is built.

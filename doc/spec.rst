@@ -1,0 +1,361 @@
+Abacus-RTR specification
+========================
+
+Abacus-RTR is the router of one node of an 8x8x4 torus in a scale-up training accelerator. It moves one 128-bit flit per port per cycle at 850 MHz over six torus links and one local port, and routes every packet in two phases through an intermediate node that the source router chooses. It is one flat block, ``abacus_rtr``, built in ASAP7 with seven SRAM macros. The ports, registers and their timing are given in the Abacus-RTR interface document. This document gives the structure behind them and derives the main sizes and margins.
+
+Routing
+-------
+
+Routing is oblivious and has two phases, following the reference paper on fault-tolerant routing through intermediate nodes (Section II, The Methodology). Each phase is dimension-ordered (X, then Y, then Z) and minimal around each ring, and a tie at half the ring goes in the positive direction. Phase 0 runs on virtual channel 0 to the intermediate node. There the packet changes to phase 1 and virtual channel 1 inside the router, without ejection, and runs on to the destination. Firmware computes four candidate intermediates per destination off-line so that both phases avoid failed links, and the injection unit picks one of them for each packet.
+
+Within one phase, dimension order leaves no dependency cycle between rings. The cycles that remain lie inside each ring and are broken by bubble flow control. The two phases use separate virtual channels, and phase 1 never feeds phase 0, so the phase change adds no cycle.
+
+Flow control
+------------
+
+Slots
+~~~~~
+
+Each virtual channel of a link input holds 7 slots of 9 flits, which is 63 of the 64 flits that its half of the queue SRAM stores. A packet takes one slot whatever its length. The sender counts free slots per output and channel, and the receiver returns one slot when a packet's tail leaves its queue.
+
+Counting free space in flits is not safe. Short packets can split the free space of a ring so that no 9-flit packet fits anywhere, and the ring then deadlocks with free flits in it (design-review finding R1). The message-level protocol model shows this deadlock with the bubble counted in flits and its absence with slots.
+
+Bubble rule
+~~~~~~~~~~~
+
+A packet that stays in its ring (same dimension and phase) needs one free slot downstream. A packet that enters a ring needs two, one for itself and one that stays free as the ring's bubble. Packets enter a ring at injection, at a turn into a new dimension, and at the phase change. The rule applies to link outputs only. Ejection takes a packet out of the network, so it needs room for the whole packet in the ejection buffer and nothing more (finding R3).
+
+Slot credit loop
+~~~~~~~~~~~~~~~~
+
+The loop runs from the allocation that takes a slot to the first allocation that can use the slot again. With an Abacus-RTR as neighbor and no contention, counting the allocation cycle as ``A``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Event
+   * - ``A``
+     - Allocation, the count falls at the end of the cycle
+   * - ``A+2``, ``A+3``
+     - Head and tail of a 2-flit packet at the output pins
+   * - ``A+6``, ``A+7``
+     - Head and tail on the neighbor's crossbar (its bypass path, 4 cycles from its pins)
+   * - ``A+8``
+     - Slot pulse at the neighbor's ``out_credit`` pins
+   * - ``A+9``
+     - Slot in this router's port register, the count rises at the end of the cycle
+   * - ``A+10``
+     - First allocation that sees the slot
+
+The loop is therefore ``L = 10`` cycles, and the neighbor returns a slot 5 cycles after the packet's tail leaves this router's pins. A stream of 2-flit packets at one flit per cycle is allocated every 2 cycles. At an allocation, the slots of the packets allocated in the previous ``L - 1`` cycles are still out, which is ``floor((L-1)/2) = 4``, so 3 of the 7 slots are free. Turning and injected packets need 2, so the stream runs at full rate, and would still do so with a loop of up to 12 cycles. A loop of 13 leaves one free slot and halves the rate of entering packets. The bypass from the port register to an empty head buffer is what keeps the neighbor's part of the loop at 4 cycles. Without it, the path through the SRAM adds 1 to 2 cycles.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Instances
+     - Content
+   * - link input unit (``link_input``)
+     - 6
+     - port register, route compute, packet descriptors, queue with pair registers, head buffers and bypass, request, slot returns
+   * - queue SRAM (``fakeram7_64x256``)
+     - 6
+     - 64 words of two flits, 32 words per virtual channel
+   * - injection unit (``injection``)
+     - 1
+     - local receive, injection FIFO, look-up and stamping, route compute, request
+   * - injection SRAM (``fakeram_256x64``)
+     - 1
+     - one word per destination: four candidates and a sequence number
+   * - switch allocator (``switch_alloc``)
+     - 1
+     - 7x7 wavefront, slot counters, ejection room, held grants
+   * - crossbar (``crossbar``)
+     - 1
+     - 7:1 multiplexer per output into the output registers
+   * - ejection unit (``ejection``)
+     - 1
+     - ejection buffer and the ``noc_out`` register
+   * - register block (``reg_block``)
+     - 1
+     - register port front end on ``clk_reg``, registers on ``clk_core``
+
+Link input unit
+~~~~~~~~~~~~~~~
+
+The port register captures the link pins in every cycle. Route compute runs on a head in the port register, and its result (output port, output channel, slot class and length) goes into a descriptor queue of 8 packets per channel, beside the SRAM. The descriptor of the next packet is therefore ready while the current packet's tail is still in the head buffer, which lets back-to-back 2-flit packets leave with no idle cycle. Flits are never read back from the SRAM for routing.
+
+Each channel's flits are kept in order in three places: the head buffer (oldest), SRAM words, and the pair register (newest). A flit at an even position of its channel waits in the pair register, and the flit at the next odd position is written together with it as one SRAM word. The tail bit of every position is kept in flops beside the SRAM. The single SRAM port serves one access per cycle, in this order:
+
+1. A write, when a flit at an odd position arrives.
+2. Otherwise a read of one word for a channel that has a whole word queued and a free head-buffer entry, counting a word still being read. The channel on the crossbar goes first.
+
+A flit alone in the pair register moves to the head buffer when it is the oldest of its channel and no flit of its channel arrives in that cycle. A flit for a channel with nothing queued goes straight from the port register to the head buffer (the bypass).
+
+Head buffer depth
+~~~~~~~~~~~~~~~~~
+
+The channel on the crossbar needs one SRAM read every two cycles, and data read in cycle ``t`` can leave in ``t+2``. Writes take at most two cycles in a row, because two completed pairs leave both channels at an even position. The read decision uses the head-buffer occupancy from registers, so that the grant never reaches the SRAM pins. The worst case is a buffer one flit short of room for a word that then waits through two write cycles. It must still cover every flit that leaves before the next read's data lands, which needs ``D - 1 >= 5``, so each channel's head buffer holds ``D = 6`` flits (3 words). An exhaustive search over input patterns, with the sending channel switching at any cycle, gives the same depth.
+
+Switch allocator
+~~~~~~~~~~~~~~~~
+
+Every input presents at most one request per cycle from registers: the output, the output channel, the slot class and the length. The allocator takes a request when the input holds no grant or its tail is crossing in this cycle. An output is free when it holds no grant or its owner's tail is crossing. A request is eligible when its output is free and, for a link output, the output channel has one free slot (continuing packet) or two (entering packet), or, for the ejection output, the ejection buffer has room for the whole packet.
+
+The 7x7 wavefront has a leading diagonal that rotates every cycle. Because every input requests one output, the row tokens never block, and the column tokens are computed in parallel rather than rippled. The grant and the one-hot crossbar selects are registered, and both stay held until the tail crosses. The slot counts and the ejection room are taken one cycle after the grant. The output is still held in that cycle, so no allocation sees the old count. The eligibility flags (one slot, two slots, room for each length) are registered beside the counts, so the allocation cycle starts from flops.
+
+Crossbar
+~~~~~~~~
+
+Each output has a 7:1 multiplexer of 132 bits (flit, valid, type and channel) into its output register, selected by the registered grant. The link output registers drive the pins with no logic after them. Output 6 feeds the ejection unit. The length is not carried, because no output uses it, so the plan's 136-bit inputs become 132.
+
+Ejection unit
+~~~~~~~~~~~~~
+
+The ejection buffer has 13 places: 12 entries and the ``noc_out`` register. A flit goes straight to the ``noc_out`` register when the buffer is empty. The room loop runs from the allocation in cycle ``A`` through the grant (``A+1``), the crossbar register (``A+2``), the ``noc_out`` register (``A+3``) and the registered return pulse (``A+4``), so the first flit's place can be used by an allocation in ``A+5``. A second packet is allocated in the cycle its predecessor's tail crosses. For back-to-back 9-flit packets that is ``A+9``, when the predecessor's first 5 places have come back, so ``D - 9 + 5 >= 9`` and ``D >= 13``. In general 4 places are always in flight and the longest packet needs 9, so ``D = 9 + 4 = 13`` carries one flit per cycle at ``noc_out`` for back-to-back packets of every length. With 12 places, 9-flit packets lose cycles. Under the bubble rule the buffer would have to hold two maximum packets and would still cap 2-flit packets at 40% (finding R3), which is why ejection is exempt.
+
+Injection unit
+~~~~~~~~~~~~~~
+
+Packets from ``noc_in`` enter a FIFO of ``INJ_FIFO_DEPTH`` flits. For each head the unit reads the destination's word in the injection SRAM, picks a candidate, stamps the head, and writes the word back with the sequence number incremented. The SRAM has no write mask, so every write replaces the candidates and the sequence number together. The injection unit is the only writer, and a firmware access is one more read-modify-write in the same pipeline.
+
+.. list-table:: Injection pipeline (cycle 0 is the ``noc_in`` transfer)
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+     - Work
+   * - 0
+     - IN
+     - Flit written into the FIFO
+   * - 1
+     - RD
+     - SRAM port arbitration, look-up read of the oldest head without a look-up
+   * - 2
+     - MG
+     - Read data merged with pending writes, candidate picked, stamp registers loaded, write-back queued
+   * - 3
+     - RC
+     - Route compute on the stamped head, request queued, write-back usually issued
+   * - 4
+     - SA
+     - Request presented, stamped head in the crossbar register
+   * - 5
+     - ST
+     - Grant, head on the crossbar
+   * - 6
+     - OUT
+     - Head at the link output pins
+
+The SRAM port serves, in order of priority, a pending firmware read, the oldest pending write, and a look-up read. A look-up read starts only when no write is pending and there is room for its request downstream. The pending-write queue has two entries, each a whole word. Every read is merged in its MG cycle with the youngest pending write to the same address, else the older one, else the SRAM data. Writes go to the SRAM in the order of their reads, so every read-modify-write ordered before a read is either in the SRAM or in the queue when that read merges. No sequence number is repeated or skipped, and no candidate write is lost (finding R2).
+
+A firmware access takes the port with priority, merges like a look-up, and completes 3 core cycles after its request. A ``CAND`` write stores the new candidates with the merged sequence number, and a ``SEQ`` write stores the new number with the merged candidates. The candidate is chosen by bits ``[1:0]`` of a 16-bit Fibonacci LFSR (taps 16, 14, 13 and 11, reset value ``0xace1``) that advances every core cycle.
+
+At one look-up and one write-back per packet, the port is busy in every cycle with back-to-back 2-flit packets, and 2 cycles in every ``L`` for ``L``-flit packets. Injection reaches one flit per cycle for every length from 2 to 9 with a FIFO of at least 6 flits. A FIFO of 5 gave 85.5% with 2-flit packets, and one of 4 gave 66.5% to 90%.
+
+Register block
+~~~~~~~~~~~~~~
+
+The front end on ``clk_reg`` captures a request and raises a request level. The core synchronizes it through two flops, copies the request fields (stable while the level is high), performs the access, and raises an answer level with the read data held in a core register. The front end synchronizes the answer, captures the data, and raises ``reg_ack``. A third level, ``busy``, runs from the core to the front end while an access is in the core, and the front end accepts a new request only when both ``busy`` and the answer are low on its side. Without it, a register-domain reset during a slow SRAM access would let a new request start while the old answer was still on its way, and the old answer would complete the new access with the wrong data. The two synchronizers of ``busy`` are not reset by the register-domain reset for the same reason.
+
+Pipeline and latency
+--------------------
+
+Latency counts from the cycle in which a head is valid at the input pins (for ``noc_in``, its transfer cycle) to the cycle in which it is valid at the output pins (for ``noc_out``, with ``noc_out_valid`` high). A head that finds its channel empty and its output free takes the bypass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Link input to link output
+     - ``noc_in`` to link output
+   * - 0
+     - head at the input pins
+     - transfer into the injection FIFO
+   * - 1
+     - port register, route compute
+     - look-up read of the injection SRAM
+   * - 2
+     - descriptor and head buffer
+     - merge and stamp
+   * - 3
+     - request register
+     - route compute, request queued
+   * - 4
+     - grant, head on the crossbar
+     - request register, head in the crossbar register
+   * - 5
+     - output register, head at the output pins
+     - grant, head on the crossbar
+   * - 6
+     -
+     - head at the output pins
+
+The ejection unit adds its ``noc_out`` register after the crossbar's output register. A head that finds its channel busy goes through the pair register and the SRAM, and leaves 1 to 2 cycles later than on the bypass, behind the flits ahead of it.
+
+.. list-table:: Uncontended header latency, from the bench's ``latency`` run
+   :header-rows: 1
+
+   * - From
+     - To a link output
+     - To ``noc_out``
+   * - a link input
+     - 5
+     - 6
+   * - ``noc_in``
+     - 6
+     - 7
+
+Every port pair is within the 10-cycle bound, with 3 to 5 cycles to spare. The allocation loop has no stage to spare by design, and a wire stage between the queues and the crossbar could still be bought from the spare cycles if the layout needs one.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk_core``
+     - 1.176 ns (850 MHz)
+     - everything but the register port front end
+   * - ``clk_reg``
+     - 10 ns (100 MHz)
+     - register port front end, asynchronous to ``clk_core``
+
+Each reset pin asserts two flops with an asynchronous clear in its own domain, which release synchronously, and one plain distribution register follows them. The logic uses the distributed reset synchronously, because the kit's scan flops have no asynchronous reset. The synchronizer flops stay out of the scan chains. The edge counts of the interface document follow from this chain: the distribution register falls one edge after the pin and the logic resets at the next edge (``F2``), and after the pin rises the synchronizer needs two edges and the distribution register one, so the logic runs from ``R4``.
+
+The crossings between the domains are the register block's three levels, each through a two-flop synchronizer, and the request fields and read data, which are held stable while the level that qualifies them is high.
+
+In ``shift`` mode both clocks run at 10 ns from the tester and ``scan_en`` is high. There are 16 scan chains. Chains 0 to 14 hold the ``clk_core`` flops, and chain 15 holds the ``clk_reg`` flops. Flops are swapped for scan flops after the floorplan and stitched by location after the first global placement. No chain ends on a synchronizer's first stage. Clock gates are the kit's ICG cell behind one wrapper, with the enable from the register bank's load condition and the test enable from ``scan_en``.
+
+Protocol models
+---------------
+
+Two Murphi models check the protocols before and beside the RTL. ``make model`` runs them with rumur, outside CI, in under a minute.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Size
+     - Checks
+     - States
+   * - ``messages.m``, slots counted
+     - 3-node ring, 2 channels, 3 slots per channel, packets of 1 and 2 flits
+     - slots conserved, no arrival at a full queue, no state where nothing moves, the network always drains
+     - 273,672
+   * - ``messages.m``, flits counted
+     - the same, entries on channel 0 only
+     - must fail: finds the deadlock of finding R1 in 13 steps
+     - 70,811 and more
+   * - ``pipeline.m``, allocator
+     - one output, 2 channels, 3 slots, 2-stage credit wire
+     - count plus slots in flight plus slots held equals the total, no class-2 grant on the last slot, no grant from a stale count
+     - 912
+   * - ``pipeline.m``, injection
+     - 2 destinations, 2-bit sequence numbers, 1-bit candidates
+     - stamps and firmware reads match the order of port wins, no number repeated or skipped, no candidate write lost, no pending-write overflow, firmware completes
+     - 22,592
+
+The message model takes a ring of three nodes because four did not finish in five minutes, and three slots because three is the smallest count that shows the deadlock when flits are counted. With two slots an entry needs an empty queue, and no deadlock exists. Injection and a turn into the ring share one rule, and the phase change takes two slots on channel 1. With slots counted, the model keeps no packet length, because no rule reads it.
+
+The message model leaves out order within a channel, which its whole-packet FIFO queues cannot break, the credit delay, which only lowers the sender's count and so cannot cause a deadlock or an overflow (the pipeline model covers the credit wire), the channel-1 ring, whose rules are those of channel 0, and a phase-0 packet ejected at an intermediate equal to its destination. The bench covers these. The pipeline model leaves out reset, the LFSR, the stamp register, the ejection room and the wavefront, whose collisions it takes as a free choice between the two channels.
+
+The injection model follows the RTL's stages rather than the plan's fixed write stage. Write-backs wait in a two-entry buffer behind firmware reads, and look-ups wait until the buffer is empty, so look-ups run at most once every two cycles, which is exactly the rate of back-to-back 2-flit packets. Forwarding takes the youngest pending word whole rather than merging fields, which is equivalent because every pending word was merged from a read that had already seen all earlier writes. The allocator model showed that the count, reduced one cycle after the grant, is safe only because a head is never a tail: with 1-flit packets a grant reads a stale count.
+
+A firmware access completes before its write-back reaches the SRAM, and forwarding covers the gap. A core reset in that gap of one or two cycles can drop an acknowledged write, which is why firmware rewrites the injection SRAM after a core reset.
+
+The counterexample of the flit-counting variant is kept in ``tests/cases/messages_flit_deadlock.trace``. Six entries and seven moves leave each channel-0 queue with 5 of its 6 flits full, every head a 2-flit packet, and 3 flits free in the ring where an entry needs 4. The bench's ``slots`` run replays the full-size form of this case with slots counted.
+
+Size
+----
+
+The first synthesis (SS corner, mixed threshold voltages, 1.176 ns) gave the following, with ``INJ_FIFO_DEPTH`` swept over the accepted range before it was set:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``INJ_FIFO_DEPTH``
+     - Synthesized cells
+     - Busiest output, workload run
+     - Self-addressed 2-flit stream
+   * - 4
+     - 48,449
+     - 83.7%
+     - 66.7%
+   * - 5
+     -
+     - 95.1%
+     - 85.8%
+   * - 6
+     - 48,748
+     - 100%
+     - 100%
+   * - 8
+     - 49,001
+     - 100%
+     - 100%
+
+``INJ_FIFO_DEPTH`` is 6, the smallest depth at which every output carries a flit in every cycle of the workload. Depths of 4 and 5 would come nearer the 50,000-cell estimate, but miss the throughput requirement. After scan insertion, taps and placement buffering the block holds about 55,000 standard cells, 10% over the estimate. The six link input units account for about 38,000 of them, mostly the 6-flit head buffers (1,588 flops per unit), which the SRAM's single port needs to sustain one flit in and one out per cycle. The design is neither padded nor cut to meet the estimate.
+
+Floorplan
+---------
+
+The outline, pin edges, macro placement and power grid are derived in the Abacus-RTR floorplan document. The first outline is 320 um by 160 um less its northeast quadrant, with a core of 36,345 um2. The first placement fills 56.7% of it (10,577 um2 of cells and taps and 10,039 um2 of macros), against the 46% that the requirements ask of the final outline. At 46% the same cells need a core of about 43,700 um2, which an outline of about 350 um by 175 um gives. The final outline is fixed at RTL freeze from the cell area after scan insertion.
+
+Timing budgets
+--------------
+
+The period is 1.176 ns with 35 ps of setup uncertainty and 5% OCV on cells and nets, and 10% on the SRAMs, whose Liberty views are typical only. The one-cycle paths of the plan, at SS after placement with ideal clocks (``make paths``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Planned use of 1,176 ps
+     - Worst slack after placement
+     - Worst path
+   * - request to registered grant
+     - 910 ps
+     - +177 ps
+     - ``u_in_yp`` last flag to ``u_alloc`` input state
+   * - grant to crossbar output register
+     - 550 ps
+     - +165 ps
+     - ``u_in_zn`` sending channel to ``u_xbar`` output 3
+   * - to SRAM read enable and address
+     - 600 ps
+     - +294 ps
+     - ``u_in_xp`` port channel bit to its SRAM address
+   * - SRAM read data onward
+     - 750 ps
+     - +243 ps
+     - injection SRAM data to the pending-write word
+   * - every ``clk_core`` path
+     -
+     - +112 ps
+     - injection look-up address to the pending-write word
+
+Port paths count from the mean clock arrival at the registers, so the insertion delay cancels once the tree is built. The link inputs arrive 530 ps and the link outputs leave 470 ps before the edge, and the local port has 420 ps each way. After placement the worst input path has +227 ps and the worst output path +215 ps. The SRAM inputs need 63 ps of hold at the fast corner (50 ps derated by 10%, and 8 ps of uncertainty), which is repaired after the clock tree, and the SRAM clock pins hang on the register tree.
+
+Layers and manufacturability rules
+----------------------------------
+
+Signals route on M1 to M7, and M8 and M9 carry only power. ``scripts/manufacturing_rules.py`` reads the installed kit and writes three rules, each of which only tightens it:
+
+- Every fourth M7 track, counted from the die origin on the kit's M7 grid (offset 0.016 um, pitch 0.064 um), is reserved for the chip's long-haul wiring. The tracks become routing obstructions on M7, and the M7 power straps stand between them.
+- Clock wiring from the root to the last buffer ahead of each leaf cluster runs on M6 and M7, apart from vias and pin access.
+- Cells of the AOI, OAI and adder families whose LEF has six or more pins, supply pins included, get one site of padding on each side, which only physical cells may fill.
+
+Static IR drop is at most 3% per rail, with 4 mW for each queue SRAM and 1.5 mW for the injection SRAM. Power enters from bumps at a 50 um pitch for each rail, with the rails offset by 25 um.
+
+Verification
+------------
+
+The testbench (``tb/``) is written from the interface document and runs under the sign-off command's simulator. Its ``workload`` run is the full-rate permutation that gives the throughput figure and the activity for power, and its ``latency`` run gives the worst header latency over all 49 port pairs. The reference model (``model/abacus_model.py``) covers routing, stamping, slots and bubble classes, with tests worked from this document. Each unit has its own bench under ``tb/unit``. The protocol models are described above.
