@@ -120,8 +120,7 @@ package abacus_bench_pkg;
     int dn_due_count [6][2];
     int dn_heads [6][2];
     int dn_credits [6][2];
-    bit dn_credit_now [6][2];
-    bit dn_credit_last [6][2];
+    logic [CREDIT_SLACK-1:0] dn_credit_recent [6][2];
 
     // local port
     int inject_mode = GEN_OFF;
@@ -354,10 +353,8 @@ package abacus_bench_pkg;
         if (fair_run > fair_longest) fair_longest = fair_run;
       end
       if (port != PORT_LOCAL) begin
-        // a slot returned on the pins counts for heads seen from two cycles later on
         need = packets[id].class2 ? 2 : 1;
-        available = SLOTS - dn_heads[port][vc] + dn_credits[port][vc] - dn_credit_now[port][vc]
-                    - dn_credit_last[port][vc];
+        available = SLOTS - dn_heads[port][vc] + dn_credits[port][vc] - $countones(dn_credit_recent[port][vc]);
         if (available < 1)
           fail($sformatf("overflow: packet %0d sent on %s vc %0d with %0d free slots", id, port_name(port), vc,
                          available));
@@ -457,8 +454,7 @@ package abacus_bench_pkg;
           dn_due_count[i][v] = 0;
           dn_heads[i][v] = 0;
           dn_credits[i][v] = 0;
-          dn_credit_now[i][v] = 1'b0;
-          dn_credit_last[i][v] = 1'b0;
+          dn_credit_recent[i][v] = '0;
         end
         drop_expect[i] = 0;
       end
@@ -741,8 +737,7 @@ package abacus_bench_pkg;
       logic [1:0] bits;
       bits = 2'b00;
       for (int v = 0; v < 2; v++) begin
-        dn_credit_last[port][v] = dn_credit_now[port][v];
-        dn_credit_now[port][v] = 1'b0;
+        dn_credit_recent[port][v] = dn_credit_recent[port][v] << 1;
         if (dn_hold_rate > 0 && chance(dn_hold_rate / 20)) dn_hold[port][v] = !dn_hold[port][v];
         if ((!dn_hold[port][v] || dn_release[port][v] > 0) && dn_due_count[port][v] > 0
             && dn_due[port][v][dn_due_first[port][v]] <= cycle + 1) begin
@@ -750,7 +745,7 @@ package abacus_bench_pkg;
           dn_due_first[port][v] = (dn_due_first[port][v] + 1) % 16;
           dn_due_count[port][v]--;
           bits[v] = 1'b1;
-          dn_credit_now[port][v] = 1'b1;
+          dn_credit_recent[port][v][0] = 1'b1;
           dn_credits[port][v]++;
         end
       end
@@ -1167,8 +1162,7 @@ package abacus_bench_pkg;
           dn_due_count[i][v] = 0;
           dn_heads[i][v] = 0;
           dn_credits[i][v] = 0;
-          dn_credit_now[i][v] = 1'b0;
-          dn_credit_last[i][v] = 1'b0;
+          dn_credit_recent[i][v] = '0;
         end
       end
       noc_in_data = '0;

@@ -365,7 +365,14 @@ module abacus_rtr_tb;
     b.inject_rate = 1000;
     b.noc_out_ready_rate = 1000;
 
-    wait_cycles(600);
+    // Every neighbor holds its slots at first, so the window starts with full input queues. Input
+    // and output rates are then equal, so a queue that cannot pass one flit per cycle stays behind.
+    for (int i = 0; i < 6; i++)
+      for (int v = 0; v < 2; v++) b.dn_hold[i][v] = 1'b1;
+    wait_cycles(200);
+    for (int i = 0; i < 6; i++)
+      for (int v = 0; v < 2; v++) b.dn_hold[i][v] = 1'b0;
+    wait_cycles(400);
     b.measuring = 1'b1;
     wait_cycles(3000);
     b.measuring = 1'b0;
@@ -374,6 +381,7 @@ module abacus_rtr_tb;
       share = 100.0 * real'(b.busy[port]) / real'(b.measured_cycles);
       $display("output %s busy %.2f%% of %0d cycles", port_name(port), share, b.measured_cycles);
       if (share < lowest) lowest = share;
+      if (share < 95.0) b.fail($sformatf("output %s busy on %.2f%% of cycles, below 95%%", port_name(port), share));
     end
     $display("FIGURE output_busy_min_pct %.2f", lowest);
 
@@ -507,6 +515,8 @@ module abacus_rtr_tb;
   endtask
 
   // free slots brought to exactly 2, 1 and 0 on one output and channel
+  // This replays tests/cases/messages_flit_deadlock.trace at full size. Six 2-flit packets hold six
+  // slots but only 12 of the 63 flits downstream, so a count in flits would still see room.
   task automatic threshold_case(input int port, input int vc, input int straight_in, input int turn_in,
                                 input bit turn_change, input int side_out, input logic [7:0] inject_dest);
     int straight [8];
@@ -520,9 +530,9 @@ module abacus_rtr_tb;
     b.dn_hold[port][vc] = 1'b1;
     b.dn_release[port][vc] = 0;
 
-    // six packets that continue leave one slot
+    // six 2-flit packets that continue leave one slot
     for (int n = 0; n < 6; n++) begin
-      straight[n] = b.create_link_packet(straight_in, vc, port, 1'b0, (n % 2 == 0) ? 0 : 7);
+      straight[n] = b.create_link_packet(straight_in, vc, port, 1'b0, 0);
       b.script_link(straight_in, straight[n]);
     end
     for (int n = 0; n < 6; n++) wait_delivered(straight[n], 400, {where, " six packets with free slots"});
@@ -663,6 +673,22 @@ module abacus_rtr_tb;
     reg_expect(ADDR_SEQ + 16'(other), 32'h00001234);
     for (int i = 0; i < 6; i++) reg_expect(ADDR_DROP + 16'(i), 32'h0);
 
+    // walking ones and zeros through CAND and SEQ, then the candidates that packets take
+    for (int k = 0; k < 64; k++) begin
+      value = (k < 32) ? 32'h1 << k : ~(32'h1 << (k - 32));
+      reg_op(1'b1, ADDR_CAND + 16'(dest), value);
+      reg_expect(ADDR_CAND + 16'(dest), value);
+    end
+    reg_expect(ADDR_SEQ + 16'(dest), 32'h0000beef);
+    for (int k = 0; k < 32; k++) begin
+      seq = (k < 16) ? 16'h1 << k : ~(16'h1 << (k - 16));
+      reg_op(1'b1, ADDR_SEQ + 16'(dest), {16'(b.rand32()), seq});
+      reg_expect(ADDR_SEQ + 16'(dest), {16'h0, seq});
+    end
+    reg_expect(ADDR_CAND + 16'(dest), 32'h7fffffff);
+    check_candidate_choice(8, spread_candidates());
+    check_candidate_choice(8, ~spread_candidates());
+
     // headless flits, some beside an open packet on the other channel
     for (int i = 0; i < 6; i++) begin
       b.up_interleave[i] = 1'b1;
@@ -710,6 +736,49 @@ module abacus_rtr_tb;
 
     b.check_seq_reads();
   endtask
+
+  // candidate of an isolated head, from the register's reset value and the transfer edge
+  function automatic int predicted_candidate(input int id);
+    logic [15:0] state;
+    state = lfsr_after(b.packets[id].in_cycle - b.core_r1_cycle - 1);
+    return int'(state[1:0]);
+  endfunction
+
+  task automatic check_inter(input int id, input logic [31:0] candidates, input string what);
+    logic [7:0] expected;
+    expected = candidates[8 * predicted_candidate(id) +: 8];
+    if (b.packets[id].inter !== expected)
+      b.fail($sformatf("%s: packet %0d accepted %0d cycles after R1 has inter %h, expected %h", what, id,
+                       b.packets[id].in_cycle - b.core_r1_cycle, b.packets[id].inter, expected));
+  endtask
+
+  // single packets into an empty injection FIFO at spread edges, until each candidate was due
+  task automatic check_candidate_choice(input int count, input logic [31:0] candidates);
+    logic [7:0] dest;
+    bit [3:0] due;
+    int id;
+    int n;
+    dest = target_for(b.node_model, PORT_YP, b.rand32());
+    setup_dest(dest, candidates);
+    due = '0;
+    n = 0;
+    while ((n < count || due != 4'hf) && n < 64) begin
+      wait_cycles(b.urange(0, 40));
+      id = b.create_injected_packet(dest, b.urange(0, 7));
+      b.script_inject(id);
+      wait_delivered(id, 300, "isolated injection");
+      check_inter(id, candidates, "candidate choice");
+      due[predicted_candidate(id)] = 1'b1;
+      n++;
+    end
+    if (due != 4'hf) b.fail($sformatf("candidates due in %0d isolated packets: %b", n, due));
+  endtask
+
+  // four distinct intermediates that leave on different outputs
+  function automatic logic [31:0] spread_candidates();
+    return {b.node_model, target_for(b.node_model, PORT_XN, b.rand32()), target_for(b.node_model, PORT_ZP, b.rand32()),
+            target_for(b.node_model, PORT_YN, b.rand32())};
+  endfunction
 
   // core reset in mid-traffic, with transfers offered in the first accepted cycles
   task automatic run_core_reset();
@@ -776,6 +845,9 @@ module abacus_rtr_tb;
     reg_expect(ADDR_NODE, 32'h0);
     b.dn_hold[PORT_ZP][1] = 1'b0;
     drain(1000);
+    check_inter(injected, b.cand_value[b.inject_dest(1)][b.cand_count[b.inject_dest(1)] - 1], "head accepted at R5");
+    write_node(8'h6b);
+    check_candidate_choice(12, spread_candidates());
 
     // traffic again, then a short reset under load
     write_node(8'h6b);
@@ -791,6 +863,7 @@ module abacus_rtr_tb;
     drain(1000);
     check_drops();
     write_node(8'h6b);
+    check_candidate_choice(12, spread_candidates());
     start_random_traffic(600);
     wait_cycles(500);
     drain(2000);

@@ -19,7 +19,10 @@ package abacus_tb_pkg;
   localparam int SLOTS = 7;
 
   // cycles from a packet's tail at a link output to its slot return
-  localparam int NEIGHBOR_SLOT_DELAY = 6;
+  localparam int NEIGHBOR_SLOT_DELAY = 5;
+
+  // a slot returned at the pins in cycle c counts for heads at the pins from c+4 on
+  localparam int CREDIT_SLACK = 4;
 
   // cycles from a tail at an output to its slot return at the input, generous
   localparam int SLOT_RETURN_LIMIT = 64;
@@ -37,6 +40,8 @@ package abacus_tb_pkg;
   localparam int LEN_MIXED = 1;
   localparam int LEN_SHORT = 2;
   localparam int LEN_FIXED = 3;
+
+  localparam logic [15:0] LFSR_RESET = 16'hace1;
 
   localparam logic [15:0] ADDR_NODE = 16'h0000;
   localparam logic [15:0] ADDR_DROP = 16'h0010;
@@ -145,6 +150,15 @@ package abacus_tb_pkg;
     if (in_port == PORT_LOCAL || out_port == PORT_LOCAL) return 1'b1;
     if (out_port == in_port) return 1'b0;
     return (out_port / 2) >= (in_port / 2);
+  endfunction
+
+  // candidate register after a number of shifts from its reset value
+  function automatic logic [15:0] lfsr_after(input longint shifts);
+    /* verilator no_inline_task */
+    logic [15:0] state;
+    state = LFSR_RESET;
+    for (longint k = 0; k < shifts; k++) state = {state[14:0], state[15] ^ state[13] ^ state[12] ^ state[10]};
+    return state;
   endfunction
 
   function automatic logic [63:0] mix64(input logic [63:0] value);
