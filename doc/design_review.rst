@@ -52,3 +52,43 @@ The plan of record was reviewed before design work, by readers who had only the 
      - minor
      - The plan states 63 ps and counts the hold cells in the area budget. The SRAM clock pins stay on the register tree.
      - Hold slack at FF in the full sign-off run, and the hold cell count recorded in ``runs/`` once the clock tree is built.
+
+Findings during design
+----------------------
+
+The protocol models and the unit benches found the following while the RTL was written. The plan was changed as stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - With the bubble counted in flits, a 3-node ring whose queues each hold 5 of 6 flits, every head a 2-flit packet needing 2, has 3 flits free and no move.
+     - serious
+     - None needed beyond R1: slots are counted, and the same model passes with slots.
+     - ``model/messages.m`` (flit-counting variant must fail, trace in ``tests/cases/messages_flit_deadlock.trace``); bench run ``slots`` replays the case at the router's size.
+   * - D2
+     - The allocator's leading diagonal moved every cycle. Two inputs sending back-to-back 7-flit packets to one output met it at the same place at every tail, and one input won 29 times in a row, 214 in the full bench.
+     - serious
+     - The diagonal moves only in a cycle with a grant.
+     - Unit bench ``tb/unit/alloc_tb.sv`` (no lock-out with 7-flit packets); bench run ``slots`` (longest run of packets from one input).
+   * - D3
+     - A register-domain reset while the core waits for the injection SRAM lets a new request start at ``R4``, and the old access's answer then completes the new one with the wrong data.
+     - serious
+     - A third level, ``busy``, runs from the core to the front end, which accepts a request only when ``busy`` and the answer are both low. Its synchronizers are not reset by the register-domain reset.
+     - Unit bench ``tb/unit/reg_block_tb.sv`` (register reset at ten offsets with a slow SRAM); bench run ``reg_reset``.
+   * - D4
+     - A firmware access completes before its write-back reaches the injection SRAM. A core reset in that gap of one or two cycles drops an acknowledged write.
+     - minor
+     - The core reset is a link reset, and firmware writes ``CAND`` and ``SEQ`` again after it, as the interface document states.
+     - ``model/pipeline.m`` shows the gap; no bench run, since the outcome after such a reset is left to firmware.
+   * - D5
+     - A 4-flit injection FIFO reaches 83.7% at the busiest output of the workload and 66.7% on a self-addressed 2-flit stream.
+     - serious
+     - ``INJ_FIFO_DEPTH`` stays at 8. Six is the smallest depth that carries every length at full rate, and 8 keeps two flits of margin and a quick equivalence proof.
+     - Bench run ``workload`` (fails under 95%) and ``eject``.

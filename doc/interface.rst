@@ -222,7 +222,7 @@ The first flit transferred on ``noc_in`` after reset is a head, and the flit aft
 - ``inter`` is candidate ``c`` of ``CAND[dest]``, where ``c`` is bits ``[1:0]`` of a 16-bit linear feedback shift register. The register holds ``0xace1`` while the core is in reset, and from edge ``R4`` on it shifts left at every ``clk_core`` edge, taking bit 15 XOR bit 13 XOR bit 12 XOR bit 10 into bit 0. A head transferred at edge ``T`` into an empty injection FIFO, with no register access and no other packet in the look-up, uses the register's value after edge ``T+1``. Under load the look-up may come later, and every candidate is used.
 - ``seq`` is the value of ``SEQ[dest]``, which is then incremented by one, modulo 2^16. The packets for one destination carry consecutive numbers in the order in which they were accepted at ``noc_in``.
 
-The injection FIFO holds 6 flits (``INJ_FIFO_DEPTH``).
+The injection FIFO holds 8 flits (``INJ_FIFO_DEPTH``).
 
 Ejection
 ~~~~~~~~

@@ -302,7 +302,7 @@ The first synthesis (SS corner, mixed threshold voltages, 1.176 ns) gave the fol
      - 100%
      - 100%
 
-``INJ_FIFO_DEPTH`` is 6, the smallest depth at which every output carries a flit in every cycle of the workload. Depths of 4 and 5 would come nearer the 50,000-cell estimate, but miss the throughput requirement. After scan insertion, taps and placement buffering the block holds about 55,000 standard cells, 10% over the estimate. The six link input units account for about 38,000 of them, mostly the 6-flit head buffers (1,588 flops per unit), which the SRAM's single port needs to sustain one flit in and one out per cycle. The design is neither padded nor cut to meet the estimate.
+``INJ_FIFO_DEPTH`` stays at 8. Depths of 4 and 5 would come nearer the 50,000-cell estimate, but miss the throughput requirement. Depth 6 is the smallest that carries every length at full rate and saves 253 cells (0.5%), but it leaves two pointer values unreachable, and the equivalence proof of the placed netlist had not finished after 17 minutes of its 30-minute budget, against 20 seconds at depth 8. Eight keeps two flits of margin over the throughput limit and a proof that CI can run at every landing. After scan insertion, taps and placement buffering the block holds about 55,000 standard cells, 10% over the estimate. The six link input units account for about 38,000 of them, mostly the 6-flit head buffers (1,588 flops per unit), which the SRAM's single port needs to sustain one flit in and one out per cycle. The design is neither padded nor cut to meet the estimate.
 
 Floorplan
 ---------

@@ -1,7 +1,7 @@
 module abacus_rtr
   import abacus_pkg::*;
 #(
-  parameter int INJ_FIFO_DEPTH = 6
+  parameter int INJ_FIFO_DEPTH = 8
 ) (
   input  logic         clk_core,
   input  logic         clk_reg,
