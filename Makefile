@@ -9,6 +9,8 @@ RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("d
 -include model/model.mk
 -include tb/bench.mk
 include tools/tools.mk
+-include flow/backend.mk
+-include scripts/checks.mk
 
 SYNTH_DIR = $(BUILD)/synth
 RULES_DIR = $(BUILD)/rules

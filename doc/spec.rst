@@ -312,7 +312,7 @@ The outline, pin edges, macro placement and power grid are derived in the Abacus
 Timing budgets
 --------------
 
-The period is 1.176 ns with 35 ps of setup uncertainty and 5% OCV on cells and nets, and 10% on the SRAMs, whose Liberty views are typical only. The one-cycle paths of the plan, at SS after placement with ideal clocks (``make paths``):
+The period is 1.176 ns with 35 ps of setup uncertainty and 5% OCV on cells and nets, and 10% on the SRAMs, whose Liberty views are typical only. The one-cycle paths of the plan, at SS after placement with ideal clocks (``make paths`` on commit ``2fbe7d3``):
 
 .. list-table::
    :header-rows: 1
@@ -323,26 +323,26 @@ The period is 1.176 ns with 35 ps of setup uncertainty and 5% OCV on cells and n
      - Worst path
    * - request to registered grant
      - 910 ps
-     - +177 ps
-     - ``u_in_yp`` last flag to ``u_alloc`` input state
+     - +192 ps
+     - ``u_in_yn`` request length to ``u_alloc`` input state
    * - grant to crossbar output register
      - 550 ps
-     - +165 ps
-     - ``u_in_zn`` sending channel to ``u_xbar`` output 3
+     - +128 ps
+     - ``u_in_xn`` head-buffer pointer to ``u_xbar`` output 2
    * - to SRAM read enable and address
      - 600 ps
-     - +294 ps
-     - ``u_in_xp`` port channel bit to its SRAM address
+     - +211 ps
+     - ``u_in_xp`` queue count to its SRAM address
    * - SRAM read data onward
      - 750 ps
-     - +243 ps
+     - +356 ps
      - injection SRAM data to the pending-write word
    * - every ``clk_core`` path
      -
-     - +112 ps
-     - injection look-up address to the pending-write word
+     - +128 ps
+     - the grant-to-crossbar path above
 
-Port paths count from the mean clock arrival at the registers, so the insertion delay cancels once the tree is built. The link inputs arrive 530 ps and the link outputs leave 470 ps before the edge, and the local port has 420 ps each way. After placement the worst input path has +227 ps and the worst output path +215 ps. The SRAM inputs need 63 ps of hold at the fast corner (50 ps derated by 10%, and 8 ps of uncertainty), which is repaired after the clock tree, and the SRAM clock pins hang on the register tree.
+Port paths count from the mean clock arrival at the registers, so the insertion delay cancels once the tree is built. The link inputs arrive 530 ps and the link outputs leave 470 ps before the edge, and the local port has 420 ps each way. After placement the worst input path has +211 ps and the worst output path +215 ps. The SRAM inputs need 63 ps of hold at the fast corner (50 ps derated by 10%, and 8 ps of uncertainty), which is repaired after the clock tree, and the SRAM clock pins hang on the register tree.
 
 Layers and manufacturability rules
 ----------------------------------
