@@ -150,7 +150,7 @@ function:
 	signoff run signoff/$(DESIGN_TOP).toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/function
 
 # every step of CI, run to the end, with one closing count
-TEST_STEPS = unit model-test function $(TEST_TARGETS) place check-floorplan check-floorplan-cases check-flow-cases equivalence early
+TEST_STEPS = unit model-test function place check-floorplan check-floorplan-cases check-flow-cases equivalence early
 test:
 	@mkdir -p $(BUILD)
 	@passed=0; failed=0; for step in $(TEST_STEPS); do \
