@@ -58,3 +58,7 @@ endef
 empty =
 space = $(empty) $(empty)
 comma = ,
+
+# four-state simulation of a bench, from unknown registers, with the kit's cell models taken without their timing
+SIMULATOR = poppy
+four_state_sim = $(SIMULATOR) sim -nospecify --seed 1 --threads 1 --top $(1)
