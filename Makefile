@@ -3,6 +3,7 @@ BUILD ?= build/$(DESIGN_TOP)
 CPU_SET ?= 0-7
 PLACE_DENSITY ?= 0.60
 PYTHON ?= python3
+.DEFAULT_GOAL := all
 
 RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"] or []))' 2>/dev/null)
 
