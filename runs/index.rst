@@ -28,3 +28,14 @@ Each row is one run of the flow. Setup slack is at SS with 5% OCV, 10% on the SR
      - 55,382
      - 10,577
      - 56.7%
+   * - first sign-off (record: first sign-off)
+     - ``2fbe7d3`` and the back end
+     - GDS, whole sign-off
+     - +136.8
+     - 0
+     - +5.1
+     - 0
+     - 4
+     - 71,626
+     - 12,076, taps aside
+     - about 61%

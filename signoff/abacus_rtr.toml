@@ -3,7 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/abacus_rtr/synth/synth.v"
-def = "build/abacus_rtr/layout/final.def"
+def = "build/abacus_rtr/final/final.def"
+gds = "build/abacus_rtr/final/final.gds"
 
 [[mode]]
 name = "func"
