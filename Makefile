@@ -24,7 +24,7 @@ export RULES_TCL = $(RULES_DIR)/rules.tcl
 export PLACE_DENSITY
 
 .PHONY: all synth rules floorplan scan global-place stitch place paths picture check-floorplan check-floorplan-cases check-flow-cases \
-        equivalence early ci test unit model-test function clean-layout FORCE
+        equivalence early ci test unit model-test function signoff clean-layout FORCE
 
 all: place
 
@@ -149,6 +149,11 @@ model-test:
 SIGNOFF_JOBS ?= 8
 function:
 	signoff run signoff/$(DESIGN_TOP).toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/function
+
+# the whole sign-off: every stage to the GDS, the sign-off command, and the project's own checks
+signoff: gds
+	@status=0; $(MAKE) --no-print-directory signoff-full || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; exit $$status
 
 # every step of CI, run to the end, with one closing count
 TEST_STEPS = unit model-test function place check-floorplan check-floorplan-cases check-flow-cases equivalence early

@@ -51,7 +51,7 @@ The plan of record was reviewed before design work, by readers who had only the 
      - The SRAM's 50 ps hold, derated by 10% and with 8 ps of uncertainty, is 63 ps, against 35 to 43 ps from a scan flop at FF. About 1,700 hold cells are needed on the 1,658 SRAM inputs and were not budgeted.
      - minor
      - The plan states 63 ps and counts the hold cells in the area budget. The SRAM clock pins stay on the register tree.
-     - Hold slack at FF in the full sign-off run, and the hold cell count recorded in ``runs/`` once the clock tree is built.
+     - Hold slack in the whole sign-off run (+5.1 ps at FF, +4.8 ps at SS), and the hold cell count in runs/2026-12-20-first-signoff.rst: 7,827 buffers on 4,114 endpoints, of which only 121 are SRAM inputs. Most sit behind the input ports, whose minimum delay of 0 counts from the mean clock arrival, so the area budget's 1,700 was too low.
 
 Findings during design
 ----------------------
