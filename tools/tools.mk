@@ -32,6 +32,9 @@ layout_command = taskset -c $(CPU_SET) $(ROUTER) -exit -no_init
 
 KIT_TRACKS = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
+# settings of the router's own, sourced by the stages that route
+export ROUTE_HOOK = tools/route_hook.tcl
+
 # a stage fails on an sdc object that matches nothing, besides its own errors
 unmatched_constraints = grep -H -E "WARNING STA-[0-9]+\] .* not found" $(1)
 
