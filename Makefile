@@ -96,8 +96,10 @@ picture: $(LAYOUT_DIR)/placed.odb
 check_floorplan = $(PYTHON) scripts/check_floorplan.py --pins flow/pins.order --floorplan flow/floorplan.tcl \
     --rules $(RULES_DIR)/rules.json --lef $(TECH_LEF) $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEFS))
 
+# the frozen outline gives 46% with the cells after scan insertion; placement repair adds a little
 check-floorplan: $(LAYOUT_DIR)/placed.odb
-	$(check_floorplan) --settings flow/global_place.tcl --def $(LAYOUT_DIR)/placed.def --stitched
+	$(check_floorplan) --settings flow/global_place.tcl --def $(LAYOUT_DIR)/stitch.def --utilization-only --utilization 45 47
+	$(check_floorplan) --settings flow/global_place.tcl --def $(LAYOUT_DIR)/placed.def --stitched --utilization 44 52
 
 # each bad case must be caught
 check-floorplan-cases: $(LAYOUT_DIR)/placed.odb

@@ -1,8 +1,8 @@
 Floorplan
 =========
 
-The block is an L-shaped die of 320 um by 160 um, less its northeast quadrant
-of 160 um by 80 um, where the collective engine sits. The die origin is the
+The block is an L-shaped die of 354 um by 177 um, less its northeast quadrant
+of 177 um by 88.5 um, where the collective engine sits. The die origin is the
 southwest corner. The core lies 2.16 um inside every edge of the die, which is
 8 rows and 40 sites, so that the rows and sites of the kit start on the die's
 grid. The notch is kept empty of every block shape: it has a placement
@@ -20,31 +20,33 @@ Areas
 
    * - Item
      - Area (um2)
-   * - L-shaped die, 320 x 160 less 160 x 80
-     - 38,400
+   * - L-shaped die, 354 x 177 less 177 x 88.5
+     - 46,994
    * - L-shaped core, 2.16 um inside the die
-     - 36,345
+     - 44,718
    * - six fakeram7_64x256, 33.25 x 46.8 um each
      - 9,337
    * - one fakeram_256x64, 16.72 x 42 um
      - 702
    * - macros in all
      - 10,039
+   * - standard cells and taps after scan insertion
+     - 10,577
 
 Utilization counts the standard cells after scan insertion, the taps and the
-macros over the L-shaped core. At the starting target of 46%, the core holds
-16,719 um2, which leaves 6,680 um2 for standard cells beside the macros.
+macros over the L-shaped core. The outline is derived from it at the RTL
+freeze. The frozen RTL synthesizes to 48,994 standard cells, and after the
+scan swap, chain stitching and 5,858 taps the cells cover 10,577 um2. With the
+macros that is 20,616 um2, so 46% utilization needs an L-shaped core of
+44,817 um2. An outline in the proportions of the plan (a 2:1 rectangle less
+its northeast quadrant) with a width W has a core of about
+0.375 W\ :sup:`2` - 6.48 W + 19 um2, which gives W = 354.4 um. The die is
+rounded to 354 um by 177 um, whose core of 44,718 um2 holds the same cells at
+46.1%. The first outline of 320 um by 160 um (core 36,345 um2) gave 56.7%.
 
-The RTL of the first layout synthesizes to about 49,000 cells with 18,500
-registers and 8,380 um2 of cell area. The scan swap adds 0.073 um2 for each
-flop (SDFHx1 is 1.35 um wide, DFFHQNx1 1.08 um), which is 1,350 um2, and the
-taps add 150 um2. This gives 9,880 um2 of cells and 55% utilization before
-placement, and placement buffering takes it to 57%. The first outline is
-therefore too small for this RTL. An outline of 350 um by 175 um with the same
-proportions has a core of 43,690 um2, on which the same cells and macros give
-46%. The final outline is fixed from these figures at RTL freeze, and the
-figures here are estimates until then. Until that freeze the floorplan check
-accepts a placed utilization from 38% to 62%.
+The floorplan check holds the stitched design to 45% to 47% and the placed
+design, with the buffers of placement repair, to 44% to 52%. The clock tree
+and hold repair add about three points more by the final placement.
 
 Macros
 ------
@@ -55,10 +57,11 @@ The four X and Y queue SRAMs stand in a row along the south arm, 8.1 um (30
 rows) in from the south edge, behind the port registers of their own link.
 The crossbar and switch allocator belong between xp and yn, near 0.4 of the
 width and 0.3 of the height, so the X and Y queue SRAMs face their pins
-toward that gap. Placement is not fenced. With the first RTL, global
+toward that gap. Placement is not fenced. On the first outline, global
 placement put the crossbar's registers around (135, 68) um and the
-allocator's around (108, 91) um, higher than planned. The
-Z queue SRAMs stand along the west edge, 8 um in, one in each arm, with their
+allocator's around (108, 91) um, higher than planned. The macro positions of
+the first outline were scaled by 354/320 and put on the site and row grid.
+The Z queue SRAMs stand along the west edge, 8.1 um in, one in each arm, with their
 pins facing east into their own units. The injection SRAM stands in the west
 arm beside the notch's west edge, with its pins facing the injection unit and
 the local input pins at the inner corner.
@@ -73,37 +76,37 @@ the local input pins at the inner corner.
      - Pins face
    * - xn
      - fakeram7_64x256
-     - (48.0, 8.1)
+     - (53.082, 8.1)
      - MY
      - east
    * - xp
      - fakeram7_64x256
-     - (96.0, 8.1)
+     - (106.218, 8.1)
      - MY
      - east, the crossbar
    * - yn
      - fakeram7_64x256
-     - (166.0, 8.1)
+     - (183.654, 8.1)
      - R0
      - west, the crossbar
    * - yp
      - fakeram7_64x256
-     - (246.0, 8.1)
+     - (272.16, 8.1)
      - R0
      - west
    * - zn
      - fakeram7_64x256
-     - (8.0, 21.6)
+     - (8.1, 23.76)
      - MY
      - east
    * - zp
      - fakeram7_64x256
-     - (8.0, 99.9)
+     - (8.1, 110.43)
      - MY
      - east
    * - injection
      - fakeram_256x64
-     - (128.0, 99.9)
+     - (141.588, 110.43)
      - MY
      - east, the notch's west edge
 
@@ -129,30 +132,30 @@ and M6) serve the west edge and the notch's west edge.
      - Pins
      - Step (um)
    * - south
-     - x 0 to 80, 80 to 160, 160 to 240, 240 to 320
+     - x 0 to 88.5, 88.5 to 177, 177 to 265.5, 265.5 to 354
      - ``link_xn_*``, ``link_xp_*``, ``link_yn_*``, ``link_yp_*``
      - 268 each
-     - 0.291
+     - 0.323
    * - west
-     - y 0 to 80, 80 to 160
+     - y 0 to 88.5, 88.5 to 177
      - ``link_zn_*``, ``link_zp_*``
      - 268 each
-     - 0.291
-   * - notch, west inner edge (x = 160)
-     - y 80 to 130
+     - 0.323
+   * - notch, west inner edge (x = 177)
+     - y 88.5 to 143.5
      - ``noc_in_*``
      - 130
-     - 0.369
-   * - notch, south inner edge (y = 80)
-     - x 160 to 210
+     - 0.408
+   * - notch, south inner edge (y = 88.5)
+     - x 177 to 232
      - ``noc_out_*``
      - 130
-     - 0.369
-   * - west arm, north edge (y = 160)
-     - x 0 to 160
+     - 0.408
+   * - west arm, north edge (y = 177)
+     - x 0 to 177
      - ``reg_*``, clocks, resets, scan
      - 120
-     - 1.317
+     - 1.458
 
 Each link's input and output bundles share one segment, with the inputs
 first.

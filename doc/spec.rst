@@ -307,7 +307,7 @@ The first synthesis (SS corner, mixed threshold voltages, 1.176 ns) gave the fol
 Floorplan
 ---------
 
-The outline, pin edges, macro placement and power grid are derived in the Abacus-RTR floorplan document. The first outline is 320 um by 160 um less its northeast quadrant, with a core of 36,345 um2. The first placement fills 56.7% of it (10,577 um2 of cells and taps and 10,039 um2 of macros), against the 46% that the requirements ask of the final outline. At 46% the same cells need a core of about 43,700 um2, which an outline of about 350 um by 175 um gives. The final outline is fixed at RTL freeze from the cell area after scan insertion.
+The outline, pin edges, macro placement and power grid are derived in the Abacus-RTR floorplan document. The outline is frozen with the RTL at 354 um by 177 um less its northeast quadrant of 177 um by 88.5 um, a die area of 46,994 um2 and an L-shaped core of 44,718 um2. On it the standard cells after scan insertion (10,577 um2 with the taps) and the macros (10,039 um2) fill 46.1% of the core, against the 46% starting utilization of the requirements. This outline is a goal of the block beside the locked limits. The first outline of 320 um by 160 um gave 56.7%.
 
 Timing budgets
 --------------

@@ -6,7 +6,7 @@ export FINAL_DIR = $(final)
 FAST_LIBS = $(subst _SS_,_FF_,$(strip $(slow_libs))) $(MACRO_LIBS)
 export FAST_LIBS
 
-backend_common = $(layout_common) flow/corners.tcl "=$(FAST_LIBS)"
+backend_common = $(layout_common) flow/corners.tcl $(ROUTE_HOOK) "=$(FAST_LIBS)"
 
 # clock tree, routing and the final database, each restarted only when the content of its inputs changes
 $(layout)/cts.stamp: $(layout)/placed.odb FORCE
@@ -17,8 +17,10 @@ $(layout)/routed_first.stamp: $(layout)/global_route.odb FORCE
 	@$(stamp) $@ $(backend_common) flow/route.tcl $(layout)/global_route.odb
 $(layout)/routed.stamp: $(layout)/routed_first.odb FORCE
 	@$(stamp) $@ $(backend_common) flow/post_route.tcl $(layout)/routed_first.odb
-$(final)/final.stamp: $(layout)/routed.odb FORCE
-	@$(stamp) $@ $(backend_common) flow/finish.tcl $(layout)/routed.odb
+$(layout)/eco.stamp: $(layout)/routed.odb FORCE
+	@$(stamp) $@ $(backend_common) flow/eco.tcl $(layout)/routed.odb $(layout)/routed_drc.rpt
+$(final)/final.stamp: $(layout)/eco.odb FORCE
+	@$(stamp) $@ $(backend_common) flow/finish.tcl $(layout)/eco.odb
 
 $(layout)/cts.odb: $(layout)/cts.stamp
 	$(call run_layout,cts,cts)
@@ -28,6 +30,8 @@ $(layout)/routed_first.odb: $(layout)/routed_first.stamp
 	$(call run_layout,route,route)
 $(layout)/routed.odb: $(layout)/routed.stamp
 	$(call run_layout,post_route,post_route)
+$(layout)/eco.odb: $(layout)/eco.stamp
+	$(call run_layout,eco,eco)
 $(final)/final.odb: $(final)/final.stamp
 	$(call run_layout,finish,final)
 
@@ -48,11 +52,12 @@ $(final)/final.gds: $(final)/gds.stamp
 cts: $(layout)/cts.odb
 global-route: $(layout)/global_route.odb
 route: $(layout)/routed.odb
+eco: $(layout)/eco.odb
 final: $(final)/final.odb
 gds: $(final)/final.gds
 
-# one full sign-off of the final layout, about 20 minutes at 8 jobs
+# one whole sign-off of the final layout, about an hour at 8 jobs; SIGNOFF_FLAGS=--record renews runs/signoff.csv
 signoff-full: $(final)/final.gds
-	signoff run signoff/$(DESIGN_TOP).toml -j $(SIGNOFF_JOBS) --out $(dir $(BUILD))signoff_full
+	signoff run signoff/$(DESIGN_TOP).toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(dir $(BUILD))signoff_full
 
-.PHONY: cts global-route route final gds signoff-full
+.PHONY: cts global-route route eco final gds signoff-full

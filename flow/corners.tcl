@@ -17,13 +17,76 @@ proc read_clocked_timing {} {
     set_wire_rc -clock -layers {M6 M7}
 }
 
+# clock nets that feed a buffer, traced from the clock ports through buffers and clock gates
+proc clock_trunk_nets {} {
+    set block [ord::get_db_block]
+    set pending {}
+    foreach port {clk_core clk_reg} {
+        lappend pending [[$block findBTerm $port] getNet]
+    }
+    set trunk {}
+    set seen [dict create]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        if {[dict exists $seen [$net getName]]} {
+            continue
+        }
+        dict set seen [$net getName] 1
+        set feeds_buffer 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^(BUF|INV|HB)} $master]} {
+                set feeds_buffer 1
+                set output [$inst findITerm Y]
+            } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+                set output [$inst findITerm GCLK]
+            } else {
+                continue
+            }
+            if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+                lappend pending [$output getNet]
+            }
+        }
+        if {$feeds_buffer} {
+            lappend trunk [$net getName]
+        }
+    }
+    return $trunk
+}
+
+# routing layers and padding for every stage that routes or places
+# the route hook may hold the trunk nets to the clock layers through detailed routing too
+proc routing_settings {} {
+    global padded_cells
+    set_routing_layers -signal M2-M7 -clock M6-M7
+    set_placement_padding -masters $padded_cells -left 1 -right 1
+    set ::clock_trunk [clock_trunk_nets]
+    puts "[llength $::clock_trunk] clock nets above the leaves"
+    if {[info exists ::env(ROUTE_HOOK)] && $::env(ROUTE_HOOK) ne ""} {
+        source $::env(ROUTE_HOOK)
+    }
+}
+
 # the sdc is read again once wires are known, so that its port budgets count from the mean arrival that sign-off sees
 proc estimate_timing {{source placement}} {
     global platform
     switch $source {
         placement { estimate_parasitics -placement }
         global_routing { estimate_parasitics -global_routing }
-        extraction { extract_parasitics -ext_model_file $platform/rcx_patterns.rules }
+        extraction {
+            # extraction reaches the timer only through a spef, read for each corner
+            global build
+            extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+            write_spef $build/extracted.spef
+            foreach corner {slow fast} {
+                read_spef -corner $corner $build/extracted.spef
+            }
+        }
     }
     read_clocked_timing
 }
@@ -83,9 +146,9 @@ proc shorted_nets {report} {
     lsort -unique $nets
 }
 
-proc detailed_route_clean {} {
+proc detailed_route_clean {{name route_drc}} {
     global build
-    set report $build/route_drc.rpt
+    set report $build/$name.rpt
     detailed_route -output_drc $report -droute_end_iter 64 -droute_time_limit 1800 -verbose 1
     set block [ord::get_db_block]
     for {set attempt 1} {$attempt <= 6} {incr attempt} {

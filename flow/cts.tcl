@@ -56,57 +56,94 @@ set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12
 clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_R -buf_list $clock_buffers -no_inverters -max_skew 50 \
     -sink_clustering_size 24 -sink_clustering_max_diameter 40 -apply_ndr root_only
 
-# each sram clock pin joins the net that feeds the ungated leaf buffer nearest to it
-# a leaf net of small buffers slowed by the sram's pin would clock it late against its own input registers
-proc is_register {inst} {
-    set clock [$inst findITerm CLK]
-    expr {![[$inst getMaster] isBlock] && $clock ne "NULL" && [$clock isInputSignal]}
-}
+# each sram clock pin gets a buffer of its own on the ungated tree, so that it is clocked with the registers
+# feed net and size are tried in turn and kept where the sram's arrival lands nearest the median register,
+# because the sram's pin weighs as much as fifty flops and a long feed slows the branch it hangs on
 set pending [list [[$block findBTerm clk_core] getNet]]
-set leaf_buffers {}
+set feeds {}
 while {[llength $pending]} {
     set net [lindex $pending 0]
     set pending [lrange $pending 1 end]
-    set registers 0
+    set loads {}
     foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-            continue
-        }
         set inst [$iterm getInst]
-        if {[string match BUF* [[$inst getMaster] getName]]} {
+        if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
             lappend pending [[$inst findITerm Y] getNet]
-        } elseif {[is_register $inst] && [[$iterm getMTerm] getName] eq "CLK"} {
-            incr registers
+            lappend loads $inst
         }
     }
-    if {$registers} {
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                lappend leaf_buffers [$iterm getInst]
-            }
-        }
+    if {[llength $loads]} {
+        lappend feeds [list $net $loads]
     }
 }
-if {![llength $leaf_buffers]} {
-    error "clk_core has no ungated leaf buffer"
+if {![llength $feeds]} {
+    error "clk_core has no buffered tree"
 }
+
+estimate_parasitics -placement
+set arrivals {}
+foreach clock_pin [all_registers -clock [get_clocks clk_core] -clock_pins] {
+    lappend arrivals [get_property $clock_pin arrival_max_rise]
+}
+set arrivals [lsort -real $arrivals]
+set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+puts "median register clock arrival [format %.1f $median] ps over [llength $arrivals] registers"
+
+set reach [expr {80 * $dbu}]
+set index 0
 foreach inst $srams {
     set pin [$inst findITerm clk]
     lassign [$pin getAvgXY] found x y
-    set best ""
-    set best_distance 0
-    foreach buffer $leaf_buffers {
-        lassign [$buffer getLocation] buffer_x buffer_y
-        set distance [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $buffer
-            set best_distance $distance
-        }
+    set box [$inst getBBox]
+    if {abs($x - [$box xMin]) < abs($x - [$box xMax])} {
+        set buffer_x [expr {[$box xMin] - 3 * $dbu}]
+    } else {
+        set buffer_x [expr {[$box xMax] + 3 * $dbu}]
     }
-    set net [[$best findITerm A] getNet]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_R] sram_clock_buffer_$index]
+    $buffer setLocation $buffer_x $y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block sram_clock_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
     $pin connect $net
-    puts "[$inst getName]/clk on [$net getName], ahead of [$best getName] [expr {$best_distance / 1000.0}] um away"
+    set input [$buffer findITerm A]
+
+    set best ""
+    foreach feed $feeds {
+        lassign $feed feed_net loads
+        set near 0
+        foreach load $loads {
+            lassign [$load getLocation] load_x load_y
+            if {abs($load_x - $buffer_x) + abs($load_y - $y) <= $reach} {
+                set near 1
+            }
+        }
+        if {!$near} {
+            continue
+        }
+        $input connect $feed_net
+        foreach master {BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R} {
+            $buffer swapMaster [[ord::get_db] findMaster $master]
+            estimate_parasitics -placement
+            set error [expr {abs([get_property [get_pins [$inst getName]/clk] arrival_max_rise] - $median)}]
+            if {$best eq "" || $error < [lindex $best 2]} {
+                set best [list $feed_net $master $error]
+            }
+        }
+        $input disconnect
+    }
+    if {$best eq ""} {
+        error "no ungated clock net within 80 um of [$inst getName]/clk"
+    }
+    lassign $best feed_net master error
+    $input connect $feed_net
+    $buffer swapMaster [[ord::get_db] findMaster $master]
+    puts "[$inst getName]/clk on $master from [$feed_net getName], [format %.1f $error] ps from the median"
+    incr index
 }
+global_connect
+estimate_parasitics -placement
 
 # sign-off wants a buffer between each input pin and its logic
 buffer_ports -inputs -buffer_cell BUFx4_ASAP7_75t_R

@@ -1,5 +1,5 @@
 source flow/corners.tcl
-load_stage routed
+load_stage eco
 read_clocked_timing
 
 filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

@@ -154,15 +154,15 @@ foreach bterm [$block getBTerms] {
 # macros by master and by the link in the instance path
 # queue srams: a few rows in from their own link's pins, pin edge toward the unit logic
 set queue_places {
-    xn {48.0 8.1 MY}
-    xp {96.0 8.1 MY}
-    yn {166.0 8.1 R0}
-    yp {246.0 8.1 R0}
-    zn {8.0 21.6 MY}
-    zp {8.0 99.9 MY}
+    xn {53.082 8.1 MY}
+    xp {106.218 8.1 MY}
+    yn {183.654 8.1 R0}
+    yp {272.16 8.1 R0}
+    zn {8.1 23.76 MY}
+    zp {8.1 110.43 MY}
 }
 # injection sram: west arm, beside the notch's west edge
-set injection_place {128.0 99.9 MY}
+set injection_place {141.588 110.43 MY}
 set placed_macros 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
@@ -209,7 +209,7 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 # a wider strap there would break the M7 spacing table against the reserved tracks
 set m7_width 0.032
 set m7_pitch [expr {10 * $reserved_m7_pitch}]
-set m7_first [expr {$reserved_m7_offset + 9 * $reserved_m7_pitch + $reserved_m7_pitch / 2.0 - $m7_width / 2.0}]
+set m7_first [expr {$reserved_m7_offset + 9 * $reserved_m7_pitch + $reserved_m7_pitch / 2.0}]
 set m7_spacing [expr {5 * $reserved_m7_pitch - $m7_width}]
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset [expr {$m7_first - $core_low}]
 
@@ -217,8 +217,8 @@ add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch
 set bump_pitch 50.0
 set bump_offset 12.5
 set m9_width 1.6
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing [expr {12.5 - 1.6}] -pitch 25.0 -offset [expr {$bump_offset - 0.8 - $core_low}]
-add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$bump_pitch / 2 - $m9_width}] -pitch $bump_pitch -offset [expr {$bump_offset - $m9_width / 2 - $core_low}]
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing [expr {12.5 - 1.6}] -pitch 25.0 -offset [expr {$bump_offset - $core_low}]
+add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$bump_pitch / 2 - $m9_width}] -pitch $bump_pitch -offset [expr {$bump_offset - $core_low}]
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

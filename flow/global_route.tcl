@@ -2,8 +2,7 @@ source flow/corners.tcl
 load_stage cts
 read_clocked_timing
 
-set_routing_layers -signal M2-M7 -clock M6-M7
-set_placement_padding -masters $padded_cells -left 1 -right 1
+routing_settings
 
 global_route -congestion_report_file $build/congestion.rpt -verbose
 estimate_timing global_routing

@@ -6,8 +6,7 @@ load_stage routed_first
 estimate_timing extraction
 report_stage routed_first
 
-set_routing_layers -signal M2-M7 -clock M6-M7
-set_placement_padding -masters $padded_cells -left 1 -right 1
+routing_settings
 
 repair_with_scan_enable
 repair_timing -setup
@@ -17,5 +16,5 @@ check_placement -verbose
 
 # the router keeps the sound wires and mends those of the cells that repair added or moved
 global_route -congestion_report_file $build/congestion_repair.rpt
-detailed_route_clean
+detailed_route_clean routed_drc
 save_stage routed

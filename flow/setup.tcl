@@ -2,11 +2,11 @@ set platform $::env(PLATFORM_DIR)
 set build $::env(BUILD_DIR)
 set design abacus_rtr
 
-# outline: a 320 x 160 um die less its northeast quadrant
-set die_width 320.0
-set die_height 160.0
-set notch_x 160.0
-set notch_y 80.0
+# outline: a 354 x 177 um die less its northeast quadrant
+set die_width 354.0
+set die_height 177.0
+set notch_x 177.0
+set notch_y 88.5
 
 set_thread_count $::env(THREADS)
 

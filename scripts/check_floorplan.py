@@ -314,9 +314,11 @@ class Checker:
         dbu = self.design.dbu
         self.notch = (round(self.figures["notch_x"] * dbu), round(self.figures["notch_y"] * dbu),
                       round(self.figures["die_width"] * dbu), round(self.figures["die_height"] * dbu))
-        for check in (self.check_outline, self.check_utilization, self.check_notch, self.check_pins,
-                      self.check_macros, self.check_layers, self.check_reserved_tracks, self.check_padding,
-                      self.check_scan):
+        checks = [self.check_outline, self.check_utilization]
+        if not self.args.utilization_only:
+            checks += [self.check_notch, self.check_pins, self.check_macros, self.check_layers,
+                       self.check_reserved_tracks, self.check_padding, self.check_scan]
+        for check in checks:
             check()
 
     def check_outline(self):
@@ -646,6 +648,7 @@ def main():
     parser.add_argument("--stitched", action="store_true")
     parser.add_argument("--core-margin", type=float, default=2.16)
     parser.add_argument("--site-width", type=float, default=0.054)
+    parser.add_argument("--utilization-only", action="store_true", help="outline and utilization alone, as on the stitched design")
     parser.add_argument("--utilization", type=float, nargs=2, default=(38.0, 62.0), metavar=("LOW", "HIGH"))
     args = parser.parse_args()
 

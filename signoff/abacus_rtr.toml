@@ -1,10 +1,14 @@
 include = "signoff/abacus_rtr.limits.toml"
 design = "design.json"
 
+# make's build folder of the block
+[vars]
+build = "build/abacus_rtr"
+
 [files]
-synth = "build/abacus_rtr/synth/synth.v"
-def = "build/abacus_rtr/final/final.def"
-gds = "build/abacus_rtr/final/final.gds"
+synth = "$build/synth/synth.v"
+def = "$build/final/final.def"
+gds = "$build/final/final.gds"
 
 [[mode]]
 name = "func"
@@ -75,17 +79,19 @@ from = ["rst_core_n", "rst_reg_n"]
 modes = ["shift"]
 reason = "the reset synchronizers stay out of the scan chains, so shift keeps the functional reset structure"
 
-# bumps at a 50 um pitch for each rail, the two rails offset by 25 um
+# bumps at a 50 um pitch for each rail, the two rails offset by 25 um, each on its M9 strap centre
 [power]
 sources.VDD = [
     ["M9", 12.5, 12.5], ["M9", 62.5, 12.5], ["M9", 112.5, 12.5], ["M9", 162.5, 12.5],
     ["M9", 212.5, 12.5], ["M9", 262.5, 12.5], ["M9", 312.5, 12.5], ["M9", 12.5, 62.5],
     ["M9", 62.5, 62.5], ["M9", 112.5, 62.5], ["M9", 162.5, 62.5], ["M9", 212.5, 62.5],
     ["M9", 262.5, 62.5], ["M9", 312.5, 62.5], ["M9", 12.5, 112.5], ["M9", 62.5, 112.5],
-    ["M9", 112.5, 112.5],
+    ["M9", 112.5, 112.5], ["M9", 162.5, 112.5], ["M9", 12.5, 162.5], ["M9", 62.5, 162.5],
+    ["M9", 112.5, 162.5], ["M9", 162.5, 162.5],
 ]
 sources.VSS = [
     ["M9", 37.5, 37.5], ["M9", 87.5, 37.5], ["M9", 137.5, 37.5], ["M9", 187.5, 37.5],
-    ["M9", 237.5, 37.5], ["M9", 287.5, 37.5], ["M9", 37.5, 87.5], ["M9", 87.5, 87.5],
-    ["M9", 137.5, 87.5], ["M9", 37.5, 137.5], ["M9", 87.5, 137.5], ["M9", 137.5, 137.5],
+    ["M9", 237.5, 37.5], ["M9", 287.5, 37.5], ["M9", 337.5, 37.5], ["M9", 37.5, 87.5],
+    ["M9", 87.5, 87.5], ["M9", 137.5, 87.5], ["M9", 37.5, 137.5], ["M9", 87.5, 137.5],
+    ["M9", 137.5, 137.5],
 ]

@@ -43,7 +43,17 @@ def clock_from_register_domain(text):
 
 
 def drop_notch_blockage(text):
-    return re.sub(r"^    - LAYER M3 RECT \( 160000 80000 \) \( 320000 160000 \) ;\n", "", text, count=1, flags=re.M)
+    # the notch blockage is the only M3 rectangle that starts away from the die origin
+    return re.sub(r"^    - LAYER M3 RECT \( [1-9]\d* [1-9]\d* \) \( \d+ \d+ \) ;\n", "", text, count=1, flags=re.M)
+
+
+def overfill_core(text):
+    # six more queue srams, stacked on the first, raise utilization by about 18 points
+    found = re.search(r"^    - (\S*u_macro) (fakeram7_64x256 \+ FIXED [^;]*;)\n", text, re.M)
+    if not found:
+        return text
+    copies = "".join(f"    - {found.group(1)}_copy{index} {found.group(2)}\n" for index in range(6))
+    return text[:found.end()] + copies + text[found.end():]
 
 
 def crowd_padded_cell(text):
@@ -63,6 +73,7 @@ CASES = [
     ("chain_across_domains", clock_from_register_domain, None, "crosses clock domains"),
     ("notch_without_m3_blockage", drop_notch_blockage, None, "no routing blockage covers the notch on M3"),
     ("padding_lost", crowd_padded_cell, None, "padding lost"),
+    ("core_overfilled", overfill_core, None, "% lies outside"),
     ("signal_on_power_layers", None, HERE / "bad_routing_layers.tcl", "reach beyond M1-M7"),
 ]
 
