@@ -11,6 +11,7 @@ RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("d
 -include tb/bench.mk
 include tools/tools.mk
 -include flow/backend.mk
+-include flow/views.mk
 -include scripts/checks.mk
 
 SYNTH_DIR = $(BUILD)/synth
@@ -152,10 +153,11 @@ SIGNOFF_JOBS ?= 8
 function:
 	signoff run signoff/$(DESIGN_TOP).toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/function
 
-# the whole sign-off: every stage to the GDS, the sign-off command, and the project's own checks
+# the whole sign-off: every stage to the GDS, the sign-off command, the project's own checks and the hand-off views
 signoff: gds
 	@status=0; $(MAKE) --no-print-directory signoff-full || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; exit $$status
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory views || status=1; exit $$status
 
 # every step of CI, run to the end, with one closing count
 TEST_STEPS = unit model-test function place check-floorplan check-floorplan-cases check-flow-cases equivalence early

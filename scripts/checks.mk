@@ -10,6 +10,7 @@ CHECK_THREADS ?= 4
 check_pin = taskset -c $(CHECK_CPU_SET)
 
 PLACED_NETLIST ?= $(own_layout)/placed.v
+FINAL_NETLIST ?= $(own_final)/final.v
 SCAN_CHAINS ?= $(own_layout)/scan_chains.txt
 SYNTH_NETLIST ?= $(BUILD)/synth/synth.v
 ROUTED_DEF ?= $(own_final)/final.def
@@ -28,13 +29,14 @@ check_m7 = $(or $(PYTHON_EXE),python3) scripts/check_m7_tracks.py --lyt $(KIT_LA
 check_clock_layers = $(PYTHON) scripts/check_clock_layers.py --rules $(own_rules) $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEFS))
 reset_x_rtl = $(check_pin) $(PYTHON) scripts/check_reset_x.py --log $(OWN_CHECKS)/reset_x/$(1).log -- \
     $(call four_state_sim,reset_x_tb) $(2) $(RAM_MODELS) $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v tests/reset_x_tb.sv
+check_padding = $(PYTHON) scripts/check_padding.py --rules $(own_rules) $(addprefix --lef ,$(CELL_LEFS))
 expect = $(PYTHON) tests/cases/expect.py
 
-.PHONY: check-scan check-reset-x check-slvt check-m7 check-clock-layers check-own-cases own-checks m7-cases
+.PHONY: check-scan check-reset-x check-slvt check-m7 check-clock-layers check-skew check-padding check-utilization check-own-cases own-checks m7-cases
 
-# scan shift through every chain of the placed netlist
+# scan shift through every chain of the final netlist
 check-scan:
-	$(check_scan) --netlist $(PLACED_NETLIST) --out $(OWN_CHECKS)/scan
+	$(check_scan) --netlist $(FINAL_NETLIST) --out $(OWN_CHECKS)/scan
 
 # no control output unknown after reset, on the rtl and on both netlists
 reset_x_netlist = $(check_pin) $(PYTHON) scripts/flavor_models.py --netlist $(2) $(addprefix --model ,$(KIT_CELL_MODELS)) \
@@ -60,6 +62,39 @@ check-m7:
 # clock wiring above the leaves in the routed DEF
 check-clock-layers:
 	$(check_clock_layers) --clock clk_core --clock clk_reg --def $(ROUTED_DEF)
+
+# clock arrival at every sink, one corner to a session because corners mix when several are loaded
+SKEW_CORNERS = SS TT FF
+CORE_SKEW_LIMIT_PS = 80
+corner_libs_SS = $(SLOW_LIBS)
+corner_libs_TT = $(subst _SS_,_TT_,$(strip $(slow_libs))) $(MACRO_LIBS)
+corner_libs_FF = $(FAST_LIBS)
+skew_dir = $(OWN_CHECKS)/skew
+check_skew = $(PYTHON) scripts/check_skew.py --limit clk_core=$(CORE_SKEW_LIMIT_PS) --clock clk_reg
+
+# a session that fails leaves no arrival list, which the check then reports
+clock_arrivals = rm -f $(skew_dir)/$(1).arrivals; start=$$(date +%s); \
+    CORNER=$(1) CORNER_LIBS="$(corner_libs_$(1))" ARRIVALS=$(skew_dir)/$(1).arrivals FINAL_DIR=$(own_final) THREADS=$(CHECK_THREADS) \
+        $(check_pin) $(ROUTER) -exit -no_init flow/clock_arrivals.tcl > $(skew_dir)/$(1).log 2>&1 \
+        || { tail -20 $(skew_dir)/$(1).log; rm -f $(skew_dir)/$(1).arrivals; }; \
+    echo "$(1) arrivals in $$(( $$(date +%s) - start )) s"
+
+check-skew:
+	@mkdir -p $(skew_dir)
+	@$(foreach corner,$(SKEW_CORNERS),$(call clock_arrivals,$(corner));)
+	$(check_skew) $(foreach corner,$(SKEW_CORNERS),--arrivals $(corner)=$(skew_dir)/$(corner).arrivals) --summary $(skew_dir)/summary.txt
+
+# utilization over the L-shaped core, which sign-off counts over the bounding box
+check-utilization:
+	$(check_floorplan) --settings flow/global_place.tcl --def $(ROUTED_DEF) --utilization 44 55
+
+# only physical cells in the padding of the padded cells
+check-padding:
+	$(check_padding) --def $(ROUTED_DEF)
+
+# arrival lists of a skew case, named for SS, TT and FF in turn
+skew_case = --arrivals SS=tests/cases/skew_$(1)_SS.arrivals --arrivals TT=tests/cases/skew_$(2)_TT.arrivals \
+    $(if $(3),--arrivals FF=tests/cases/skew_$(3)_FF.arrivals)
 
 # every planted fault must be caught, and each good case must pass
 check-own-cases:
@@ -88,20 +123,36 @@ check-own-cases:
 	    $(check_clock_layers) --clock clk_core --def tests/cases/clock_layers_unparsed.def || missed=$$((missed + 1)); \
 	$(expect) clock_good --pass --log $(OWN_CHECKS)/cases/clock_good.log -- \
 	    $(check_clock_layers) --clock clk_core --def tests/cases/clock_layers_good.def || missed=$$((missed + 1)); \
+	rm -f $(OWN_CHECKS)/cases/skew_absent_FF.arrivals; \
+	$(expect) skew_over_limit --fail "skew above its limit: clk_core 128.6 ps at FF" --log $(OWN_CHECKS)/cases/skew_over_limit.log -- \
+	    $(check_skew) $(call skew_case,good,good,over_limit) || missed=$$((missed + 1)); \
+	$(expect) skew_unparsed --fail "can't parse 'sink clk_core register INF" --log $(OWN_CHECKS)/cases/skew_unparsed.log -- \
+	    $(check_skew) $(call skew_case,good,unparsed,good) || missed=$$((missed + 1)); \
+	$(expect) skew_missing_corner --fail "no arrival file for corner FF" --log $(OWN_CHECKS)/cases/skew_missing_corner.log -- \
+	    $(check_skew) $(call skew_case,good,good) --arrivals FF=$(OWN_CHECKS)/cases/skew_absent_FF.arrivals || missed=$$((missed + 1)); \
+	$(expect) skew_good --pass --log $(OWN_CHECKS)/cases/skew_good.log -- \
+	    $(check_skew) $(call skew_case,good,good,good) || missed=$$((missed + 1)); \
+	$(expect) padding_logic_abutting --fail "u_nand_0 (NAND2xp5_ASAP7_75t_R) in its right padding" \
+	    --log $(OWN_CHECKS)/cases/padding_logic_abutting.log -- \
+	    $(check_padding) --def tests/cases/padding_logic_abutting.def || missed=$$((missed + 1)); \
+	$(expect) padding_unparsed --fail "can't parse the placement of u_pad_0" --log $(OWN_CHECKS)/cases/padding_unparsed.log -- \
+	    $(check_padding) --def tests/cases/padding_unparsed.def || missed=$$((missed + 1)); \
+	$(expect) padding_filler_beside --pass --log $(OWN_CHECKS)/cases/padding_filler_beside.log -- \
+	    $(check_padding) --def tests/cases/padding_filler_beside.def || missed=$$((missed + 1)); \
 	echo "own check cases: $$missed missed"; [ $$missed = 0 ]
 
 # the checks whose inputs exist, each run to the end
 own-checks:
-	@failed=0; skipped=""; \
-	for check in check-scan:$(PLACED_NETLIST) check-reset-x:$(SYNTH_NETLIST) check-slvt:$(own_layout)/placed.def \
-	    check-m7:$(FINAL_GDS) check-clock-layers:$(ROUTED_DEF); do \
+	@failed=0; \
+	for check in check-scan:$(FINAL_NETLIST) check-reset-x:$(SYNTH_NETLIST) check-slvt:$(own_layout)/placed.def \
+	    check-m7:$(FINAL_GDS) check-clock-layers:$(ROUTED_DEF) check-skew:$(own_final)/final.odb check-padding:$(ROUTED_DEF) \
+	    check-utilization:$(ROUTED_DEF); do \
 	    target=$${check%%:*}; input=$${check#*:}; \
-	    if [ ! -f $$input ]; then skipped="$$skipped $$target"; continue; fi; \
+	    if [ ! -f $$input ]; then echo "== $$target FAIL, no input $$input"; failed=$$((failed + 1)); continue; fi; \
 	    start=$$(date +%s); \
 	    if $(MAKE) --no-print-directory $$target; then result=pass; else result=FAIL; failed=$$((failed + 1)); fi; \
 	    echo "== $$target $$result $$(( $$(date +%s) - start )) s"; \
 	done; \
-	[ -z "$$skipped" ] || echo "not run, no input:$$skipped"; \
 	echo "own checks: $$failed failed"; [ $$failed = 0 ]
 
 # the GDS cases of the M7 check, rewritten by their generator
