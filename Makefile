@@ -24,7 +24,7 @@ export NETLIST = $(SYNTH_DIR)/synth.v
 export RULES_TCL = $(RULES_DIR)/rules.tcl
 export PLACE_DENSITY
 
-.PHONY: all synth rules floorplan scan global-place stitch place paths picture check-floorplan check-floorplan-cases check-flow-cases \
+.PHONY: all synth rules floorplan scan global-place stitch place paths picture picture-final check-floorplan check-floorplan-cases check-flow-cases \
         equivalence early ci test unit model-test function signoff clean-layout FORCE
 
 all: place
@@ -89,9 +89,15 @@ paths: $(LAYOUT_DIR)/placed.odb
 
 # picture of the placed layout
 picture: $(LAYOUT_DIR)/placed.odb
-	PICTURE_DEF=$(abspath $(LAYOUT_DIR))/placed.def PICTURE_PNG=$(abspath $(LAYOUT_DIR))/placed.png QT_QPA_PLATFORM=offscreen \
-	    openroad -no_init -exit scripts/layout_picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1 \
+	PICTURE_DEF=$(abspath $(LAYOUT_DIR))/placed.def PICTURE_PNG=$(abspath $(LAYOUT_DIR))/placed.png PICTURE_DENSITY=1 \
+	    QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1 \
 	    || (tail -20 $(LAYOUT_DIR)/picture.log && false)
+
+# the routed layout, from the final DEF
+picture-final: $(BUILD)/final/final.odb
+	PICTURE_DEF=$(abspath $(BUILD))/final/final.def PICTURE_PNG=$(abspath $(BUILD))/final/final.png PICTURE_DENSITY=0 \
+	    QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_picture.tcl > $(BUILD)/final/picture.log 2>&1 \
+	    || (tail -20 $(BUILD)/final/picture.log && false)
 
 # floorplan and scan targets held against the placed design
 check_floorplan = $(PYTHON) scripts/check_floorplan.py --pins flow/pins.order --floorplan flow/floorplan.tcl \

@@ -92,3 +92,14 @@ The protocol models and the unit benches found the following while the RTL was w
      - serious
      - ``INJ_FIFO_DEPTH`` stays at 8. Six is the smallest depth that carries every length at full rate, and 8 keeps two flits of margin and a quick equivalence proof.
      - Bench run ``workload`` (fails under 95%) and ``eject``.
+   * - D6
+     - The SRAM clock pins hung on the net that feeds a leaf buffer, one stage ahead of the registers. Over every register and SRAM clock pin, clk_core then spread 167 ps at SS, 118 ps at TT and 94 ps at FF, against 80 ps, while the skew between launching and capturing registers alone stayed near 70 ps.
+     - serious
+     - Each SRAM clock pin has a buffer of its own on the ungated register tree. The clock tree stage tries the nearby tree nets and buffer sizes and keeps the one whose arrival lands nearest the median register.
+     - ``make check-skew`` (every register and SRAM clock pin, SS, TT and FF, on extracted wires).
+   * - D7
+     - The router passes extracted parasitics to the timer only through a SPEF. The repair after routing and the final report therefore timed the routed design on estimates, and a fresh session read setup and hold 20 to 100 ps away from them.
+     - serious
+     - Every extraction in the flow writes a SPEF and reads it back for both corners, and a scripted ECO stage repairs what the fresh extracted timing still misses.
+     - The ECO stage's report (``eco_before.rpt``) and the whole sign-off run.
+
