@@ -217,8 +217,11 @@ add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch
 set bump_pitch 50.0
 set bump_offset 12.5
 set m9_width 1.6
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing [expr {12.5 - 1.6}] -pitch 25.0 -offset [expr {$bump_offset - $core_low}]
-add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$bump_pitch / 2 - $m9_width}] -pitch $bump_pitch -offset [expr {$bump_offset - $core_low}]
+# the grid would start each layer with VSS, so the top straps start with VDD to meet its bumps
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing [expr {12.5 - 1.6}] -pitch 25.0 -offset [expr {$bump_offset - $core_low}] \
+    -starts_with POWER
+add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$bump_pitch / 2 - $m9_width}] -pitch $bump_pitch \
+    -offset [expr {$bump_offset - $core_low}] -starts_with POWER
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
