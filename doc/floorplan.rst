@@ -190,13 +190,13 @@ and M9 carry power only.
      - 0.032
      - 2.56
    * - M8
-     - horizontal straps
+     - horizontal straps, five a rail under each row of bumps, 4.5 um apart
      - 1.6
-     - 25
+     - 50 for each bundle
    * - M9
-     - vertical straps under the bumps
+     - vertical straps, five a rail under each column of bumps, 4 um apart
      - 1.6
-     - 50
+     - 50 for each bundle
 
 Every fourth M7 track, counted from the die origin on the kit's M7 grid
 (offset 0.016 um, pitch 0.064 um), is reserved for the chip's long-haul
@@ -210,4 +210,11 @@ obstructions on M7 across the die.
 Power enters from the chip's bumps at a 50 um pitch for each rail, with the
 two rails offset by 25 um in both directions. VDD bumps lie at (12.5 + 50i,
 12.5 + 50j) um and VSS bumps at (37.5 + 50i, 37.5 + 50j) um, on the M9 straps
-of their rail. The SRAMs join the M5 straps from their M4 supply pins.
+of their rail. Each bump lands on the crossing of the middle M8 and M9 straps
+of its rail's bundles, so its current goes straight down the via stack. M8
+and M9 are thin in the kit (about 0.4 ohm a square) and at most 2 um wide.
+With one strap for each bump row and column, the VSS current of a bump ran
+12.5 um along M9 to the nearest VSS M8 strap, and sign-off read 7.6% of drop
+on VSS against 2.1% on VDD (record: release runs). On the frozen outline there
+are 22 VDD and 13 VSS bump points, since the VSS positions at y = 87.5 um fall
+outside the east arm's core. The SRAMs join the M5 straps from their M4 supply pins.

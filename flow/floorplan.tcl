@@ -213,15 +213,22 @@ set m7_first [expr {$reserved_m7_offset + 9 * $reserved_m7_pitch + $reserved_m7_
 set m7_spacing [expr {5 * $reserved_m7_pitch - $m7_width}]
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset [expr {$m7_first - $core_low}]
 
-# top straps under the bumps, 50 um per rail with the rails 25 um apart
+# top straps in bundles of three under each row and column of bumps, 50 um per rail with the rails 25 um apart,
+# so that every bump lands on a crossing of its own rail's M8 and M9
+# M8 and M9 are thin (about 0.4 ohm a square) and at most 2 um wide, so a single strap would carry a bump's current
+# over tens of microns
 set bump_pitch 50.0
 set bump_offset 12.5
-set m9_width 1.6
-# the grid would start each layer with VSS, so the top straps start with VDD to meet its bumps
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing [expr {12.5 - 1.6}] -pitch 25.0 -offset [expr {$bump_offset - $core_low}] \
-    -starts_with POWER
-add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$bump_pitch / 2 - $m9_width}] -pitch $bump_pitch \
-    -offset [expr {$bump_offset - $core_low}] -starts_with POWER
+foreach shift {-9.0 -4.5 0.0 4.5 9.0} {
+    add_pdn_stripe -grid core -layer M8 -nets VDD -width 1.6 -pitch $bump_pitch -offset [expr {$bump_offset + $shift - $core_low}]
+    add_pdn_stripe -grid core -layer M8 -nets VSS -width 1.6 -pitch $bump_pitch \
+        -offset [expr {$bump_offset + $bump_pitch / 2 + $shift - $core_low}]
+}
+foreach shift {-8.0 -4.0 0.0 4.0 8.0} {
+    add_pdn_stripe -grid core -layer M9 -nets VDD -width 1.6 -pitch $bump_pitch -offset [expr {$bump_offset + $shift - $core_low}]
+    add_pdn_stripe -grid core -layer M9 -nets VSS -width 1.6 -pitch $bump_pitch \
+        -offset [expr {$bump_offset + $bump_pitch / 2 + $shift - $core_low}]
+}
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
