@@ -190,7 +190,7 @@ and M9 carry power only.
      - 0.032
      - 2.56
    * - M8
-     - horizontal straps, five a rail under each row of bumps, 4.5 um apart
+     - horizontal straps, five a rail under each row of bumps, 3 um apart
      - 1.6
      - 50 for each bundle
    * - M9
