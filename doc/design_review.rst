@@ -51,7 +51,7 @@ The plan of record was reviewed before design work, by readers who had only the 
      - The SRAM's 50 ps hold, derated by 10% and with 8 ps of uncertainty, is 63 ps, against 35 to 43 ps from a scan flop at FF. About 1,700 hold cells are needed on the 1,658 SRAM inputs and were not budgeted.
      - minor
      - The plan states 63 ps and counts the hold cells in the area budget. The SRAM clock pins stay on the register tree.
-     - Hold slack in the whole sign-off run (+5.1 ps at FF, +4.8 ps at SS), and the hold cell count in runs/2026-12-20-first-signoff.rst: 7,827 buffers on 4,114 endpoints, of which only 121 are SRAM inputs. Most sit behind the input ports, whose minimum delay of 0 counts from the mean clock arrival, so the area budget's 1,700 was too low.
+     - Hold slack in the recorded release run (+9.4 ps at FF, +22.2 ps at SS, runs/2026-12-20-release-runs.rst), with each SRAM clock pin on its own buffer of the register tree (D6). In the first sign-off (runs/2026-12-20-first-signoff.rst) the hold cells were counted: 7,827 buffers on 4,114 endpoints, of which only 121 are SRAM inputs. Most sit behind the input ports, whose minimum delay of 0 counts from the mean clock arrival, so the area budget's 1,700 was too low.
 
 Findings during design
 ----------------------

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow. Setup slack is at SS with 5% OCV, 10% on the SRAMs and 35 ps uncertainty, from ideal clocks until the clock tree is built. Area counts standard cells and taps, and utilization is over the L-shaped core (36,345 um2). The records beside this file describe the runs that decided something.
+Each row is one run of the flow. Setup slack is at SS with 5% OCV, 10% on the SRAMs and 35 ps uncertainty, from ideal clocks until the clock tree is built. Area counts standard cells and taps, and utilization is over the L-shaped core: 36,345 um2 on the first outline, 44,718 um2 on the frozen outline from the RTL freeze on (record: RTL freeze and frozen outline). The records beside this file describe the runs that decided something.
 
 .. list-table::
    :header-rows: 1
@@ -39,3 +39,36 @@ Each row is one run of the flow. Setup slack is at SS with 5% OCV, 10% on the SR
      - 71,626
      - 12,076, taps aside
      - about 61%
+   * - frozen outline (record: frozen outline, back-end fixes and second whole sign-off)
+     - ``f05887a``
+     - GDS, whole sign-off
+     - +185.3
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 72,306
+     - 12,023, taps aside
+     - 49.7%
+   * - first release run (record: release runs)
+     - ``c2bd198``
+     - GDS, whole sign-off, own checks, views
+     - +131.6
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 72,364
+     - 12,016, taps aside
+     - 49.7%
+   * - second release run, recorded (record: release runs)
+     - ``c57879c``
+     - GDS, whole sign-off, own checks, views
+     - +125.8
+     - 0
+     - +9.4
+     - 0
+     - 42 (V7.M7.EN.1)
+     - 72,510
+     - 12,030, taps aside
+     - 49.7%

@@ -1,0 +1,83 @@
+Release runs
+============
+
+Each release run is ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone
+of the repository with an empty build folder: synthesis, every layout stage
+to the GDS, the whole sign-off run, the project's own checks and the hand-off
+views. runs/signoff.csv holds the figures of the second run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Time
+     - Verdict
+     - Failed
+   * - first release run
+     - ``c2bd198``
+     - 88 minutes, with own checks and views
+     - SIGNOFF FAIL, 27 passed
+     - ir (VSS 7.64%, VDD 2.14%)
+   * - second release run (recorded)
+     - ``c57879c``
+     - 96 minutes, with own checks and views
+     - SIGNOFF FAIL, 27 passed
+     - drc (42 markers of V7.M7.EN.1)
+
+Both runs passed every own check (scan shift on the final netlist, four-state
+reset, SLVT, reserved M7 tracks, clock layers, skew per corner, padding and
+utilization) and wrote and checked the ten hand-off views.
+
+Static IR drop
+--------------
+
+The first run read 2.14% on VDD and 7.64% on VSS against the 3% target::
+
+    FAIL  ir           1 of 2 items passed, 2136 s
+            fail drop/VSS: 7.6449 % (at most 3), 53.5 mV at clkbuf_5_2__f_clk_core (49.68, 8.1)
+
+VSS was high everywhere (19 to 54 mV over the core) and VDD low everywhere
+(1 to 15 mV). The current report showed 10.9 mA in one M9 strap, running
+12.5 um from the VSS bump at (37.5, 37.5) um to the nearest VSS M8 strap at
+y = 50 um, because every VSS bump sat on an M8 strap of VDD. The kit's M8 and
+M9 are 0.4 ohm a square and at most 2 um wide. Each bump now sits on the
+crossing of the middle straps of two bundles of five of its own rail (commit
+``c57879c``), and the second run read 1.56% on VDD and 2.15% on VSS.
+
+DRC
+---
+
+The second run broke one rule that stock blocks do not break::
+
+    FAIL  drc          3 of 4 items passed, 2997 s
+            fail rule/V7.M7.EN.1: 42 of 'Min. enclosure of V7 by M7 on at least two opposite sides : 11nm'
+            at (47.25, 2.72) in abacus_rtr, (44.69, 2.72) in abacus_rtr, (42.13, 2.72) in abacus_rtr and 39 more
+
+The lowest M8 strap of the new bundles (y = 3.5 um) lay below the lowest M6
+straps, so the grid generator ended the VDD M7 straps on that M8 strap, and
+the last V7 of each strap had no end enclosure on the minimum-width M7. The
+top bundle did the same at y = 172.3 um, outside the sampled windows. The
+bundles now keep 3 um between straps, from 6.5 um to 168.5 um, inside the
+reach of the M6 straps, and every M7 strap ends on M6 again.
+
+Partial run of the fix
+----------------------
+
+The fix was laid out in the working tree from commit ``615d82b`` and judged
+by ``signoff run --only placement,lvs,electrical,slack,grid,power,ir,routing,drc``
+(47 minutes), since a third whole run would not end within the session::
+
+    PASS  lvs          7 of 7 items passed, 647 s
+    PASS  slack        42 of 42 items passed, 1336 s
+    PASS  ir           2 of 2 items passed, 2062 s
+    PASS  routing      6 of 6 items passed, 2594 s
+    PASS  drc          3 of 3 items passed, 2810 s
+
+The drop was 1.72% on VDD and 2.56% on VSS. The deck ran on 130 of 648
+windows, as in every run, so the M7 strap ends were also checked in the
+database: every M7 strap now starts at 2.529 um or 2.913 um and ends at
+170.2 um or 170.6 um (83.8 um or 84.2 um in the east arm), on an M6 strap.
+The function, equivalence, crossing, exception and clock checks were not
+rerun, and runs/signoff.csv keeps the figures of the second release run.
+
