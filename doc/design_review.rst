@@ -103,3 +103,43 @@ The protocol models and the unit benches found the following while the RTL was w
      - Every extraction in the flow writes a SPEF and reads it back for both corners, and a scripted ECO stage repairs what the fresh extracted timing still misses.
      - The ECO stage's report (``eco_before.rpt``) and the whole sign-off run.
 
+
+Second review
+-------------
+
+A second reading of the plan against the requirements raised the cases below after the RTL freeze. Each was tried on the frozen design with the test named in the last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The injection SRAM holds random bits at power-up, so the first packet to a destination would carry a random sequence number, and a ``CAND`` write keeps the number that it reads.
+     - none
+     - Already handled. ``SEQ[D]`` is a register that firmware writes, and the interface document requires firmware to write ``CAND[D]`` and ``SEQ[D]`` for every destination before it injects a packet for it. The design is unchanged.
+     - Bench run ``seq_start`` (SRAM filled with random words, ``0xB37A`` at destination 5, then the firmware writes, the first packet carries the written number and the next ones follow it).
+   * - S2
+     - Continuing packets take each slot that the neighbor returns one at a time, so a packet that turns or is injected into that output, which needs two, is never eligible while the upstream sends. The same holds at the ejection output for a long packet behind short ones. Rotating priority only chooses among eligible requests.
+     - serious
+     - A request that waits 32 cycles without a grant reserves its output and channel (the ejection output as a whole) for up to 64 cycles, and no other input is granted them meanwhile. A reservation that runs out is followed by at least 32 cycles without one, so reservations cannot deadlock a ring.
+     - Bench runs ``starve`` and ``eject_starve`` (both fail without the reservation); ``model/messages.m`` with reservations, and its variant without the time limit, which must deadlock (trace in ``tests/cases/messages_untimed_deadlock.trace``).
+   * - S3
+     - The injection FIFO is shorter than the longest packet and a granted output stays held until the tail, so a local sender that pauses inside a packet to wait for an arriving packet can hold the output that the arriving packet needs, and deadlock the network.
+     - serious
+     - The interface document requires the network-on-chip to offer a head only with the whole packet in hand and to keep ``noc_in_valid`` high until the tail. The design is unchanged.
+     - A protocol assertion on the ``noc_in`` pins in every bench run, seen to fire once on a sender that pauses inside a packet.
+   * - S4
+     - A core reset of one router cuts packets on its links. The neighbor that receives a cut packet holds its granted output for ever, the sender keeps counting the lost slots, and the reset router restarts with full counts towards a queue that may be full. The only reset of a neighbor's link end is its own core reset, so the reset spreads through the torus.
+     - serious
+     - Still open. The router has no restart of a single link. The interface document now states that a core reset with traffic on the links needs a core reset of every router in the torus, released together, unless the traffic was drained first.
+     - Bench run ``cut_upstream`` (an upstream that stops inside a packet holds the output until the router's own core reset, after which the router restarts with full slot counts and discards and counts the rest of the cut packet).
+   * - S5
+     - Only the release of a reset is synchronized, so the synchronizer's output falls at any time in the cycle, and logic that samples it at its D inputs could enter reset over two cycles and act on a half-reset request.
+     - none
+     - Already handled. One plain distribution register follows each reset synchronizer, and all logic takes its reset from it, so the assertion reaches the logic only at a clock edge and is timed as a normal synchronous path. The distribution register alone samples the asynchronous edge, so it is a single stage for the assertion. The design is unchanged.
+     - Bench run ``reset_edges`` (each reset pin asserted at 40 offsets inside a cycle with an access or traffic in progress, and a probe that the distributed reset changes only at a rising edge of its clock, seen to fail once when pointed at the synchronizer's own output).

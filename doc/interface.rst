@@ -174,6 +174,8 @@ A packet is granted a link output only with enough free slots on the virtual cha
 
 The rule applies to link outputs only. A packet is granted the ejection output when the ejection buffer has room for the whole packet, whatever its class.
 
+A packet that needs two slots is not starved by packets that need one. A request that has waited 32 cycles without a grant reserves its output and channel for up to 64 cycles, and in that time no other input is granted them. The reservation ends at the owner's next grant on any output. A reservation that runs out is followed by at least 32 cycles without one on that output and channel. The ejection output is reserved in the same way for a packet that waits for room.
+
 Ordering on links
 ~~~~~~~~~~~~~~~~~
 
@@ -213,6 +215,8 @@ Local port
      - The network-on-chip accepts a flit in this cycle
 
 A flit moves in each cycle in which ``valid`` and ``ready`` are both high. A sender must hold its data while ``valid`` is high and ``ready`` is low. ``noc_out_valid`` never falls without a transfer. ``noc_in_ready`` may fall and rise at any time.
+
+The network-on-chip offers a head on ``noc_in`` only when it holds the whole packet, and from the head's transfer to the tail's it keeps ``noc_in_valid`` high, whatever happens on ``noc_out`` or elsewhere. The router cannot hold a packet back from the links until its tail has arrived, because the injection FIFO is shorter than the longest packet, and a granted output stays held until the tail passes. A sender that paused inside a packet to wait for an arriving packet could therefore hold a link output that the arriving packet needs, in this router and in those along its path, and deadlock the network.
 
 Injection
 ~~~~~~~~~
@@ -344,3 +348,5 @@ The edges below count rising edges of the domain's clock. After a reset pin rise
      - The access is abandoned in the core and performed again from the start after the core reset ends, since ``reg_req`` is still high. ``reg_ack`` rises after that. A write can therefore be performed twice with the same data.
 
 A core reset is a link reset. The links have no reset wire of their own, so the chip's link layer drains or resets both ends of every link together with the router, and resets the network-on-chip port with the core. After a core reset the router may receive body flits of packets whose heads it never saw. It discards and counts them.
+
+The router has no restart of a single link. A neighbor that was receiving a packet when this router's core reset cut it keeps the output that it granted to that packet, because the tail never comes. A neighbor that was sending keeps counting the slots that the lost packets held, and the reset router starts again with all 7 slots free towards a neighbor whose queue may still be full. The only reset of a neighbor's link end is the neighbor's own core reset, which cuts the packets on its other links in the same way. A core reset of one router with traffic on its links therefore needs a core reset of every router in the torus, released together, unless the traffic was drained first. A router whose upstream stops inside a packet holds that packet's output until its own core reset.

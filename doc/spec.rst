@@ -106,6 +106,10 @@ Switch allocator
 
 Every input presents at most one request per cycle from registers: the output, the output channel, the slot class and the length. The allocator takes a request when the input holds no grant or its tail is crossing in this cycle. An output is free when it holds no grant or its owner's tail is crossing. A request is eligible when its output is free and, for a link output, the output channel has one free slot (continuing packet) or two (entering packet), or, for the ejection output, the ejection buffer has room for the whole packet.
 
+Eligibility alone does not bound a wait. A packet that needs two slots can wait as long as continuing packets take every returned slot one at a time, and a long packet can wait at the ejection output as long as shorter ones take the room as it comes back. The rotating priority cannot help, because it only chooses among eligible requests. Each input therefore counts the cycles in which it presents a request, holds no grant and is not granted. The count starts again from zero at each grant of the input. When it reaches ``WAIT_LIMIT`` (32), the input reserves the output and channel of its request (the ejection output as a whole). While the reservation stands, no other input is granted that output and channel, so returned slots or room build up until the waiting packet is eligible. The reservation ends when its input is granted, on any output, or after ``HOLD_LIMIT`` (64) cycles. Each output and channel has at most one reservation, and each input holds at most one. Another input that reaches the limit in the meantime keeps its count at the limit and takes the reservation when it is free, and where several reach for one in the same cycle the lowest-numbered input takes it. A link input offers its two channels in turn while both wait, so it reserves the output and channel that it requested in the cycle in which its count reached the limit. The mask is built from registers, so that nothing is added behind the wavefront: a reservation stands from the second cycle after the count reaches the limit, and ends in the cycle after its owner's grant.
+
+The time limit is what keeps reservations from deadlocking a ring. If every router of a ring held its continuing packets back for a turning packet, no slot would come back anywhere. When a reservation ends by time, the counts of its owner and of every input requesting that output and channel start again from zero, and that output and channel take no new reservation for ``WAIT_LIMIT`` cycles. The second rule covers an input already at the limit that was offering its other channel in that cycle, which would otherwise reserve again at once. Continuing packets therefore have at least ``WAIT_LIMIT`` cycles to move before the next reservation there. A reservation never lets a packet take a slot that the bubble rule forbids.
+
 The 7x7 wavefront has a leading diagonal that rotates every cycle. Because every input requests one output, the row tokens never block, and the column tokens are computed in parallel rather than rippled. The grant and the one-hot crossbar selects are registered, and both stay held until the tail crosses. The slot counts and the ejection room are taken one cycle after the grant. The output is still held in that cycle, so no allocation sees the old count. The eligibility flags (one slot, two slots, room for each length) are registered beside the counts, so the allocation cycle starts from flops.
 
 Crossbar
@@ -237,7 +241,7 @@ In ``shift`` mode both clocks run at 10 ns from the tester and ``scan_en`` is hi
 Protocol models
 ---------------
 
-Two Murphi models check the protocols before and beside the RTL. ``make model`` runs them with rumur, outside CI, in under a minute.
+Two Murphi models check the protocols before and beside the RTL. ``make model`` runs them with rumur, outside CI, in about two minutes.
 
 .. list-table::
    :header-rows: 1
@@ -247,13 +251,17 @@ Two Murphi models check the protocols before and beside the RTL. ``make model`` 
      - Checks
      - States
    * - ``messages.m``, slots counted
-     - 3-node ring, 2 channels, 3 slots per channel, packets of 1 and 2 flits
+     - 3-node ring, 2 channels, 3 slots per channel, packets of 1 and 2 flits, reservations that end by time
      - slots conserved, no arrival at a full queue, no state where nothing moves, the network always drains
-     - 273,672
+     - 596,808
    * - ``messages.m``, flits counted
      - the same, entries on channel 0 only
      - must fail: finds the deadlock of finding R1 in 13 steps
-     - 70,811 and more
+     - 214,618 and more
+   * - ``messages.m``, reservations without a time limit
+     - the same, a reservation ends only with its owner's entry
+     - must fail: every node reserves while its queue holds two packets, in 9 steps
+     - 17,942 and more
    * - ``pipeline.m``, allocator
      - one output, 2 channels, 3 slots, 2-stage credit wire
      - count plus slots in flight plus slots held equals the total, no class-2 grant on the last slot, no grant from a stale count
@@ -264,6 +272,8 @@ Two Murphi models check the protocols before and beside the RTL. ``make model`` 
      - 22,592
 
 The message model takes a ring of three nodes because four did not finish in five minutes, and three slots because three is the smallest count that shows the deadlock when flits are counted. With two slots an entry needs an empty queue, and no deadlock exists. Injection and a turn into the ring share one rule, and the phase change takes two slots on channel 1. With slots counted, the model keeps no packet length, because no rule reads it.
+
+The message model holds one reservation per node, on channel 0 of its ring output. A reservation is taken only when it holds back a continuing packet that could move while the entering packet at that node cannot. Taken earlier it would block nothing until then, and an owner that is already eligible stays eligible until it enters. The reservation ends when the node enters a packet on channel 0, or at any moment, which covers every timer value. A reservation that can still end does not count as a state where nothing moves, because the state after its release is checked in turn. With the time limit, the reservations add states but no failure. Without it, the model deadlocks in 9 steps: six entries leave every channel-0 queue holding two of its three slots with a continuing packet at its head, every sender has one slot free, and each node's entering packet reserves and holds back the only packet that could free a slot. The counterexample is kept in ``tests/cases/messages_untimed_deadlock.trace``. The model leaves out reservations on channel 1 and on the ejection output, and the blocking of other entering inputs, which need the same two slots as the owner. It does not check that continuing packets move in the ``WAIT_LIMIT`` cycles after a timeout, because the liveness check has no fairness.
 
 The message model leaves out order within a channel, which its whole-packet FIFO queues cannot break, the credit delay, which only lowers the sender's count and so cannot cause a deadlock or an overflow (the pipeline model covers the credit wire), the channel-1 ring, whose rules are those of channel 0, and a phase-0 packet ejected at an intermediate equal to its destination. The bench covers these. The pipeline model leaves out reset, the LFSR, the stamp register, the ejection room and the wavefront, whose collisions it takes as a free choice between the two channels.
 

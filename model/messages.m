@@ -7,6 +7,7 @@ const
   DEPTH : FLITS / SHORT;
   COUNT_IN_FLITS : false;
   ALL_ENTRIES : true;
+  RELEASE_BY_TIME : true;
 
 type
   node_t : 0..NODES-1;
@@ -36,6 +37,7 @@ var
   queue : array [node_t] of array [vc_t] of queue_t;
   free : array [node_t] of array [vc_t] of units_t;
   ejecting : array [node_t] of boolean;
+  reserved : array [node_t] of boolean;
 
 function next(n : node_t) : node_t;
 begin
@@ -141,7 +143,7 @@ begin
   endif;
   p := queue[n][v].entry[0];
   if p.left = 1 then
-    return free[n][v] >= units(p.length);
+    return !reserved[n] & free[n][v] >= units(p.length);
   elsif v = 1 then
     return !ejecting[n];
   else
@@ -154,11 +156,20 @@ begin
   return forall n : node_t do forall v : vc_t do queue[n][v].count = 0 endforall endforall;
 end;
 
+-- reservation ends by time or by the owner's entry
+function releasable(n : node_t) : boolean;
+begin
+  return reserved[n] & (RELEASE_BY_TIME | free[n][0] >= enter_need());
+end;
+
 -- new packets only take room, so nothing moves again
+-- A reservation that can time out does not make a state stuck, because its
+-- timer ends it within HOLD_LIMIT cycles. If nothing can move after the
+-- release, the state that follows it is stuck and fails the check.
 function stuck() : boolean;
 begin
   return !empty() & forall n : node_t do
-    !ejecting[n] & !head_can_move(n, 0) & !head_can_move(n, 1)
+    !ejecting[n] & !head_can_move(n, 0) & !head_can_move(n, 1) & !releasable(n)
   endforall;
 end;
 
@@ -172,6 +183,7 @@ begin
       free[n][v] := capacity();
     endfor;
     ejecting[n] := false;
+    reserved[n] := false;
   endfor;
 end;
 
@@ -185,6 +197,7 @@ ruleset n : node_t; length : length_t; left : 0..1 do
     p.length := length;
     p.left := left;
     send(n, 0, p);
+    reserved[n] := false;
   end;
 endruleset;
 
@@ -234,6 +247,31 @@ ruleset n : node_t do
   begin
     ejecting[n] := true;
     pop(n, 1);
+  end;
+endruleset;
+
+-- entering packet at n has waited long enough
+-- The reservation is taken only when it holds back a continuing packet that
+-- could move while the owner cannot. Taken earlier it blocks nothing until
+-- then, and taken while the owner is eligible it ends with the owner's
+-- entry, so neither case adds a stuck state.
+ruleset n : node_t do
+  rule "reserve"
+    !reserved[n] & free[n][0] < enter_need()
+    & queue[n][0].count > 0 & queue[n][0].entry[0].left = 1 & head_can_move(n, 0)
+  ==>
+  begin
+    reserved[n] := true;
+  end;
+endruleset;
+
+-- any timer value up to HOLD_LIMIT
+ruleset n : node_t do
+  rule "reservation times out"
+    RELEASE_BY_TIME & reserved[n]
+  ==>
+  begin
+    reserved[n] := false;
   end;
 endruleset;
 
