@@ -70,7 +70,8 @@
    "+test=core_reset",
    "+test=reg_reset",
    "+test=eject",
-   "+test=saturation"
+   "+test=saturation",
+   "+test=starve"
   ]
  },
  "spec": "doc/spec.rst",

@@ -100,6 +100,9 @@ package abacus_bench_pkg;
     int up_sent [6][2];
     bit up_late [6][2];
     bit up_odd_body [6];
+    // one channel for the generator (-1 for both), and a flit index at which open packets stop
+    int up_channel [6];
+    int up_cut_at [6];
     // rings instead of arrays of queues, which Verilator 5.046 corrupts
     int link_script [6][64];
     int link_script_first [6];
@@ -115,6 +118,9 @@ package abacus_bench_pkg;
     bit dn_hold [6][2];
     int dn_release [6][2];
     int dn_hold_rate = 0;
+    // fewest cycles between two slot returns on one output and channel
+    int dn_gap [6];
+    longint dn_last_return [6][2];
     longint dn_due [6][2][16];
     int dn_due_first [6][2];
     int dn_due_count [6][2];
@@ -135,6 +141,9 @@ package abacus_bench_pkg;
     int fixed_code = 0;
     int hot_port = -1;
     bit idle_noise = 1'b1;
+
+    // pauses inside noc_in packets, which the network-on-chip must never make
+    bit noc_in_gaps = 1'b0;
 
     // oldest packet still inside the router, checked against age_limit when that is set
     int age_limit = 0;
@@ -628,6 +637,7 @@ package abacus_bench_pkg;
     function bit can_start(input int i, input int v);
       if (up_open[i][v] || up_slots[i][v] < 1) return 1'b0;
       if (link_script_count[i] > 0) return int'(packets[link_script[i][link_script_first[i]]].in_vc) == v;
+      if (up_channel[i] >= 0 && v != up_channel[i]) return 1'b0;
       if (up_mode[i] == GEN_PERMUTATION) return v == 0 || consistent(i, up_target[i]);
       return up_mode[i] != GEN_OFF;
     endfunction
@@ -664,7 +674,7 @@ package abacus_bench_pkg;
       // continue an open packet, send a headless flit, or start a packet
       count = 0;
       for (int c = 0; c < 2; c++)
-        if (up_open[i][c]) begin
+        if (up_open[i][c] && !(up_cut_at[i] > 0 && up_index[i][c] == up_cut_at[i])) begin
           actions[count] = c;
           count++;
         end
@@ -740,8 +750,10 @@ package abacus_bench_pkg;
         dn_credit_recent[port][v] = dn_credit_recent[port][v] << 1;
         if (dn_hold_rate > 0 && chance(dn_hold_rate / 20)) dn_hold[port][v] = !dn_hold[port][v];
         if ((!dn_hold[port][v] || dn_release[port][v] > 0) && dn_due_count[port][v] > 0
-            && dn_due[port][v][dn_due_first[port][v]] <= cycle + 1) begin
+            && dn_due[port][v][dn_due_first[port][v]] <= cycle + 1
+            && cycle + 1 >= dn_last_return[port][v] + longint'(dn_gap[port])) begin
           if (dn_hold[port][v]) dn_release[port][v]--;
+          dn_last_return[port][v] = cycle + 1;
           dn_due_first[port][v] = (dn_due_first[port][v] + 1) % 16;
           dn_due_count[port][v]--;
           bits[v] = 1'b1;
@@ -758,8 +770,9 @@ package abacus_bench_pkg;
       noc_in_valid = 1'b0;
       if (idle_noise) noc_in_data = {rand32(), rand32(), rand32(), rand32()};
       if (!(rst_core_n && core_rise_edge >= 4)) return;
-      if (!chance(inject_rate)) return;
+      if (inject_open && noc_in_gaps && chance(300)) return;
       if (!inject_open) begin
+        if (!chance(inject_rate)) return;
         id = -1;
         if (inject_script.size() > 0) begin
           id = inject_script[0];
@@ -1036,6 +1049,18 @@ package abacus_bench_pkg;
       if (packets[id].head_seen) fail($sformatf("%s: packet %0d was sent", what, id));
     endfunction
 
+    // heads from in_port sent on out_port and channel vc in cycles from first up to last, last excluded
+    function int heads_between(input int in_port, input int out_port, input int vc, input longint first,
+                               input longint last);
+      int count;
+      count = 0;
+      for (int id = flush_from; id < packet_count; id++)
+        if (packets[id].head_seen && int'(packets[id].in_port) == in_port && int'(packets[id].out_port) == out_port
+            && (out_port == PORT_LOCAL || int'(packets[id].out_vc) == vc) && packets[id].out_cycle >= first
+            && packets[id].out_cycle < last) count++;
+      return count;
+    endfunction
+
     function int heads_seen(input int first, input int second);
       return int'(packets[first].head_seen) + int'(packets[second].head_seen);
     endfunction
@@ -1133,6 +1158,9 @@ package abacus_bench_pkg;
         up_interleave[i] = 1'b0;
         up_target[i] = PORT_LOCAL;
         up_odd_body[i] = 1'b0;
+        up_channel[i] = -1;
+        up_cut_at[i] = 0;
+        dn_gap[i] = 0;
         dn_delay_min[i] = NEIGHBOR_SLOT_DELAY;
         dn_delay_max[i] = NEIGHBOR_SLOT_DELAY;
         drop_expect[i] = 0;
@@ -1158,6 +1186,7 @@ package abacus_bench_pkg;
           up_late[i][v] = 1'b0;
           dn_hold[i][v] = 1'b0;
           dn_release[i][v] = 0;
+          dn_last_return[i][v] = 0;
           dn_due_first[i][v] = 0;
           dn_due_count[i][v] = 0;
           dn_heads[i][v] = 0;

@@ -155,6 +155,62 @@ module abacus_rtr_tb;
     end
   end
 
+  // latest clock edges, for signals that may change only there
+  realtime core_edge_time = -1.0;
+  realtime reg_edge_time = -1.0;
+
+  always @(posedge clk_core) core_edge_time = $realtime;
+
+  always @(posedge clk_reg) reg_edge_time = $realtime;
+
+  always @(reg_ack)
+    if (b != null && $realtime > 0)
+      assert ($realtime == reg_edge_time)
+      else b.fail($sformatf("reg_ack changed at %.3f ns, between clk_reg edges", $realtime));
+
+  // from a head's transfer on noc_in to its tail's, noc_in_valid stays high
+  int noc_in_left = 0;
+
+  always @(posedge clk_core) begin
+    if (b != null) begin
+      if (!rst_core_n) begin
+        noc_in_left = 0;
+      end else begin
+        if (noc_in_left > 0)
+          assert (noc_in_valid)
+          else b.fail($sformatf("noc_in_valid low inside a packet, %0d flits still to come", noc_in_left));
+        if (noc_in_valid && noc_in_ready === 1'b1)
+          noc_in_left = (noc_in_left > 0) ? noc_in_left - 1 : int'(noc_in_data[42:40]) + 1;
+      end
+    end
+  end
+
+`ifdef ABACUS_RTL_PROBES
+  // sequence field of destination 5 at power-up
+  localparam logic [15:0] POWER_UP_SEQ = 16'hb37a;
+
+  // the distributed resets change only at an edge of their own clock
+  always @(dut.rst_n)
+    if (b != null && $realtime > 0)
+      assert ($realtime == core_edge_time)
+      else b.fail($sformatf("distributed core reset changed at %.3f ns, between clk_core edges", $realtime));
+
+  always @(dut.reg_rst_n)
+    if (b != null && $realtime > 0)
+      assert ($realtime == reg_edge_time)
+      else b.fail($sformatf("distributed register reset changed at %.3f ns, between clk_reg edges", $realtime));
+
+  // the injection SRAM powers up with arbitrary words, which no reset changes
+  task automatic power_up_injection_ram();
+    logic [63:0] word;
+    for (int d = 0; d < 256; d++) begin
+      word = mix64(64'(d) ^ 64'h5eed_0000);
+      if (d == 5) word[47:32] = POWER_UP_SEQ;
+      dut.u_inj.u_lookup.u_ram.u_macro.mem[d] <= word;
+    end
+  endtask
+`endif
+
   // clocks
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -1004,12 +1060,403 @@ module abacus_rtr_tb;
     check_seq_quiet(b.node_model);
   endtask
 
+  // sequence numbers of a destination whose SRAM word was never written since power-up
+  task automatic run_seq_start();
+    logic [7:0] dest;
+    logic [31:0] candidates;
+    logic [15:0] power_up;
+    logic [15:0] start;
+    int ids [12];
+    b.watchdog_cycles = b.cycle + 8000;
+    write_node(8'h6b);
+    dest = 8'h05;
+
+    // a CAND write keeps the number that the word already holds
+    reg_op(1'b0, ADDR_SEQ + 16'(dest), '0);
+    power_up = b.reg_result[15:0];
+`ifdef ABACUS_RTL_PROBES
+    if (power_up !== POWER_UP_SEQ)
+      b.fail($sformatf("SEQ[%h] read %h before any write, the SRAM word holds %h", dest, power_up, POWER_UP_SEQ));
+`endif
+    candidates = b.candidates_to(PORT_XP);
+    write_cand(dest, candidates);
+    reg_expect(ADDR_CAND + 16'(dest), candidates);
+    reg_expect(ADDR_SEQ + 16'(dest), {16'h0, power_up});
+
+    // numbers from the one written, through the wrap, and on across a CAND write
+    start = 16'hfffc;
+    write_seq(dest, start);
+    for (int round = 0; round < 2; round++) begin
+      if (round == 1) begin
+        candidates = b.candidates_to(PORT_ZN);
+        write_cand(dest, candidates);
+        reg_expect(ADDR_SEQ + 16'(dest), {16'h0, start + 16'd6});
+      end
+      for (int n = 6 * round; n < 6 * round + 6; n++) begin
+        ids[n] = b.create_injected_packet(dest, b.urange(0, 7));
+        b.script_inject(ids[n]);
+      end
+      for (int n = 6 * round; n < 6 * round + 6; n++) begin
+        wait_delivered(ids[n], 300, "packet for a destination first written after power-up");
+        if (b.packets[ids[n]].seq !== start + 16'(n))
+          b.fail($sformatf("packet %0d for %h has seq %h, expected %h", n, dest, b.packets[ids[n]].seq,
+                           start + 16'(n)));
+      end
+    end
+    drain(1000);
+    check_seq_quiet(dest);
+    reg_expect(ADDR_SEQ + 16'(dest), {16'h0, start + 16'd12});
+  endtask
+
+  // A request reserves after WAIT_LIMIT, a reservation of another input may stand ahead of it for
+  // HOLD_LIMIT, and its own ends in a grant within HOLD_LIMIT while slots or room come back. The
+  // rest covers the pipeline, a packet already on the output and the slot loop.
+  localparam int STARVE_BOUND = WAIT_LIMIT + 2 * HOLD_LIMIT + 40;
+
+  // heads at the pins from this many cycles after a waiting head arrived were granted while it held
+  // its reservation (request in cycle 3 or 4, grant to pins in 2, and 4 to spare)
+  localparam int RESERVED_FROM = WAIT_LIMIT + 10;
+
+  task automatic wait_arrived(input int id);
+    while (b.packets[id].in_cycle == 0) wait_cycles(1);
+  endtask
+
+  task automatic wait_starved(input int id, input longint first, input string what, output int waited);
+    waited = -1;
+    while (!b.packets[id].head_seen && b.cycle < first + STARVE_BOUND) wait_cycles(1);
+    if (!b.packets[id].head_seen) b.fail($sformatf("%s: packet %0d not sent within %0d cycles", what, id, STARVE_BOUND));
+    else waited = int'(b.packets[id].out_cycle - first);
+  endtask
+
+  // continuing 2-flit packets from yn to yp on vc 0, with slots back on yp at most every gap cycles
+  task automatic start_continuing(input int gap);
+    b.up_mode[PORT_YN] = GEN_PERMUTATION;
+    b.up_target[PORT_YN] = PORT_YP;
+    b.up_channel[PORT_YN] = 0;
+    b.up_rate[PORT_YN] = 1000;
+    b.len_mode = LEN_SHORT;
+    b.dn_gap[PORT_YP] = gap;
+  endtask
+
+  // packets that need two slots on yp vc 0, where continuing packets take every slot that comes back
+  task automatic run_starve();
+    logic [7:0] dest;
+    int waiting [2];
+    int waited;
+    int worst;
+    int passed;
+    longint arrived;
+    longint resume;
+    string what;
+    b.watchdog_cycles = b.cycle + 12000;
+    write_node(8'h6b);
+    dest = target_for(b.node_model, PORT_YP, b.rand32());
+    setup_dest(dest, b.candidates_to(PORT_YP));
+
+    // a turn from xp, an injection, then both at once
+    worst = 0;
+    for (int step = 0; step < 3; step++) begin
+      start_continuing(4);
+      wait_cycles(200);
+      waiting[0] = (step == 1) ? -1 : b.create_link_packet(PORT_XP, 0, PORT_YP, 1'b0, b.urange(0, 7));
+      waiting[1] = (step == 0) ? -1 : b.create_injected_packet(dest, b.urange(0, 7));
+      if (waiting[0] >= 0) b.script_link(PORT_XP, waiting[0]);
+      if (waiting[1] >= 0) b.script_inject(waiting[1]);
+      for (int k = 0; k < 2; k++)
+        if (waiting[k] >= 0) begin
+          what = (k == 0) ? string'("turn") : string'("injection");
+          what = {what, " into yp behind continuing packets"};
+          if (step == 2) what = {what, ", two waiting"};
+          wait_arrived(waiting[k]);
+          arrived = b.packets[waiting[k]].in_cycle;
+          wait_starved(waiting[k], arrived, what, waited);
+          if (waited < 0) worst = -1;
+          if (worst >= 0 && waited > worst) worst = waited;
+          passed = b.heads_between(PORT_YN, PORT_YP, 0, arrived + RESERVED_FROM,
+                                   b.packets[waiting[k]].head_seen ? b.packets[waiting[k]].out_cycle : b.cycle);
+          if (step < 2 && passed > 0)
+            b.fail($sformatf("%s: %0d continuing packets sent on yp vc 0 during its reservation", what, passed));
+        end
+      drain(2000);
+    end
+    if (worst >= 0) $display("FIGURE starve_wait_cycles %0d", worst);
+
+    // no slot comes back while the turn holds its reservation, so the reservation runs out and
+    // continuing packets take the next slots
+    start_continuing(4);
+    wait_cycles(200);
+    waiting[0] = b.create_link_packet(PORT_XP, 0, PORT_YP, 1'b0, 3);
+    b.script_link(PORT_XP, waiting[0]);
+    wait_arrived(waiting[0]);
+    arrived = b.packets[waiting[0]].in_cycle;
+    while (b.cycle < arrived + 12) wait_cycles(1);
+    b.dn_hold[PORT_YP][0] = 1'b1;
+    while (b.cycle < arrived + 4 + WAIT_LIMIT + HOLD_LIMIT + 12) wait_cycles(1);
+    if (b.packets[waiting[0]].head_seen)
+      b.fail("turn into yp sent before its reservation could run out, so the case was not reached");
+    resume = b.cycle;
+    b.dn_hold[PORT_YP][0] = 1'b0;
+    wait_starved(waiting[0], resume, "turn into yp after its reservation ran out", waited);
+    passed = b.heads_between(PORT_YN, PORT_YP, 0, resume,
+                             b.packets[waiting[0]].head_seen ? b.packets[waiting[0]].out_cycle : b.cycle);
+    $display("after the reservation ran out, %0d continuing packets went ahead of the turn", passed);
+    if (passed < 2)
+      b.fail($sformatf("after a reservation ran out, %0d continuing packets were sent on yp vc 0 before the turn", passed));
+    drain(2000);
+    b.up_channel[PORT_YN] = -1;
+    b.dn_gap[PORT_YP] = 0;
+  endtask
+
+  // short packets from four inputs take the ejection room as noc_out frees it
+  task automatic start_short_ejection();
+    for (int i = PORT_XP; i <= PORT_YN; i++) begin
+      b.up_mode[i] = GEN_PERMUTATION;
+      b.up_target[i] = PORT_LOCAL;
+      b.up_rate[i] = 1000;
+    end
+    b.len_mode = LEN_SHORT;
+    b.noc_out_ready_rate = 500;
+  endtask
+
+  task automatic run_eject_starve();
+    int long_packet;
+    int waited;
+    longint arrived;
+    longint resume;
+    b.watchdog_cycles = b.cycle + 8000;
+    write_node(8'h6b);
+
+    // a 9-flit packet for this node behind them
+    start_short_ejection();
+    wait_cycles(200);
+    long_packet = b.create_link_packet(PORT_ZP, 1, PORT_LOCAL, 1'b0, 7);
+    b.script_link(PORT_ZP, long_packet);
+    wait_arrived(long_packet);
+    wait_starved(long_packet, b.packets[long_packet].in_cycle, "9-flit packet behind short packets for noc_out", waited);
+    if (waited >= 0) $display("FIGURE eject_starve_wait_cycles %0d", waited);
+    drain(2000);
+
+    // noc_out stalls until any reservation of the ejection output has run out
+    start_short_ejection();
+    wait_cycles(200);
+    long_packet = b.create_link_packet(PORT_ZP, 1, PORT_LOCAL, 1'b0, 7);
+    b.script_link(PORT_ZP, long_packet);
+    wait_arrived(long_packet);
+    arrived = b.packets[long_packet].in_cycle;
+    while (b.cycle < arrived + 12) wait_cycles(1);
+    b.noc_out_ready_rate = 0;
+    while (b.cycle < arrived + 4 + WAIT_LIMIT + HOLD_LIMIT + 12) wait_cycles(1);
+    resume = b.cycle;
+    b.noc_out_ready_rate = 500;
+    wait_starved(long_packet, resume, "9-flit packet for noc_out after a stall", waited);
+    drain(2000);
+  endtask
+
+  // an upstream neighbor that stops inside a packet holds that packet's output until a core reset
+  task automatic run_cut_upstream();
+    logic [7:0] dest;
+    int cut;
+    int held [2];
+    int side;
+    int straight [2][8];
+    int entering [2][8];
+    int sent;
+    b.watchdog_cycles = b.cycle + 10000;
+    write_node(8'h6b);
+    dest = target_for(b.node_model, PORT_XP, b.rand32());
+    setup_dest(dest, b.candidates_to(PORT_XP));
+
+    // five flits of a 9-flit packet from xn to xp, then nothing
+    b.up_cut_at[PORT_XN] = 5;
+    cut = b.create_link_packet(PORT_XN, 0, PORT_XP, 1'b0, 7);
+    b.script_link(PORT_XN, cut);
+    wait_cycles(40);
+    if (b.out_index[PORT_XP] != 5 || !b.out_open[PORT_XP])
+      b.fail($sformatf("cut packet: %0d flits on xp, expected the 5 that were sent", b.out_index[PORT_XP]));
+
+    // packets for xp on both channels wait, other outputs carry traffic
+    held[0] = b.create_link_packet(PORT_YN, 0, PORT_XP, 1'b1, 0);
+    b.script_link(PORT_YN, held[0]);
+    side = b.create_link_packet(PORT_YN, 1, PORT_YP, 1'b0, 3);
+    b.script_link(PORT_YN, side);
+    held[1] = b.create_injected_packet(dest, 1);
+    b.script_inject(held[1]);
+    b.up_mode[PORT_YP] = GEN_PERMUTATION;
+    b.up_target[PORT_YP] = PORT_YN;
+    b.up_mode[PORT_ZN] = GEN_PERMUTATION;
+    b.up_target[PORT_ZN] = PORT_ZP;
+    b.up_mode[PORT_ZP] = GEN_PERMUTATION;
+    b.up_target[PORT_ZP] = PORT_LOCAL;
+    for (int i = PORT_YP; i <= PORT_ZN; i++) b.up_rate[i] = 500;
+    b.len_mode = LEN_MIXED;
+    b.start_measure();
+    wait_cycles(400);
+    b.measuring = 1'b0;
+    $display("with xp held: xp busy %0d, yn %0d, yp %0d, zp %0d, local %0d of %0d cycles", b.busy[PORT_XP],
+             b.busy[PORT_YN], b.busy[PORT_YP], b.busy[PORT_ZP], b.busy[PORT_LOCAL], b.measured_cycles);
+    if (b.busy[PORT_XP] != 0) b.fail($sformatf("xp sent %0d flits while a cut packet held it", b.busy[PORT_XP]));
+    if (b.busy[PORT_YN] < 100 || b.busy[PORT_ZP] < 100 || b.busy[PORT_LOCAL] < 100)
+      b.fail("other outputs stalled while a cut packet held xp");
+    b.check_delivered(side, "vc 1 of an input whose vc 0 waits for a held output");
+    b.expect_held(held[0], "phase change onto xp held by a cut packet");
+    b.expect_held(held[1], "injection onto xp held by a cut packet");
+    b.stop_traffic();
+    wait_cycles(200);
+
+    // core reset; the rest of the cut packet comes afterwards and is dropped
+    b.dn_hold[PORT_XP][0] = 1'b1;
+    b.dn_hold[PORT_XP][1] = 1'b1;
+    assert_core_reset();
+    wait_cycles(4);
+    for (int n = 0; n < 4; n++) b.script_headless(PORT_XN, n < 3 ? int'(TYPE_BODY) : int'(TYPE_TAIL));
+    b.up_cut_at[PORT_XN] = 0;
+    release_core_reset();
+    while (b.core_rise_edge < 5) @(posedge clk_core);
+    b.start_measure();
+    wait_cycles(60);
+    b.measuring = 1'b0;
+    for (int port = 0; port < 7; port++)
+      if (b.busy[port] != 0) b.fail($sformatf("%s sent %0d flits after the core reset", port_name(port), b.busy[port]));
+    reg_expect(ADDR_DROP + 16'(PORT_XN), 32'd4);
+    check_drops();
+
+    // full slot counts on xp: seven continuing packets per channel, six entering ones
+    write_node(8'h6b);
+    setup_dest(dest, b.candidates_to(PORT_XP));
+    for (int n = 0; n < 8; n++)
+      for (int v = 0; v < 2; v++) begin
+        straight[v][n] = b.create_link_packet(PORT_XN, v, PORT_XP, 1'b0, n % 3);
+        b.script_link(PORT_XN, straight[v][n]);
+      end
+    wait_cycles(300);
+    for (int v = 0; v < 2; v++) begin
+      sent = 0;
+      for (int n = 0; n < 8; n++) sent += int'(b.packets[straight[v][n]].head_seen);
+      if (sent != 7) b.fail($sformatf("%0d of 8 continuing packets sent on xp vc %0d after reset, expected 7", sent, v));
+    end
+    drain(1000);
+    b.dn_hold[PORT_XP][0] = 1'b1;
+    b.dn_hold[PORT_XP][1] = 1'b1;
+    for (int n = 0; n < 8; n++) begin
+      entering[0][n] = b.create_injected_packet(dest, n % 3);
+      b.script_inject(entering[0][n]);
+      entering[1][n] = b.create_link_packet(PORT_YN, 0, PORT_XP, 1'b1, n % 3);
+      b.script_link(PORT_YN, entering[1][n]);
+    end
+    wait_cycles(300);
+    for (int v = 0; v < 2; v++) begin
+      sent = 0;
+      for (int n = 0; n < 8; n++) sent += int'(b.packets[entering[v][n]].head_seen);
+      if (sent != 6)
+        b.fail($sformatf("%0d of 8 %s sent on xp vc %0d with no slot returned, expected 6", sent,
+                         v == 0 ? string'("injections") : string'("phase changes"), v));
+    end
+    drain(1000);
+    check_drops();
+    check_seq_quiet(dest);
+  endtask
+
+  // resets asserted across a whole clock period: the register domain's during a write, the core's in traffic
+  task automatic run_reset_edges();
+    logic [7:0] spare;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    bit ack_before;
+    bit ack_after;
+    int phase;
+    int performed;
+    int acknowledged;
+    b.watchdog_cycles = b.cycle + 30000;
+    write_node(8'h6b);
+    setup_random_dests(4);
+    spare = b.node_model + 8'h23;
+    for (int k = 0; k < b.inject_dest_count(); k++)
+      if (b.inject_dest(k) == spare) spare = spare + 8'h01;
+    old_value = b.rand32();
+    write_cand(spare, old_value);
+    start_random_traffic(300);
+    b.noc_out_ready_rate = 800;
+    performed = 0;
+    acknowledged = 0;
+
+    // The write is held up to the reset, so an acknowledge that has risen stays high until F2. Every
+    // byte of the new value differs from the old, so a partial write shows.
+    for (int k = 0; k < 40; k++) begin
+      phase = (3 * k) % 8;
+      new_value = old_value ^ (b.rand32() | 32'h01010101);
+      @(posedge clk_reg);
+      #1;
+      reg_req = 1'b1;
+      reg_write = 1'b1;
+      reg_addr = ADDR_CAND + 16'(spare);
+      reg_wdata = new_value;
+      repeat (phase + 1) @(posedge clk_reg);
+      #((k + 0.5) * 10.0 / 40.0);
+      ack_before = reg_ack;
+      rst_reg_n = 1'b0;
+      @(posedge clk_reg);
+      #0.5;
+      ack_after = reg_ack;
+      reg_req = 1'b0;
+      if (ack_before && !ack_after) b.fail($sformatf("register reset %0d: reg_ack fell at F1", k));
+      @(posedge clk_reg);
+      #0.5;
+      if (reg_ack !== 1'b0) b.fail($sformatf("register reset %0d: reg_ack high after F2", k));
+
+      // the read waits for the release and is sampled at R4
+      b.reg_request(1'b0, ADDR_CAND + 16'(spare), '0, 1'b1);
+      @(posedge clk_reg);
+      #((((17 * k) % 40) + 0.5) * 10.0 / 40.0);
+      rst_reg_n = 1'b1;
+      while (b.reg_busy) @(posedge clk_reg);
+      if (!b.reg_done) b.fail($sformatf("register reset %0d: read after the release not completed", k));
+      if ((ack_before || ack_after) && b.reg_result !== new_value)
+        b.fail($sformatf("register reset %0d: CAND[%h] read %h after an acknowledged write of %h", k, spare,
+                         b.reg_result, new_value));
+      if (b.reg_result !== old_value && b.reg_result !== new_value)
+        b.fail($sformatf("register reset %0d: CAND[%h] read %h, old %h new %h", k, spare, b.reg_result, old_value,
+                         new_value));
+      acknowledged += int'(ack_before || ack_after);
+      performed += int'(b.reg_result === new_value);
+      old_value = b.reg_result;
+      if (k % 8 == 7) reg_expect(ADDR_NODE, {24'h0, b.node_model});
+    end
+    $display("register resets: 40, writes acknowledged %0d, performed %0d", acknowledged, performed);
+    drain(3000);
+    check_drops();
+    for (int k = 0; k < b.inject_dest_count(); k++) check_seq_quiet(b.inject_dest(k));
+
+    // core resets in traffic, asserted and released at spread points of the clk_core cycle
+    for (int k = 0; k < 40; k++) begin
+      start_random_traffic(300);
+      wait_cycles(b.urange(30, 90));
+      @(posedge clk_core);
+      #((k + 0.5) * period_ns / 40.0);
+      rst_core_n = 1'b0;
+      wait_cycles(3 + k % 4);
+      b.stop_traffic();
+      @(posedge clk_core);
+      #((((23 * k) % 40) + 0.5) * period_ns / 40.0);
+      rst_core_n = 1'b1;
+      while (b.core_rise_edge < 6) @(posedge clk_core);
+    end
+    reg_expect(ADDR_NODE, 32'h0);
+    start_random_traffic(300);
+    wait_cycles(300);
+    drain(3000);
+    check_drops();
+    for (int k = 0; k < b.inject_dest_count(); k++) check_seq_quiet(b.inject_dest(k));
+  endtask
 
   initial begin
     b = new();
+`ifdef ABACUS_RTL_PROBES
+    power_up_injection_ram();
+`endif
     void'($value$plusargs("test=%s", b.test_name));
     void'($value$plusargs("seed=%d", b.seed));
     b.trace = $test$plusargs("trace");
+    b.noc_in_gaps = $test$plusargs("noc_in_gaps");
     $display("run %s seed %0d, core clock %.3f ns, slot return delay %0d cycles", b.test_name, b.seed, period_ns,
              NEIGHBOR_SLOT_DELAY);
     bring_up();
@@ -1018,11 +1465,28 @@ module abacus_rtr_tb;
       "latency": run_latency();
       "random": run_random();
       "slots": run_slots();
-      "registers": run_registers();
-      "core_reset": run_core_reset();
-      "reg_reset": run_reg_reset();
+      "registers": begin
+        run_registers();
+        run_seq_start();
+      end
+      "core_reset": begin
+        run_core_reset();
+        run_cut_upstream();
+      end
+      "reg_reset": begin
+        run_reg_reset();
+        run_reset_edges();
+      end
       "eject": run_eject();
       "saturation": run_saturation();
+      "starve": begin
+        run_starve();
+        run_eject_starve();
+      end
+      "seq_start": run_seq_start();
+      "cut_upstream": run_cut_upstream();
+      "reset_edges": run_reset_edges();
+      "eject_starve": run_eject_starve();
       default: b.fail($sformatf("unknown test %s", b.test_name));
     endcase
     b.finish_run();

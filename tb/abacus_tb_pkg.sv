@@ -27,6 +27,10 @@ package abacus_tb_pkg;
   // cycles from a tail at an output to its slot return at the input, generous
   localparam int SLOT_RETURN_LIMIT = 64;
 
+  // a request that waits WAIT_LIMIT cycles reserves its output and channel for up to HOLD_LIMIT
+  localparam int WAIT_LIMIT = 32;
+  localparam int HOLD_LIMIT = 64;
+
   localparam int MAX_PACKETS = 32768;
   localparam int MAX_ERRORS = 20;
   localparam int REG_TIMEOUT = 400;

@@ -22,6 +22,7 @@ define BENCH_RUNS
 +test=reg_reset
 +test=eject
 +test=saturation
++test=starve
 endef
 export BENCH_RUNS
 

@@ -261,6 +261,108 @@ module alloc_tb;
     last_busy[o] = cycle;
   endtask
 
+  // reservation shadow, stepped once per cycle like the allocator's registers
+  localparam int TARGETS = 2 * NUM_LINKS + 1;
+  localparam int WAIT_LIMIT = 32;
+  localparam int HOLD_LIMIT = 64;
+
+  int res_wait [P];
+  int res_seen [P];
+  int res_owner [TARGETS];
+  int res_time [TARGETS];
+  int res_cool [TARGETS];
+
+  function automatic int res_target(int out, int vc);
+    return out < NUM_LINKS ? 2 * out + vc : 2 * NUM_LINKS;
+  endfunction
+
+  function automatic bit res_barred(int source, int out, int vc);
+    int owner_now = res_owner[res_target(out, vc)];
+    return owner_now >= 0 && owner_now != source;
+  endfunction
+
+  task automatic res_clear();
+    for (int i = 0; i < P; i++) begin
+      res_wait[i] = 0;
+      res_seen[i] = -1;
+    end
+    for (int t = 0; t < TARGETS; t++) begin
+      res_owner[t] = -1;
+      res_time[t] = 0;
+      res_cool[t] = -1;
+    end
+  endtask
+
+  // requests, holds and registered grants of this cycle
+  task automatic res_step(int requested [P], bit busy [P], logic [P-1:0] granted);
+    int waiting [P];
+    bit time_up [TARGETS];
+    bit released [TARGETS];
+    bit expired [TARGETS];
+    bit cooled [TARGETS];
+    int taken [TARGETS];
+    bit holds [P];
+    bit restart [P];
+    for (int i = 0; i < P; i++) begin
+      waiting[i] = busy[i] ? -1 : requested[i];
+      holds[i] = 1'b0;
+      restart[i] = 1'b0;
+    end
+    for (int t = 0; t < TARGETS; t++) begin
+      time_up[t] = res_owner[t] >= 0 && res_time[t] == HOLD_LIMIT - 1;
+      released[t] = res_owner[t] >= 0 && granted[res_owner[t]];
+      expired[t] = time_up[t] && !released[t];
+      cooled[t] = res_cool[t] == WAIT_LIMIT - 1;
+      taken[t] = -1;
+      if (res_owner[t] >= 0) begin
+        holds[res_owner[t]] = 1'b1;
+      end
+    end
+    for (int i = 0; i < P; i++) begin
+      int t = res_seen[i];
+      if (t >= 0 && taken[t] < 0 && !busy[i] && !holds[i] && res_wait[i] == WAIT_LIMIT
+          && ((res_owner[t] < 0 && res_cool[t] < 0) || released[t])) begin
+        taken[t] = i;
+      end
+    end
+    for (int t = 0; t < TARGETS; t++) begin
+      if (time_up[t]) begin
+        restart[res_owner[t]] = 1'b1;
+      end
+    end
+    for (int i = 0; i < P; i++) begin
+      if (waiting[i] >= 0 && expired[waiting[i]]) begin
+        restart[i] = 1'b1;
+      end
+      if (granted[i] || restart[i]) begin
+        res_wait[i] = 0;
+      end else if (waiting[i] >= 0 && res_wait[i] < WAIT_LIMIT) begin
+        res_wait[i]++;
+      end
+    end
+    for (int t = 0; t < TARGETS; t++) begin
+      if (taken[t] >= 0) begin
+        res_owner[t] = taken[t];
+        res_time[t] = 0;
+        res_cool[t] = -1;
+      end else if (released[t]) begin
+        res_owner[t] = -1;
+      end else if (expired[t]) begin
+        res_owner[t] = -1;
+        res_cool[t] = 0;
+      end else if (cooled[t]) begin
+        res_cool[t] = -1;
+      end else if (res_owner[t] >= 0) begin
+        res_time[t]++;
+      end else if (res_cool[t] >= 0) begin
+        res_cool[t]++;
+      end
+    end
+    for (int i = 0; i < P; i++) begin
+      res_seen[i] = waiting[i];
+    end
+  endtask
+
   // one engine step per cycle, in the middle of the cycle
   always @(negedge clk) begin
     engine_step();
@@ -277,6 +379,7 @@ module alloc_tb;
     if (!rst_n) begin
       predicted = 1'b0;
       lead = 0;
+      res_clear();
       previous_noc_stall = 1'b0;
       previous_transfer = 1'b0;
       previous_return = '0;
@@ -458,11 +561,21 @@ module alloc_tb;
           end else begin
             fits = room >= packets[fifo_front(SOURCE + i)].len;
           end
-          eligible_port[i][o] = output_free && fits;
+          eligible_port[i][o] = output_free && fits && !res_barred(i, o, packets[fifo_front(SOURCE + i)].vc);
         end
       end
       predict(eligible_port, lead, winners, win_out);
       expect_grant = winners;
+      begin
+        int requested [P];
+        for (int i = 0; i < P; i++) begin
+          requested[i] = -1;
+          if (req_valid[i]) begin
+            requested[i] = res_target(packets[fifo_front(SOURCE + i)].out, packets[fifo_front(SOURCE + i)].vc);
+          end
+        end
+        res_step(requested, active, grant);
+      end
       if (winners != '0) begin
         lead = (lead + 1) % P;
       end
