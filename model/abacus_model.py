@@ -289,6 +289,77 @@ class SlotCounter:
             raise AssertionError(f"slot count {self.free} outside 0 to {SLOTS}")
 
 
+# allocator reservations
+WAIT_LIMIT = 32
+HOLD_LIMIT = 64
+
+
+def reservation_target(port, vc):
+    # the ejection output is reserved as a whole
+    return (port, 0 if port == PORT_LOCAL else vc)
+
+
+class Reservations:
+    def __init__(self, inputs=7, wait_limit=WAIT_LIMIT, hold_limit=HOLD_LIMIT):
+        self.wait_limit = wait_limit
+        self.hold_limit = hold_limit
+        self.wait = [0] * inputs
+        self.owner = {}
+        self.hold_time = {}
+        self.cooling = {}
+        self.seen = {}
+
+    def barred(self, source, port, vc):
+        owner = self.owner.get(reservation_target(port, vc))
+        return owner is not None and owner != source
+
+    def cycle(self, requests, busy=(), granted=()):
+        # requests maps every input that presents a request to its (port, vc), busy holds the
+        # inputs that hold a grant, and granted those whose registered grant is high
+        waiting = {source: reservation_target(*request) for source, request in requests.items()
+                   if source not in busy}
+        time_up = {target for target in self.owner if self.hold_time[target] == self.hold_limit - 1}
+        released = {target for target, owner in self.owner.items() if owner in granted}
+        expired = time_up - released
+        cooled = {target for target, time in self.cooling.items() if time == self.wait_limit - 1}
+
+        # an input claims the target of the request that it presented in the previous cycle
+        holders = set(self.owner.values())
+        taken = {}
+        for source in sorted(self.seen):
+            target = self.seen[source]
+            free = (target not in self.owner and target not in self.cooling) or target in released
+            if (free and target not in taken and source not in busy and source not in holders
+                    and self.wait[source] == self.wait_limit):
+                taken[target] = source
+
+        # wait counts
+        restart = {self.owner[target] for target in time_up}
+        restart.update(source for source, target in waiting.items() if target in expired)
+        for source in range(len(self.wait)):
+            if source in granted or source in restart:
+                self.wait[source] = 0
+            elif source in waiting and self.wait[source] < self.wait_limit:
+                self.wait[source] += 1
+
+        # reservations and cooling
+        for target in released | expired:
+            del self.owner[target]
+            del self.hold_time[target]
+        for target in cooled:
+            del self.cooling[target]
+        for target in self.owner:
+            self.hold_time[target] += 1
+        for target in self.cooling:
+            self.cooling[target] += 1
+        for target in expired:
+            self.cooling[target] = 0
+        for target, source in taken.items():
+            self.owner[target] = source
+            self.hold_time[target] = 0
+        self.seen = waiting
+
+
 def ejection_allowed(free_flits, length):
     return free_flits >= length
 

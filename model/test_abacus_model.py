@@ -186,6 +186,221 @@ def test_slot_counter():
             counter.cycle(grant=False, credit=True)
 
 
+# allocator reservations
+def test_wait_count_rules():
+    reservations = model.Reservations()
+    request = {2: (PORT_XP, 0)}
+    for _ in range(5):
+        reservations.cycle(request)
+    assert reservations.wait[2] == 5
+    for _ in range(3):
+        reservations.cycle({})
+    assert reservations.wait[2] == 5
+    reservations.cycle(request, busy={2})
+    assert reservations.wait[2] == 5
+    reservations.cycle(request, busy={2}, granted={2})
+    assert reservations.wait[2] == 0
+    for _ in range(40):
+        reservations.cycle(request)
+    assert reservations.wait[2] == model.WAIT_LIMIT
+
+
+def test_claim_after_the_limit_and_handover():
+    reservations = model.Reservations()
+    requests = {2: (PORT_XP, 1), 4: (PORT_XP, 1)}
+    for _ in range(model.WAIT_LIMIT):
+        reservations.cycle(requests)
+    assert reservations.wait == [0, 0, 32, 0, 32, 0, 0]
+    assert not reservations.owner
+    reservations.cycle(requests)
+    assert reservations.owner == {(PORT_XP, 1): 2}
+    assert reservations.barred(4, PORT_XP, 1) and not reservations.barred(2, PORT_XP, 1)
+    assert not reservations.barred(4, PORT_XP, 0)
+    for _ in range(10):
+        reservations.cycle(requests)
+    assert reservations.owner == {(PORT_XP, 1): 2}
+    reservations.cycle({4: (PORT_XP, 1)}, busy={2}, granted={2})
+    assert reservations.owner == {(PORT_XP, 1): 4}
+    assert reservations.wait[2] == 0 and reservations.wait[4] == 32
+
+
+def test_one_reservation_per_input():
+    # the claim takes the target of the request that brought the count to the limit
+    reservations = model.Reservations()
+    first, second = (PORT_YP, 0), (PORT_ZN, 1)
+    for cycle in range(model.WAIT_LIMIT + 20):
+        reservations.cycle({1: first if cycle % 2 == 0 else second})
+    assert reservations.owner == {second: 1}
+    assert reservations.wait[1] == model.WAIT_LIMIT
+
+
+def test_ejection_reserved_as_a_whole():
+    reservations = model.Reservations()
+    for _ in range(model.WAIT_LIMIT + 1):
+        reservations.cycle({3: (PORT_LOCAL, 1)})
+    assert reservations.barred(0, PORT_LOCAL, 0) and reservations.barred(0, PORT_LOCAL, 1)
+    assert not reservations.barred(3, PORT_LOCAL, 0)
+
+
+def cycles_without_reservation(stood, start):
+    gap = 0
+    while not stood[start + gap]:
+        gap += 1
+    return gap
+
+
+def test_end_by_time_restarts_and_cools():
+    reservations = model.Reservations()
+    target = (PORT_ZP, 0)
+    stood = []
+    for cycle in range(300):
+        requests = {3: target}
+        if cycle >= 50:
+            requests[5] = target
+        reservations.cycle(requests)
+        stood.append(target in reservations.owner)
+    first = stood.index(True)
+    assert first == model.WAIT_LIMIT
+    assert stood[first:first + model.HOLD_LIMIT] == [True] * model.HOLD_LIMIT
+    end = first + model.HOLD_LIMIT
+    assert cycles_without_reservation(stood, end) == model.WAIT_LIMIT + 1
+    # input 5 reached the limit during the reservation and was restarted with the owner
+    assert stood[end + model.WAIT_LIMIT + 1]
+
+
+class OneOutput:
+    # inputs that request one output, lowest input first, and a neighbor that returns slots
+    # or ejection room
+    def __init__(self, port, reservations, room=13):
+        self.port = port
+        self.reservations = reservations
+        self.slots = [model.SlotCounter(), model.SlotCounter()]
+        self.room = room
+        self.owed = [0, 0]
+        self.queues = {}
+        self.tail = {}
+        self.output_tail = -1
+        self.won = set()
+        self.cycle = 0
+        self.grants = []
+        self.stood = []
+
+    def add(self, source, vc, packet_class, length, count=1):
+        self.queues.setdefault(source, []).extend([(vc, packet_class, length)] * count)
+
+    def step(self, slot_back=False, room_back=0):
+        now = self.cycle
+        busy = {source for source, tail in self.tail.items() if now <= tail}
+        requests = {source: (self.port, queue[0][0]) for source, queue in self.queues.items() if queue}
+        winner = None
+        if now >= self.output_tail:
+            for source in sorted(requests):
+                if now < self.tail.get(source, -1):
+                    continue
+                vc, packet_class, length = self.queues[source][0]
+                if self.reservations.barred(source, self.port, vc):
+                    continue
+                if self.port == PORT_LOCAL:
+                    fits = model.ejection_allowed(self.room, length)
+                else:
+                    fits = self.slots[vc].can_grant(packet_class)
+                if fits:
+                    winner = source
+                    break
+        granted_vc = None
+        if winner is not None:
+            granted_vc, _, length = self.queues[winner].pop(0)
+            self.tail[winner] = now + length
+            self.output_tail = now + length
+            self.grants.append((now, winner))
+            if self.port == PORT_LOCAL:
+                self.room -= length
+        if self.port == PORT_LOCAL:
+            self.room += room_back
+        else:
+            for vc in (0, 1):
+                credit = slot_back and vc == 0 and self.owed[0] > 0
+                self.owed[vc] += int(granted_vc == vc) - int(credit)
+                self.slots[vc].cycle(grant=granted_vc == vc, credit=credit)
+        self.reservations.cycle(requests, busy=busy, granted=self.won)
+        self.won = {winner} if winner is not None else set()
+        self.stood.append(dict(self.reservations.owner))
+        self.cycle += 1
+
+    def first_grant(self, source):
+        return next((cycle for cycle, winner in self.grants if winner == source), None)
+
+
+def hovering_output(reservations, cycles, period=3):
+    # continuing 2-flit packets on yn take every slot that comes back, so the count stays at 0
+    # or 1, and an injected packet for the same output and channel arrives at cycle 10
+    output = OneOutput(PORT_YP, reservations)
+    output.add(PORT_YN, 0, CONTINUE, 2, count=10000)
+    for cycle in range(cycles):
+        if cycle == 10:
+            output.add(PORT_LOCAL, 0, INJECTION, 4)
+        output.step(slot_back=cycle % period == 0)
+    return output
+
+
+def test_two_slot_packet_starves_without_reservations():
+    output = hovering_output(model.Reservations(wait_limit=10 ** 9), 3000)
+    assert output.first_grant(PORT_LOCAL) is None
+    assert len(output.grants) > 900
+
+
+def test_two_slot_packet_leaves_behind_continuing_traffic():
+    period = 3
+    output = hovering_output(model.Reservations(), 400, period)
+    granted = output.first_grant(PORT_LOCAL)
+    assert granted is not None
+    # the limit, one cycle to claim, two returned slots, and the release of the output
+    assert 10 + model.WAIT_LIMIT < granted <= 10 + model.WAIT_LIMIT + 2 + 2 * period + 2
+    for cycle, winner in output.grants:
+        if winner == PORT_YN:
+            assert output.stood[cycle - 1].get((PORT_YP, 0), PORT_YN) == PORT_YN
+
+
+def test_reservation_that_runs_out_lets_continuing_packets_move():
+    # Seven continuing packets take every slot. The neighbor returns one slot during the
+    # reservation, which the injected packet cannot use, and a continuing packet that arrives
+    # meanwhile takes it once the reservation has run out.
+    output = OneOutput(PORT_YP, model.Reservations())
+    output.add(PORT_YN, 0, CONTINUE, 2, count=model.SLOTS)
+    for cycle in range(300):
+        if cycle == 20:
+            output.add(PORT_LOCAL, 0, INJECTION, 4)
+        if cycle == 90:
+            output.add(PORT_YN, 0, CONTINUE, 2)
+        output.step(slot_back=cycle == 80)
+    stood = [owners.get((PORT_YP, 0)) for owners in output.stood]
+    first = stood.index(PORT_LOCAL)
+    end = first + model.HOLD_LIMIT
+    assert first == 20 + model.WAIT_LIMIT
+    assert stood[first:end] == [PORT_LOCAL] * model.HOLD_LIMIT and stood[end] is None
+    late = [cycle for cycle, winner in output.grants if winner == PORT_YN and cycle > first]
+    assert len(late) == 1 and end < late[0] <= end + 2
+    assert cycles_without_reservation([owner is not None for owner in stood], end) == model.WAIT_LIMIT + 1
+    assert output.first_grant(PORT_LOCAL) is None
+
+
+def test_long_packet_reaches_the_ejection_output():
+    # 2-flit packets take the room as noc_out returns it, one place every second cycle
+    def run(reservations):
+        output = OneOutput(PORT_LOCAL, reservations)
+        output.add(PORT_XN, 1, EJECTION, 2, count=10000)
+        for cycle in range(1000):
+            if cycle == 10:
+                output.add(PORT_ZN, 1, EJECTION, 9)
+            output.step(room_back=cycle % 2)
+        return output.first_grant(PORT_ZN)
+
+    assert run(model.Reservations(wait_limit=10 ** 9)) is None
+    granted = run(model.Reservations())
+    assert granted is not None
+    assert granted <= 10 + model.WAIT_LIMIT + 2 + 2 * 9 + 2
+
+
 # flit and header format
 @pytest.mark.parametrize("code", range(8))
 def test_length_codes(code):

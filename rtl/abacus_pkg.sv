@@ -7,6 +7,10 @@ package abacus_pkg;
   localparam int SLOTS = 7;
   localparam int MAX_LEN = 9;
 
+  // allocator reservations, in cycles
+  localparam int WAIT_LIMIT = 32;
+  localparam int HOLD_LIMIT = 64;
+
   // port numbers, inputs and outputs alike
   localparam int PORT_XP = 0;
   localparam int PORT_XN = 1;
