@@ -166,7 +166,7 @@ signoff: gds
 	$(MAKE) --no-print-directory views || status=1; exit $$status
 
 # every step of CI, run to the end, with one closing count
-TEST_STEPS = unit model-test function place check-floorplan check-floorplan-cases check-flow-cases equivalence early
+TEST_STEPS = unit model-test bench-local function place check-floorplan check-floorplan-cases check-flow-cases equivalence early
 test:
 	@mkdir -p $(BUILD)
 	@passed=0; failed=0; for step in $(TEST_STEPS); do \

@@ -560,7 +560,7 @@ class Checker:
         def is_repeater(instance):
             return instance != "PIN" and re.match(r"(BUF|INV|HB)", design.components[instance]["master"]) is not None
 
-        def sinks(net, depth=16):
+        def sinks(net, depth=64):
             found = []
             for instance, pin in loads.get(net, []):
                 if is_repeater(instance) and depth:
@@ -569,7 +569,7 @@ class Checker:
                     found.append((instance, pin))
             return found
 
-        def source(net, depth=16):
+        def source(net, depth=64):
             driver = drivers.get(net)
             while driver and is_repeater(driver[0]) and depth:
                 driver = drivers.get(pin_net.get((driver[0], "A")))

@@ -42,6 +42,15 @@ def clock_from_register_domain(text):
     return re.sub(r"(^    - clk_reg \( PIN clk_reg \))", r"\1 ( %s CLK )" % flop.group(1).replace("\\", "\\\\"), text, count=1, flags=re.M)
 
 
+def scan_enable_from_reset(text):
+    nets = text.index("\nNETS ")
+    enable = re.compile(r"\( (\S+) SE \) ?").search(text, nets)
+    if not enable:
+        return text
+    text = text[:enable.start()] + text[enable.end():]
+    return re.sub(r"(^    - rst_reg_n \( PIN rst_reg_n \))", r"\1 ( %s SE )" % enable.group(1).replace("\\", "\\\\"), text, count=1, flags=re.M)
+
+
 def drop_notch_blockage(text):
     # the notch blockage is the only M3 rectangle that starts away from the die origin
     return re.sub(r"^    - LAYER M3 RECT \( [1-9]\d* [1-9]\d* \) \( \d+ \d+ \) ;\n", "", text, count=1, flags=re.M)
@@ -71,6 +80,7 @@ CASES = [
     ("pin_wrong_edge", pin_on_wrong_edge, None, "is not on the west edge"),
     ("cell_in_notch", cell_in_notch, None, "lies in the notch"),
     ("chain_across_domains", clock_from_register_domain, None, "crosses clock domains"),
+    ("scan_enable_from_reset", scan_enable_from_reset, None, "has no scan enable"),
     ("notch_without_m3_blockage", drop_notch_blockage, None, "no routing blockage covers the notch on M3"),
     ("padding_lost", crowd_padded_cell, None, "padding lost"),
     ("core_overfilled", overfill_core, None, "% lies outside"),
