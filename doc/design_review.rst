@@ -127,7 +127,7 @@ A second reading of the plan against the requirements raised the cases below aft
      - Continuing packets take each slot that the neighbor returns one at a time, so a packet that turns or is injected into that output, which needs two, is never eligible while the upstream sends. The same holds at the ejection output for a long packet behind short ones. Rotating priority only chooses among eligible requests.
      - serious
      - A request that waits 32 cycles without a grant reserves its output and channel (the ejection output as a whole) for up to 64 cycles, and no other input is granted them meanwhile. A reservation that runs out is followed by at least 32 cycles without one, so reservations cannot deadlock a ring.
-     - Bench runs ``starve`` and ``eject_starve`` (both fail without the reservation); ``model/messages.m`` with reservations, and its variant without the time limit, which must deadlock (trace in ``tests/cases/messages_untimed_deadlock.trace``).
+     - Bench run ``starve`` (turns into yp and yn on channel 0, a phase change into xp on channel 1, injections, and the ejection output, each with a reservation that runs out; it fails without the reservation) and ``slots`` (two inputs sharing the ejection output keep it busy); ``model/messages.m`` with reservations, and its variant without the time limit, which must deadlock (trace in ``tests/cases/messages_untimed_deadlock.trace``).
    * - S3
      - The injection FIFO is shorter than the longest packet and a granted output stays held until the tail, so a local sender that pauses inside a packet to wait for an arriving packet can hold the output that the arriving packet needs, and deadlock the network.
      - serious

@@ -110,7 +110,7 @@ Eligibility alone does not bound a wait. A packet that needs two slots can wait 
 
 The time limit is what keeps reservations from deadlocking a ring. If every router of a ring held its continuing packets back for a turning packet, no slot would come back anywhere. When a reservation ends by time, the counts of its owner and of every input requesting that output and channel start again from zero, and that output and channel take no new reservation for ``WAIT_LIMIT`` cycles. The second rule covers an input already at the limit that was offering its other channel in that cycle, which would otherwise reserve again at once. Continuing packets therefore have at least ``WAIT_LIMIT`` cycles to move before the next reservation there. A reservation never lets a packet take a slot that the bubble rule forbids.
 
-The 7x7 wavefront has a leading diagonal that rotates every cycle. Because every input requests one output, the row tokens never block, and the column tokens are computed in parallel rather than rippled. The grant and the one-hot crossbar selects are registered, and both stay held until the tail crosses. The slot counts and the ejection room are taken one cycle after the grant. The output is still held in that cycle, so no allocation sees the old count. The eligibility flags (one slot, two slots, room for each length) are registered beside the counts, so the allocation cycle starts from flops.
+The 7x7 wavefront has a leading diagonal that moves on in every cycle with a grant (finding R4). Because every input requests one output, the row tokens never block, and the column tokens are computed in parallel rather than rippled. The grant and the one-hot crossbar selects are registered, and both stay held until the tail crosses. The slot counts and the ejection room are taken one cycle after the grant. The output is still held in that cycle, so no allocation sees the old count. The eligibility flags (one slot, two slots, room for each length) are registered beside the counts, so the allocation cycle starts from flops.
 
 Crossbar
 ~~~~~~~~

@@ -671,6 +671,34 @@ module abacus_rtr_tb;
       b.fail($sformatf("one input sent %0d packets in a row on xp while another waited", b.fair_longest));
     drain(1000);
 
+    // a link input and injection with back-to-back 2-flit packets for noc_out take turns, and one
+    // of them is granted whenever the output comes free
+    setup_dest(b.node_model, {4{b.node_model}});
+    b.clear_inject_dests();
+    b.add_inject_dest(b.node_model);
+    b.up_mode[PORT_XP] = GEN_PERMUTATION;
+    b.up_target[PORT_XP] = PORT_LOCAL;
+    b.inject_mode = GEN_RANDOM;
+    b.inject_rate = 1000;
+    b.len_mode = LEN_SHORT;
+    wait_cycles(200);
+    b.fair_input = -1;
+    b.fair_run = 0;
+    b.fair_longest = 0;
+    b.fair_port = PORT_LOCAL;
+    b.start_measure();
+    wait_cycles(1000);
+    b.measuring = 1'b0;
+    b.fair_port = -1;
+    $display("FIGURE eject_longest_run_packets %0d", b.fair_longest);
+    $display("FIGURE eject_busy_contested_pct %.2f", b.busy_share(PORT_LOCAL));
+    if (b.fair_longest > 7)
+      b.fail($sformatf("one input sent %0d packets in a row on noc_out while another waited", b.fair_longest));
+    if (b.busy_share(PORT_LOCAL) < 95.0)
+      b.fail($sformatf("noc_out busy on %.2f%% of cycles with two inputs sending to it at full rate",
+                       b.busy_share(PORT_LOCAL)));
+    drain(1000);
+
     // every input with ejection blocked on vc 0 still sends on vc 1
     b.noc_out_ready_rate = 0;
     for (int i = 0; i < 6; i++) begin
@@ -1128,17 +1156,93 @@ module abacus_rtr_tb;
     else waited = int'(b.packets[id].out_cycle - first);
   endtask
 
-  // continuing 2-flit packets from yn to yp on vc 0, with slots back on yp at most every gap cycles
-  task automatic start_continuing(input int gap);
-    b.up_mode[PORT_YN] = GEN_PERMUTATION;
-    b.up_target[PORT_YN] = PORT_YP;
-    b.up_channel[PORT_YN] = 0;
-    b.up_rate[PORT_YN] = 1000;
+  // continuing 2-flit packets on one output and channel, with slots back there at most every gap cycles
+  task automatic start_continuing(input int straight_in, input int out_port, input int vc, input int gap);
+    b.up_mode[straight_in] = GEN_PERMUTATION;
+    b.up_target[straight_in] = out_port;
+    b.up_channel[straight_in] = vc;
+    b.up_rate[straight_in] = 1000;
     b.len_mode = LEN_SHORT;
-    b.dn_gap[PORT_YP] = gap;
+    b.dn_gap[out_port] = gap;
   endtask
 
-  // packets that need two slots on yp vc 0, where continuing packets take every slot that comes back
+  task automatic stop_continuing(input int straight_in, input int out_port);
+    b.up_channel[straight_in] = -1;
+    b.dn_gap[out_port] = 0;
+  endtask
+
+  function automatic string entering_name(input int id);
+    string kind;
+    if (b.packets[id].injected) kind = "injection";
+    else if (b.packets[id].out_vc != b.packets[id].in_vc) kind = "phase change";
+    else kind = "turn";
+    return $sformatf("%s from %s into %s vc %0d", kind, port_name(int'(b.packets[id].in_port)),
+                     port_name(int'(b.packets[id].out_port)), b.packets[id].out_vc);
+  endfunction
+
+  // one packet that needs two slots, from a link input, behind continuing packets
+  task automatic starve_entering(input int out_port, input int vc, input int straight_in, input int entering_in,
+                                 input bit change, inout int worst);
+    int id;
+    int waited;
+    int passed;
+    longint arrived;
+    string what;
+    start_continuing(straight_in, out_port, vc, 4);
+    wait_cycles(200);
+    id = b.create_link_packet(entering_in, change ? 0 : vc, out_port, change, b.urange(0, 7));
+    b.script_link(entering_in, id);
+    what = {entering_name(id), " behind continuing packets"};
+    wait_arrived(id);
+    arrived = b.packets[id].in_cycle;
+    wait_starved(id, arrived, what, waited);
+    if (waited < 0) worst = -1;
+    if (worst >= 0 && waited > worst) worst = waited;
+    passed = b.heads_between(straight_in, out_port, vc, arrived + RESERVED_FROM,
+                             b.packets[id].head_seen ? b.packets[id].out_cycle : b.cycle);
+    if (passed > 0)
+      b.fail($sformatf("%s: %0d continuing packets sent on %s vc %0d during its reservation", what, passed,
+                       port_name(out_port), vc));
+    drain(2000);
+    stop_continuing(straight_in, out_port);
+  endtask
+
+  // no slot comes back while the entering packet holds its reservation, so the reservation runs out
+  // and continuing packets take the next slots
+  task automatic starve_run_out(input int out_port, input int vc, input int straight_in, input int entering_in,
+                                input bit change);
+    int id;
+    int waited;
+    int passed;
+    longint arrived;
+    longint resume;
+    string what;
+    start_continuing(straight_in, out_port, vc, 4);
+    wait_cycles(200);
+    id = b.create_link_packet(entering_in, change ? 0 : vc, out_port, change, 3);
+    b.script_link(entering_in, id);
+    what = entering_name(id);
+    wait_arrived(id);
+    arrived = b.packets[id].in_cycle;
+    while (b.cycle < arrived + 12) wait_cycles(1);
+    b.dn_hold[out_port][vc] = 1'b1;
+    while (b.cycle < arrived + 4 + WAIT_LIMIT + HOLD_LIMIT + 12) wait_cycles(1);
+    if (b.packets[id].head_seen)
+      b.fail($sformatf("%s sent before its reservation could run out, so the case was not reached", what));
+    resume = b.cycle;
+    b.dn_hold[out_port][vc] = 1'b0;
+    wait_starved(id, resume, {what, " after its reservation ran out"}, waited);
+    passed = b.heads_between(straight_in, out_port, vc, resume,
+                             b.packets[id].head_seen ? b.packets[id].out_cycle : b.cycle);
+    $display("after the reservation of the %s ran out, %0d continuing packets went ahead of it", what, passed);
+    if (passed < 2)
+      b.fail($sformatf("after a reservation ran out, %0d continuing packets were sent on %s vc %0d before the %s",
+                       passed, port_name(out_port), vc, what));
+    drain(2000);
+    stop_continuing(straight_in, out_port);
+  endtask
+
+  // packets that need two slots behind continuing packets, which take every slot that comes back
   task automatic run_starve();
     logic [7:0] dest;
     int waiting [2];
@@ -1146,7 +1250,6 @@ module abacus_rtr_tb;
     int worst;
     int passed;
     longint arrived;
-    longint resume;
     string what;
     b.watchdog_cycles = b.cycle + 12000;
     write_node(8'h6b);
@@ -1156,7 +1259,7 @@ module abacus_rtr_tb;
     // a turn from xp, an injection, then both at once
     worst = 0;
     for (int step = 0; step < 3; step++) begin
-      start_continuing(4);
+      start_continuing(PORT_YN, PORT_YP, 0, 4);
       wait_cycles(200);
       waiting[0] = (step == 1) ? -1 : b.create_link_packet(PORT_XP, 0, PORT_YP, 1'b0, b.urange(0, 7));
       waiting[1] = (step == 0) ? -1 : b.create_injected_packet(dest, b.urange(0, 7));
@@ -1179,32 +1282,15 @@ module abacus_rtr_tb;
         end
       drain(2000);
     end
+    stop_continuing(PORT_YN, PORT_YP);
+
+    // other outputs, channels and inputs
+    starve_entering(PORT_YN, 0, PORT_YP, PORT_XN, 1'b0, worst);
+    starve_entering(PORT_XP, 1, PORT_XN, PORT_ZP, 1'b1, worst);
     if (worst >= 0) $display("FIGURE starve_wait_cycles %0d", worst);
 
-    // no slot comes back while the turn holds its reservation, so the reservation runs out and
-    // continuing packets take the next slots
-    start_continuing(4);
-    wait_cycles(200);
-    waiting[0] = b.create_link_packet(PORT_XP, 0, PORT_YP, 1'b0, 3);
-    b.script_link(PORT_XP, waiting[0]);
-    wait_arrived(waiting[0]);
-    arrived = b.packets[waiting[0]].in_cycle;
-    while (b.cycle < arrived + 12) wait_cycles(1);
-    b.dn_hold[PORT_YP][0] = 1'b1;
-    while (b.cycle < arrived + 4 + WAIT_LIMIT + HOLD_LIMIT + 12) wait_cycles(1);
-    if (b.packets[waiting[0]].head_seen)
-      b.fail("turn into yp sent before its reservation could run out, so the case was not reached");
-    resume = b.cycle;
-    b.dn_hold[PORT_YP][0] = 1'b0;
-    wait_starved(waiting[0], resume, "turn into yp after its reservation ran out", waited);
-    passed = b.heads_between(PORT_YN, PORT_YP, 0, resume,
-                             b.packets[waiting[0]].head_seen ? b.packets[waiting[0]].out_cycle : b.cycle);
-    $display("after the reservation ran out, %0d continuing packets went ahead of the turn", passed);
-    if (passed < 2)
-      b.fail($sformatf("after a reservation ran out, %0d continuing packets were sent on yp vc 0 before the turn", passed));
-    drain(2000);
-    b.up_channel[PORT_YN] = -1;
-    b.dn_gap[PORT_YP] = 0;
+    starve_run_out(PORT_YP, 0, PORT_YN, PORT_XP, 1'b0);
+    starve_run_out(PORT_XP, 1, PORT_XN, PORT_ZP, 1'b1);
   endtask
 
   // short packets from four inputs take the ejection room as noc_out frees it
