@@ -44,6 +44,11 @@ its northeast quadrant) with a width W has a core of about
 rounded to 354 um by 177 um, whose core of 44,718 um2 holds the same cells at
 46.1%. The first outline of 320 um by 160 um (core 36,345 um2) gave 56.7%.
 
+The allocator's reservations, added after the freeze for finding S2 of the
+second review, bring the cells after scan insertion to
+10,874 um2 (51,555 synthesized cells), which fill 46.8% of the frozen core.
+The outline stays frozen.
+
 The floorplan check holds the stitched design to 45% to 47% and the placed
 design, with the buffers of placement repair, to 44% to 52%. The clock tree
 and hold repair add about three points more by the final placement.

@@ -317,7 +317,7 @@ The first synthesis (SS corner, mixed threshold voltages, 1.176 ns) gave the fol
 Floorplan
 ---------
 
-The outline, pin edges, macro placement and power grid are derived in the Abacus-RTR floorplan document. The outline is frozen with the RTL at 354 um by 177 um less its northeast quadrant of 177 um by 88.5 um, a die area of 46,994 um2 and an L-shaped core of 44,718 um2. On it the standard cells after scan insertion (10,577 um2 with the taps) and the macros (10,039 um2) fill 46.1% of the core, against the 46% starting utilization of the requirements. This outline is a goal of the block beside the locked limits. The first outline of 320 um by 160 um gave 56.7%.
+The outline, pin edges, macro placement and power grid are derived in the Abacus-RTR floorplan document. The outline is frozen with the RTL at 354 um by 177 um less its northeast quadrant of 177 um by 88.5 um, a die area of 46,994 um2 and an L-shaped core of 44,718 um2. On it the standard cells after scan insertion (10,577 um2 with the taps) and the macros (10,039 um2) fill 46.1% of the core, against the 46% starting utilization of the requirements. The allocator's reservations, added after the freeze, raise the standard cells to 10,874 um2 and the utilization to 46.8%, and the outline stays as frozen. This outline is a goal of the block beside the locked limits. The first outline of 320 um by 160 um gave 56.7%.
 
 Timing budgets
 --------------

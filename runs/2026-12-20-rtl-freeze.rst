@@ -73,3 +73,19 @@ The derivation is in the floorplan document (Areas). The outline is stated in
 the specification (Floorplan) as a goal beside the locked limits. Pins keep
 their order and their share of each edge, and the macros keep their places
 scaled by 354/320 and set on the site and row grid.
+
+Changes after the freeze
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Reason
+   * - ``b55d7c3``
+     - The switch allocator reserves an output and channel for a request that
+       has waited 32 cycles (307 flops, 51,555 synthesized cells, 46.8% of
+       the frozen core after scan insertion)
+     - Finding S2 of the second review, and bench run ``starve``, which fails
+       without it (record: second review)
