@@ -4,7 +4,7 @@ Release runs
 Each release run is ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone
 of the repository with an empty build folder: synthesis, every layout stage
 to the GDS, the whole sign-off run, the project's own checks and the hand-off
-views. runs/signoff.csv holds the figures of the second run.
+views. runs/signoff.csv holds the figures of the fourth run.
 
 .. list-table::
    :header-rows: 1
@@ -24,8 +24,18 @@ views. runs/signoff.csv holds the figures of the second run.
      - 96 minutes, with own checks and views
      - SIGNOFF FAIL, 27 passed
      - drc (42 markers of V7.M7.EN.1)
+   * - third release run
+     - ``615d82b``
+     - 81 minutes, with own checks and views
+     - SIGNOFF PASS, 28 passed
+     - none
+   * - fourth release run (recorded)
+     - ``7837686``
+     - 88 minutes, with own checks and views
+     - SIGNOFF PASS, 28 passed
+     - none
 
-Both runs passed every own check (scan shift on the final netlist, four-state
+Every run passed every own check (scan shift on the final netlist, four-state
 reset, SLVT, reserved M7 tracks, clock layers, skew per corner, padding and
 utilization) and wrote and checked the ten hand-off views.
 
@@ -81,3 +91,63 @@ database: every M7 strap now starts at 2.529 um or 2.913 um and ends at
 The function, equivalence, crossing, exception and clock checks were not
 rerun, and runs/signoff.csv keeps the figures of the second release run.
 
+
+Third and fourth runs
+---------------------
+
+The third run, of commit ``615d82b`` with the M8 bundles inside the M6 straps,
+was the first whole run to pass::
+
+    PASS  drc          3 of 3 items passed, 2797 s
+    PASS  ir           2 of 2 items passed, 2830 s
+    SIGNOFF PASS abacus_rtr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures were not recorded, because the allocator's reservations (record:
+second review) changed the RTL while it ran. The fourth run is of the RTL with
+reservations and the bench that tests them, and its figures are in
+runs/signoff.csv.
+
+The fourth run passed every check, every own check and the views::
+
+    PASS  mutants      2 of 2 items passed, 2518 s
+            note: survivor 20 (all): rtl/switch_alloc.sv:71: '~barred[2 * o + v][i]' stuck at 1 in 'has_one[o][v] & ~barred[2 * o + v][i]', in the logic of u_alloc.open_one
+    PASS  drc          3 of 3 items passed, 2897 s
+    PASS  exceptions   3 of 3 items passed, 4595 s
+    SIGNOFF PASS abacus_rtr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Second run (``c57879c``)
+     - Fourth run (``7837686``)
+   * - setup, func, SS / TT / FF
+     - +125.8 / +313.8 / +412.7 ps
+     - +182.9 / +362.7 / +455.2 ps
+   * - hold, SS / TT / FF
+     - +22.2 / +18.6 / +9.4 ps
+     - +32.3 / +21.4 / +5.9 ps
+   * - clk_core skew (sign-off), insertion at SS
+     - 52.4 ps, 327 ps
+     - 54.6 ps, 344 ps
+   * - own skew, SS / TT / FF
+     - 46.5 / 33.0 / 33.2 ps
+     - 51.0 / 37.6 / 31.6 ps
+   * - IR drop, VDD / VSS
+     - 1.56% / 2.15%
+     - 1.56% / 2.51%
+   * - DRC markers
+     - 42
+     - 0
+   * - placed cells, cell area
+     - 72,510, 12,030 um2
+     - 75,302, 12,402 um2
+   * - utilization over the L, final
+     - 49.7%
+     - 50.6%
+   * - power at TT on the workload
+     - 68.0 mW
+     - 68.7 mW
+
+The survivor is input yn's one-slot path into zp on channel 0, which no packet
+uses, because a packet from yn to zp always turns (record: second review).

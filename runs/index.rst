@@ -72,3 +72,25 @@ Each row is one run of the flow. Setup slack is at SS with 5% OCV, 10% on the SR
      - 72,510
      - 12,030, taps aside
      - 49.7%
+   * - third release run (record: release runs)
+     - ``615d82b``
+     - GDS, whole sign-off, own checks, views
+     - +185.4
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 72,356
+     - 12,031, taps aside
+     - 49.7%
+   * - fourth release run, recorded, with the allocator's reservations (records: second review, release runs)
+     - ``7837686``
+     - GDS, whole sign-off, own checks, views
+     - +182.9
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 75,302
+     - 12,402, taps aside
+     - 50.6%
