@@ -1,8 +1,8 @@
 kind = "block"
 kit = "asap7"
 
-# twice the planned 50,000 cells
-cells = 100000
+# synthesized cells may reach 1.5 times this, twice the 50,000-cell estimate
+cells = 66667
 
 [limits]
 ir_drop_pct = 3
@@ -85,7 +85,12 @@ load_ff = 10
 figure = "bench_output_busy_min_pct"
 min = 95.0
 
-# uncontended header flit, link input pins to link output pins
+# uncontended header flit, worst of every input and output port pair
 [[goal]]
 figure = "bench_header_latency_cycles"
 max = 10
+
+# frozen outline, the 354 um by 177 um bounding box of the L, from 46% utilization of the L-shaped core
+[[goal]]
+figure = "die_area_um2"
+max = 62658
