@@ -53,7 +53,6 @@ foreach inst [$block getInsts] {
         }
     }
 }
-# the router marks every notch pin against the die's inner edge, which no wire mends, so those are passed over
 set markers 0
 set sources {}
 set report [open $build/routed_drc.rpt]
@@ -61,12 +60,7 @@ while {[gets $report line] >= 0} {
     if {[regexp {srcs: (.*)$} $line -> sources]} {
         continue
     }
-    if {![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x1 y1 x2 y2]} {
-        continue
-    }
-    set on_notch_edge [expr {($x1 <= $notch_x + 0.05 && $x2 >= $notch_x - 0.05 && $y1 >= $notch_y - 0.05)
-        || ($y1 <= $notch_y + 0.05 && $y2 >= $notch_y - 0.05 && $x1 >= $notch_x - 0.05)}]
-    if {$on_notch_edge && [string match *obstruction:* $sources]} {
+    if {![regexp {bbox = } $line]} {
         continue
     }
     incr markers
@@ -89,7 +83,7 @@ foreach name [dict keys $touched] {
 }
 global_route -end_incremental
 
-# extraction dropped the router's patches, so an untouched design is copied rather than saved
+# an untouched design is copied, so that the routed database stays exactly as the router left it
 if {$rerouted == 0 && [dict size $touched] == 0} {
     puts "eco: nothing to mend"
     file copy -force $build/routed.odb $build/eco.odb

@@ -4,7 +4,6 @@ read_verilog $::env(NETLIST)
 link_design $design
 read_timing
 
-set die_outline [list 0 0 $die_width 0 $die_width $notch_y $notch_x $notch_y $notch_x $die_height 0 $die_height]
 
 # core edges on the site grid, about 2 um in from the die
 set site_width 0.054
@@ -17,7 +16,9 @@ set core_top [expr {$core_low + floor(($die_height - 2 * $core_low) / $row_heigh
 set core_outline [list $core_low $core_low $core_right $core_low $core_right $core_inner_y \
     $core_inner_x $core_inner_y $core_inner_x $core_top $core_low $core_top]
 
-initialize_floorplan -die_area $die_outline -core_area $core_outline -site asap7sc7p5t
+# the die is the bounding box and the notch is a keep-out, because the router takes a notch of the die
+# for an obstruction and marks every pin on its edges against it
+initialize_floorplan -die_area [list 0 0 $die_width 0 $die_width $die_height 0 $die_height] -core_area $core_outline -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
 
 set block [ord::get_db_block]
@@ -29,11 +30,17 @@ proc to_dbu {value} {
 }
 
 # notch keep-out on every layer
+# the routing keep-out starts 0.1 um inside the notch, because the router takes an obstruction for wide metal,
+# 72 nm from any wire on M4 to M7, and so marked every pin on the notch's edges against one that began there.
+# the die's own edge keeps wires out of that strip.
 set notch [list [to_dbu $notch_x] [to_dbu $notch_y] [to_dbu $die_width] [to_dbu $die_height]]
 odb::dbBlockage_create $block {*}$notch
+set notch_gap 0.1
+set notch_routing [list [to_dbu [expr {$notch_x + $notch_gap}]] [to_dbu [expr {$notch_y + $notch_gap}]] \
+    [to_dbu $die_width] [to_dbu $die_height]]
 foreach layer [$tech getLayers] {
     if {[$layer getType] eq "ROUTING"} {
-        odb::dbObstruction_create $block $layer {*}$notch
+        odb::dbObstruction_create $block $layer {*}$notch_routing
     }
 }
 

@@ -61,6 +61,9 @@ class Def:
         self.dbu = int(units.group(1))
         words = tokens_of(die.group(1))
         self.die = [(int(x), int(y)) for x, y in points_after(words, 0)[0]]
+        if len(self.die) == 2:
+            (x1, y1), (x2, y2) = self.die
+            self.die = [(x1, y1), (x2, y1), (x2, y2), (x1, y2)]
         self.components = self.read_components(section(text, "COMPONENTS"))
         self.pins = self.read_pins(section(text, "PINS"))
         self.nets, self.wires = self.read_nets(section(text, "NETS"))
@@ -275,7 +278,7 @@ def read_floorplan_settings(path):
     x, y, orientation = injection.group(1).split()
     places["injection"] = (float(x), float(y), orientation)
     figures = {}
-    for name in ("die_width", "die_height", "notch_x", "notch_y"):
+    for name in ("die_width", "die_height", "notch_x", "notch_y", "notch_gap"):
         found = None
         for candidate in (text, Path(path).with_name("setup.tcl").read_text()):
             found = found or re.search(r"set %s ([\d.]+)" % name, candidate)
@@ -324,10 +327,10 @@ class Checker:
     def check_outline(self):
         dbu = self.design.dbu
         width, height = self.figures["die_width"], self.figures["die_height"]
-        expected = {(0, 0), (round(width * dbu), 0), (round(width * dbu), self.notch[1]), (self.notch[0], self.notch[1]),
-                    (self.notch[0], round(height * dbu)), (0, round(height * dbu))}
+        # the die is the L's bounding box, and the notch is held by the keep-outs of check_notch
+        expected = {(0, 0), (round(width * dbu), 0), (round(width * dbu), round(height * dbu)), (0, round(height * dbu))}
         if set(self.design.die) != expected:
-            self.fault(f"die outline {self.design.die} is not the L shape of the settings")
+            self.fault(f"die outline {self.design.die} is not the bounding box of the settings")
 
     def component_box(self, name, component):
         master = self.lef.macros.get(component["master"])
@@ -387,8 +390,18 @@ class Checker:
                 if overlaps((int(x), int(y), int(x) + 1, int(y) + 1), self.notch):
                     self.fault(f"net {net} is routed in the notch on {layer}")
                     break
-        kinds = {kind for kind, box in self.design.blockages if inside(self.notch, box)}
+        # routing blockages start a gap inside the notch, clear of the pins on its edges
+        gap = round(self.figures["notch_gap"] * self.design.dbu)
+        inner = (self.notch[0] + gap, self.notch[1] + gap, self.notch[2], self.notch[3])
         routing_layers = {f"M{level}" for level in range(1, 10)}
+        kinds = set()
+        for kind, box in self.design.blockages:
+            if kind == "placement" and inside(self.notch, box):
+                kinds.add(kind)
+            elif kind in routing_layers and inside(inner, box) and inside(box, self.notch):
+                kinds.add(kind)
+            if kind in routing_layers and overlaps(box, self.notch) and (box[0] < inner[0] or box[1] < inner[1]):
+                self.fault(f"routing blockage on {kind} reaches within {gap} of the notch's edges, where its pins are")
         if "placement" not in kinds:
             self.fault("no placement blockage covers the notch")
         missing = routing_layers - kinds

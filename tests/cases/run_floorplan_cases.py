@@ -56,6 +56,12 @@ def drop_notch_blockage(text):
     return re.sub(r"^    - LAYER M3 RECT \( [1-9]\d* [1-9]\d* \) \( \d+ \d+ \) ;\n", "", text, count=1, flags=re.M)
 
 
+def notch_blockage_on_pins(text):
+    # the M4 notch blockage, grown back to the notch's edges where the pins are
+    return re.sub(r"^(    - LAYER M4 RECT \( )[1-9]\d* [1-9]\d*( \) \( \d+ \d+ \) ;)$", r"\g<1>177000 88500\2", text,
+                  count=1, flags=re.M)
+
+
 def overfill_core(text):
     # six more queue srams, stacked on the first, raise utilization by about 18 points
     found = re.search(r"^    - (\S*u_macro) (fakeram7_64x256 \+ FIXED [^;]*;)\n", text, re.M)
@@ -82,6 +88,7 @@ CASES = [
     ("chain_across_domains", clock_from_register_domain, None, "crosses clock domains"),
     ("scan_enable_from_reset", scan_enable_from_reset, None, "has no scan enable"),
     ("notch_without_m3_blockage", drop_notch_blockage, None, "no routing blockage covers the notch on M3"),
+    ("notch_blockage_on_pins", notch_blockage_on_pins, None, "routing blockage on M4 reaches within"),
     ("padding_lost", crowd_padded_cell, None, "padding lost"),
     ("core_overfilled", overfill_core, None, "% lies outside"),
     ("signal_on_power_layers", None, HERE / "bad_routing_layers.tcl", "reach beyond M1-M7"),
