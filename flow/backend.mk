@@ -6,7 +6,7 @@ export FINAL_DIR = $(final)
 FAST_LIBS = $(subst _SS_,_FF_,$(strip $(slow_libs))) $(MACRO_LIBS)
 export FAST_LIBS
 
-backend_common = $(layout_common) flow/corners.tcl $(ROUTE_HOOK) "=$(FAST_LIBS)"
+backend_common = $(layout_common) flow/corners.tcl flow/extract.tcl $(ROUTE_HOOK) "=$(FAST_LIBS)"
 
 # clock tree, routing and the final database, each restarted only when the content of its inputs changes
 $(layout)/cts.stamp: $(layout)/placed.odb FORCE

@@ -79,10 +79,14 @@ proc estimate_timing {{source placement}} {
         placement { estimate_parasitics -placement }
         global_routing { estimate_parasitics -global_routing }
         extraction {
-            # extraction reaches the timer only through a spef, read for each corner
+            # routed wires are extracted from the DEF by the open extractor that sign-off runs, because the
+            # router's own extraction read hold at the fast corner 6.6 ps better than sign-off did
             global build
-            extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-            write_spef $build/extracted.spef
+            write_def $build/extracted.def
+            set ::env(EXTRACT_DEF) $build/extracted.def
+            set ::env(EXTRACT_SPEF) $build/extracted.spef
+            file delete -force $build/extracted.spef
+            exec openroad -no_init -exit flow/extract.tcl > $build/extracted.log 2>@1
             foreach corner {slow fast} {
                 read_spef -corner $corner $build/extracted.spef
             }
@@ -128,8 +132,7 @@ proc repair_with_scan_enable {} {
 }
 
 # a route that has not closed in 30 minutes is stopped, and its markers are read
-# the markers at the notch's pins, which no wire mends, can stop the route with a few real shorts left,
-# so the wires of both nets of each short are removed and routed again
+# a route can stop with a few shorts left, so the wires of both nets of each short are removed and routed again
 proc shorted_nets {report} {
     set nets {}
     set kind ""

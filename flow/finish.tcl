@@ -11,6 +11,6 @@ write_db $::env(FINAL_DIR)/final.odb
 write_def $::env(FINAL_DIR)/final.def
 write_verilog -remove_cells {TAPCELL* FILLER*} $::env(FINAL_DIR)/final.v
 
-# timing on extracted wires, after the database is written, because extraction drops the router's patches
+# timing on extracted wires
 estimate_timing extraction
 report_stage final
