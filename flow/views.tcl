@@ -1,5 +1,5 @@
-set platform $::env(PLATFORM_DIR)
 set corner $::env(VIEW_CORNER)
+set mode $::env(VIEW_MODE)
 set out $::env(VIEW_DIR)
 set design abacus_rtr
 
@@ -16,16 +16,18 @@ foreach library $::env(VIEW_LIBS) {
 }
 read_db $::env(FINAL_DIR)/final.odb
 
-# extracted wires, which reach timing only through the written SPEF
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/$design.spef
-read_spef $out/$design.spef
+# parasitics of the routed DEF, extracted once for every corner and mode
+read_spef $::env(VIEW_SPEF)
 
 # the sdc is read once wires are known, so that its port budgets count from the mean clock arrival
 set ::clock_tree_built 1
-read_sdc constraints/views.sdc
+read_sdc $::env(VIEW_SDC)
+
+# clocks, scan enable and slack in the log
+report_clock_properties
+report_constant [get_ports scan_en]
 report_worst_slack -max
 report_worst_slack -min
 
-write_timing_model -library_name ${design}_$corner $out/$design.lib
+write_timing_model -library_name ${design}_${corner}_$mode $out/$design.lib
 write_sdc -no_timestamp $out/$design.sdc

@@ -30,6 +30,23 @@ def def_outline(def_file):
     return points, int(units.group(1))
 
 
+def block_outline(def_file, settings):
+    """The L of the flow's settings, in DEF units, once the DEF's die is found to be that L or its bounding box."""
+    die, units = def_outline(def_file)
+    text = Path(settings).read_text()
+    values = {}
+    for name in ("die_width", "die_height", "notch_x", "notch_y"):
+        found = re.search(rf"^set {name} ([\d.]+)", text, re.M)
+        if not found:
+            raise Failure(f"{settings} has no {name}")
+        values[name] = round(float(found.group(1)) * units)
+    width, height, notch_x, notch_y = (values[name] for name in ("die_width", "die_height", "notch_x", "notch_y"))
+    outline = [(0, 0), (width, 0), (width, notch_y), (notch_x, notch_y), (notch_x, height), (0, height)]
+    if set(die) not in (set(outline), {(0, 0), (width, 0), (width, height), (0, height)}):
+        raise Failure(f"the die of {def_file} is neither the L of {settings} nor its bounding box")
+    return outline, units
+
+
 def outline_rects(points):
     """Horizontal bands of a rectilinear outline, each split into the spans inside it."""
     edges = [(points[i], points[(i + 1) % len(points)]) for i in range(len(points))]
@@ -83,7 +100,8 @@ def layer_direction(tech_lef, name):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--abstract", required=True, help="LEF abstract as the router wrote it")
-    parser.add_argument("--def", dest="def_file", required=True, help="DEF whose DIEAREA is the outline")
+    parser.add_argument("--def", dest="def_file", required=True, help="routed DEF, whose die is the L or its bounding box")
+    parser.add_argument("--settings", required=True, help="flow settings that give the die and the notch")
     parser.add_argument("--rules", required=True, help="rules.json of the manufacturability rules")
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--out", required=True)
@@ -91,7 +109,7 @@ def main():
 
     try:
         text = Path(args.abstract).read_text()
-        points, def_units = def_outline(args.def_file)
+        points, def_units = block_outline(args.def_file, args.settings)
         lef_units = re.search(r"DATABASE MICRONS (\d+)", text)
         if not lef_units:
             raise Failure(f"{args.abstract} gives no database units")

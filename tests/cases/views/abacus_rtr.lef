@@ -25,6 +25,14 @@ MACRO abacus_rtr
         RECT  1 3.6 1.018 4 ;
     END
   END clk_core
+  PIN clk_reg
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  2 3.6 2.018 4 ;
+    END
+  END clk_reg
   PIN flit_in[0]
     DIRECTION INPUT ;
     USE SIGNAL ;
@@ -57,6 +65,14 @@ MACRO abacus_rtr
         RECT  3.6 3 4 3.018 ;
     END
   END noc_ready
+  PIN scan_en
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  0 3 0.4 3.018 ;
+    END
+  END scan_en
   OBS
     LAYER M1 ;
      RECT  0 0 8 2 ;

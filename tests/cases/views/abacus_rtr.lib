@@ -2,6 +2,9 @@ library (abacus_rtr_case) {
   delay_model : table_lookup;
   time_unit : "1ps";
   capacitive_load_unit (1,fF);
+  nom_process : 1.0;
+  nom_temperature : 100.0;
+  nom_voltage : 0.63;
   type (flit_in) {
     base_type : array;
     data_type : bit;
@@ -13,6 +16,11 @@ library (abacus_rtr_case) {
     area : 24.0;
     is_macro_cell : true;
     pin("clk_core") {
+      direction : input;
+      clock : true;
+      capacitance : 1.0;
+    }
+    pin("clk_reg") {
       direction : input;
       clock : true;
       capacitance : 1.0;
@@ -32,6 +40,20 @@ library (abacus_rtr_case) {
     }
     pin("noc_ready") {
       direction : output;
+      timing() {
+        related_pin : "clk_reg";
+        timing_type : rising_edge;
+        cell_rise(scalar) {
+          values("40");
+        }
+        cell_fall(scalar) {
+          values("40");
+        }
+      }
+    }
+    pin("scan_en") {
+      direction : input;
+      capacitance : 0.5;
     }
     bus("flit_in") {
       bus_type : flit_in;
@@ -39,6 +61,16 @@ library (abacus_rtr_case) {
       pin("flit_in[1]") {
         direction : input;
         capacitance : 0.5;
+        timing() {
+          related_pin : "clk_reg";
+          timing_type : setup_rising;
+          rise_constraint(scalar) {
+            values("20");
+          }
+          fall_constraint(scalar) {
+            values("20");
+          }
+        }
       }
       pin("flit_in[0]") {
         direction : input;
