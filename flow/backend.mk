@@ -60,4 +60,8 @@ gds: $(final)/final.gds
 signoff-full: $(final)/final.gds
 	signoff run signoff/$(DESIGN_TOP).toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(dir $(BUILD))signoff_full
 
-.PHONY: cts global-route route eco final gds signoff-full
+# the release bars on the same build, with nothing left open
+signoff-release: $(final)/final.gds
+	signoff run signoff/$(DESIGN_TOP).toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) --release --out $(dir $(BUILD))signoff_release
+
+.PHONY: cts global-route route eco final gds signoff-full signoff-release
