@@ -1,0 +1,582 @@
+Abacus-RTR integration
+======================
+
+Abacus-RTR is placed in the chip as one hard block, ``abacus_rtr``, built in ASAP7 for 850 MHz. Its die is an L, a 354 um by 177 um rectangle less its northeast quadrant of 177 um by 88.5 um, where the collective engine sits. It has six 128-bit torus links, a local port to the chip's network-on-chip, a register port on its own 100 MHz clock, and 16 scan chains. The behavior at these ports is specified in the Abacus-RTR interface document, and the structure behind them in the Abacus-RTR specification. Coordinates below are in um from the die's southwest corner, with the block in R0.
+
+Outline
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - bounding box
+     - 354 um by 177 um (62,658 um2)
+   * - the L
+     - the bounding box less the notch (46,994 um2)
+   * - notch
+     - x 177 to 354, y 88.5 to 177 (177 um by 88.5 um)
+   * - core
+     - 2.16 um inside each edge of the die, the notch's inner edges included (44,718 um2)
+
+The notch holds no shape of the block on any layer. The floorplan (``flow/floorplan.tcl``) puts a placement blockage over it and a routing obstruction on each routing layer, starting 0.1 um inside the notch, and gives it no rows. The outline is frozen with the RTL, and its derivation is in the Floorplan document (Areas).
+
+The L in the views
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - How the L is given
+   * - routed database and DEF
+     - The die area is the bounding box. The core and its rows are the L, (0, 0), (354, 0), (354, 88.5), (177, 88.5), (177, 177), (0, 177) less 2.16 um on every side, and the notch carries the placement blockage and the routing obstructions. The router takes a notch in the die area for an obstruction and marks every pin on its edges against it, so the L is held by these keep-outs instead.
+   * - layout (GDS)
+     - Shapes lie only inside the L. The notch is empty.
+   * - abstract (LEF)
+     - ``SIZE 354 BY 177``, the bounding box. The obstructions cover only the two rectangles of the L, (0, 0) to (354, 88.5) and (0, 88.5) to (177, 177), and the notch has neither obstructions nor pins. The abstract has no ``OVERLAP`` geometry.
+   * - netlist, parasitics, constraints, timing models
+     - No geometry.
+
+The abstract is written in two steps. The router's abstract writer blocks all layers in use over the whole bounding box, and ``scripts/abstract_outline.py`` then cuts each obstruction to the L of the flow's settings (``flow/setup.tcl``), and opens the reserved M7 tracks (see Layers and keep-outs). The script stops if the final DEF's die is neither that L nor its bounding box, or if the abstract's ``SIZE`` differs from the outline's extent.
+
+Placing the collective engine
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The kit's technology LEF has no ``OVERLAP`` layer, so the abstract cannot describe the L to a placer, and a chip-level placer or overlap check sees the block as a 354 um by 177 um rectangle. The chip must therefore allow the collective engine to overlap the block's bounding box, in one of two ways:
+
+- Add an ``OVERLAP`` layer to the chip's technology LEF, and give the block's abstract ``OVERLAP`` rectangles for the two parts of the L.
+- Place both blocks as fixed instances and waive the instance-overlap check between them.
+
+In either case any placement blockage or halo that the chip draws around the block must follow the L, not the bounding box, to keep the notch open. Routing needs no change, because the obstructions already stop at the L. The collective engine must stay inside the notch, x 177 to 354 and y 88.5 to 177.
+
+Pins
+----
+
+Every signal port has an edge, a segment and a place in the order of the pin-order file ``flow/pins.order``. A line of the file names an edge, the start and end of the segment along it, and the port patterns in the order in which their pins are laid out. Within a pattern the ports are sorted by name and then by bit from 0 up, so each link bundle runs ``credit[0:1]``, ``flit[0:127]``, ``type[0:1]``, ``valid``, ``vc``. The floorplan script stops on a port that no line names or a line that matches no port, and the floorplan check in CI holds the placed design to the file.
+
+Pins are laid out west to east on the south and north edges and on the notch's south inner edge, and south to north on the west edge and the notch's west inner edge. Each edge has two layers, and the pins of a segment, counted from 0 in order, take the first layer at even counts and the second at odd counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+     - Segment (um)
+     - Layers
+     - Pins
+     - Order along the edge
+   * - link xn
+     - south (y = 0)
+     - x 0 to 88.5
+     - M3, M5
+     - 268
+     - ``link_xn_in_*``, then ``link_xn_out_*``
+   * - link xp
+     - south (y = 0)
+     - x 88.5 to 177
+     - M3, M5
+     - 268
+     - ``link_xp_in_*``, then ``link_xp_out_*``
+   * - link yn
+     - south (y = 0)
+     - x 177 to 265.5
+     - M3, M5
+     - 268
+     - ``link_yn_in_*``, then ``link_yn_out_*``
+   * - link yp
+     - south (y = 0)
+     - x 265.5 to 354
+     - M3, M5
+     - 268
+     - ``link_yp_in_*``, then ``link_yp_out_*``
+   * - link zn
+     - west (x = 0)
+     - y 0 to 88.5
+     - M4, M6
+     - 268
+     - ``link_zn_in_*``, then ``link_zn_out_*``
+   * - link zp
+     - west (x = 0)
+     - y 88.5 to 177
+     - M4, M6
+     - 268
+     - ``link_zp_in_*``, then ``link_zp_out_*``
+   * - local port, into the router
+     - notch, west inner edge (x = 177)
+     - y 88.5 to 143.5
+     - M4, M6
+     - 130
+     - ``noc_in_data[0:127]``, ``noc_in_ready``, ``noc_in_valid``, northward from the inner corner
+   * - local port, out of the router
+     - notch, south inner edge (y = 88.5)
+     - x 177 to 232
+     - M3, M5
+     - 130
+     - ``noc_out_data[0:127]``, ``noc_out_ready``, ``noc_out_valid``, eastward from the inner corner
+   * - register port, clocks, resets, scan
+     - north edge of the west arm (y = 177)
+     - x 0 to 177
+     - M3, M5
+     - 120
+     - ``clk_reg``, ``rst_reg_n``, ``reg_req``, ``reg_write``, ``reg_addr[0:15]``, ``reg_wdata[0:31]``, ``reg_ack``, ``reg_rdata[0:31]``, ``scan_en``, ``scan_in[0:15]``, ``scan_out[0:15]``, ``rst_core_n``, ``clk_core``
+
+The block has 1,988 signal pins. ``clk_reg`` is the westmost pin of the north edge, on M3, and ``clk_core`` the eastmost, on M5, beside the notch's northwest corner.
+
+The notch's two inner edges carry the local port and nothing else. ``noc_in_*`` occupies the west inner edge from the inner corner at (177, 88.5) up to y = 143.5, and ``noc_out_*`` the south inner edge from the corner east to x = 232. The rest of both inner edges has no pins. Behind them in the block stand the injection SRAM and the injection unit (west inner edge) and the ejection unit (south inner edge). The chip's wiring to the local port therefore runs inside the notch, beside or through the collective engine, and the room that it needs there is not given.
+
+In the current floorplan each pin is a rectangle of its layer's minimum width, 0.4 um deep from its edge, spread evenly over its segment with 1 um kept free at each end and centred on the nearest routing track. The pins of the notch's inner edges end on the notch's edge, 0.1 um clear of the notch's routing obstruction, and detailed routing reports no marker at them.
+
+Clocks and boundary timing
+--------------------------
+
+Port budgets
+~~~~~~~~~~~~
+
+The budgets are the port delays of ``constraints/func.sdc`` and ``constraints/shift.sdc``. They count from the mean clock arrival at the block's registers, so the block's clock insertion delay cancels out of them. In the SDC the delays refer to the clock pin of the register whose arrival lies nearest that mean. An input delay of 530 ps therefore means that the data reaches the pin 530 ps after the edge as the block's registers see it on average, and an output delay of 470 ps means that the receiver needs the data 470 ps before the next such edge. The minimum delays of 0 ask the chip to hold each input until that mean arrival, and the block's outputs change only after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Clock
+     - ``func``, input (max, min)
+     - ``func``, output (max, min)
+     - ``shift``, each way (max, min)
+   * - links
+     - ``link_<d>_in_*``, ``link_<d>_out_*``
+     - ``clk_core``
+     - 530 ps, 0
+     - 470 ps, 0
+     - 4,000 ps, 0
+   * - local port
+     - ``noc_in_data``, ``noc_in_valid``, ``noc_out_ready`` in, ``noc_out_data``, ``noc_out_valid``, ``noc_in_ready`` out
+     - ``clk_core``
+     - 420 ps, 0
+     - 420 ps, 0
+     - 4,000 ps, 0
+   * - register port
+     - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata`` in, ``reg_ack``, ``reg_rdata`` out
+     - ``clk_reg``
+     - 5,000 ps, 0
+     - 5,000 ps, 0
+     - 4,000 ps, 0
+   * - scan chains 0 to 14
+     - ``scan_in[14:0]``, ``scan_out[14:0]``
+     - ``clk_core``
+     - 470 ps, 0
+     - 470 ps, 0
+     - 4,000 ps, 0
+   * - scan chain 15
+     - ``scan_in[15]``, ``scan_out[15]``
+     - ``clk_reg``
+     - 4,000 ps, 0
+     - 4,000 ps, 0
+     - 4,000 ps, 0
+   * - scan enable
+     - ``scan_en``
+     - none
+     - held at 0
+     -
+     - held at 1
+   * - resets
+     - ``rst_core_n``, ``rst_reg_n``
+     - none
+     - bounded at 1,176 ps to the synchronizer, no hold check
+     -
+     - bounded at 10,000 ps, no hold check
+
+In ``func`` the period of ``clk_core`` is 1.176 ns (850 MHz) and that of ``clk_reg`` 10 ns. In ``shift`` both clocks run at 10 ns (100 MHz) from the tester, and each port has 40% of the period each way. Setup uncertainty is 35 ps and hold uncertainty 8 ps in both modes, with 5% OCV on cells and wires and 10% on the SRAMs, whose views are typical only. All inputs, the clock pins included, are timed as driven by a ``BUFx4_ASAP7_75t_R``, and all outputs into 10 fF. The sign-off configuration (``signoff/abacus_rtr.toml`` and the locked limits that it includes) holds the SDC to at least the specification's budgets in both modes. The scan ports idle in ``func``, and are still timed there on the clock of their chain.
+
+Clock insertion
+~~~~~~~~~~~~~~~
+
+The chip balances each clock at the block's pin by the block's insertion delay, which is given per clock and corner in Figures (Clocks). The mean arrival at the registers is the figure to balance to, because the port budgets count from it. The chip's clock must thus reach ``clk_core`` at the block's pin earlier, by that mean arrival, than it reaches the chip registers that are meant to share its edge. Sign-off also holds each port register of ``clk_core`` within 58.8 ps of the mean arrival (5% of the period), and the figures give the largest offset found.
+
+Two clocks
+~~~~~~~~~~
+
+``clk_core`` and ``clk_reg`` are asynchronous. The chip needs no frequency or phase relation between them, and must neither balance one against the other nor time paths between them. All that crosses between the domains is in the register block (``rtl/reg_block.sv``, ``rtl/reg_port.sv``, ``rtl/reg_core.sv``), which uses a four-phase handshake of levels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From, to
+     - Crossing
+   * - ``request``
+     - ``clk_reg`` to ``clk_core``
+     - two-flop synchronizer (``rtl/sync2.sv``)
+   * - ``answer``, ``busy``
+     - ``clk_core`` to ``clk_reg``
+     - two-flop synchronizers, not reset by the register-domain reset
+   * - write flag, address and write data
+     - ``clk_reg`` to ``clk_core``
+     - held stable while ``request`` is high, copied once the synchronized ``request`` is seen
+   * - read data
+     - ``clk_core`` to ``clk_reg``
+     - held stable while ``answer`` is high, loaded once the synchronized ``answer`` is seen
+
+The SDC bounds each crossing by one ``clk_core`` period (1,176 ps in ``func``, 10 ns in ``shift``), ignoring clock latency, and does not check its hold. The handshake's timing at the register port, in ``clk_reg`` cycles, is given in the Abacus-RTR interface document (Register port).
+
+Resets and bring-up
+-------------------
+
+Each domain has its own active-low reset, ``rst_core_n`` and ``rst_reg_n``. The pin asserts two flops with an asynchronous clear (``rtl/reset_sync.sv``), which release on the second edge of the domain's clock, and one distribution register follows them. The logic takes the distributed reset synchronously, because the kit's scan flops have no asynchronous reset, so a domain's clock must run while its reset is low. The logic is reset at edge ``F2``, the second rising edge after the pin falls, and runs from edge ``R4`` after it rises. The reset pins need no timing relation to either clock at the chip.
+
+Bring-up
+~~~~~~~~
+
+1. Start both clocks and pull both resets low. Hold each low through at least edge ``F2`` of its clock. From ``F2`` on, the core drives ``link_<d>_out_valid``, ``link_<d>_out_credit``, ``noc_out_valid`` and ``noc_in_ready`` low and ignores its inputs.
+2. Release the two resets, in either order. A register access that arrives while the core is in reset waits, and is performed after the core reset ends.
+3. Write ``NODE`` before any traffic reaches the router. The links have no ready, so the chip's link layer must keep the neighbors' traffic off until then.
+4. Write ``CAND[D]`` and ``SEQ[D]`` for every destination ``D`` before the first packet for ``D`` enters ``noc_in``. The injection SRAM that holds them is undefined at power-up and is not changed by reset (Design review, Second review, S1). Writing all 256 destinations before the first packet covers this.
+5. Start traffic on the links and on ``noc_in``.
+
+.. list-table:: First transfer after each reset
+   :header-rows: 1
+
+   * - Reset released
+     - Port
+     - First transfer
+   * - ``rst_core_n``
+     - links
+     - flits and credits in the ``clk_core`` cycle that ends at ``R4``
+   * - ``rst_core_n``
+     - ``noc_in``
+     - at edge ``R5`` (``noc_in_ready`` is first high in the cycle that ends there)
+   * - ``rst_core_n``
+     - register port
+     - an access that waited during the reset is performed after it ends, and one that the reset cut in the core is performed again from the start, so a write may be performed twice with the same data
+   * - ``rst_reg_n``
+     - register port
+     - ``reg_req`` first sampled at ``R4`` of ``clk_reg``, and a new request waits for any abandoned access that the core is still finishing
+
+A register-domain reset alone does not affect the core, its registers or its traffic. ``reg_ack`` falls at ``F2``, and the access in progress is performed whole or not at all.
+
+Core reset with traffic
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A core reset is a link reset. The links have no reset wire, so the chip's link layer drains or resets both ends of every link together with the router, and resets the network-on-chip port with the core. After the reset the router discards and counts (in ``DROP``) body flits whose heads it never saw. A core reset loses the packets in the injection FIFO and can lose the last increment of ``SEQ[D]`` or a write whose acknowledge was already on its way, so firmware writes ``CAND[D]`` and ``SEQ[D]`` again for every destination in use.
+
+The router has no restart of a single link, and this stays open (Design review, Second review, S4). A neighbor that was receiving a packet when the core reset cut it holds the output that it granted to that packet, and a neighbor that was sending keeps counting the slots that the lost packets held. A core reset of one router with traffic on its links therefore needs a core reset of every router in the torus, released together, unless the links were drained first. The chip's reset and link-layer design must provide one or the other. The full behavior is in the Abacus-RTR interface document (Resets).
+
+Scan
+----
+
+The block is full scan with 16 chains. Flops are swapped for scan flops after the floorplan and stitched by location after the first global placement (``flow/stitch.tcl``). Chains 0 to 14 hold the ``clk_core`` flops, in 15 chains of near-equal length, and chain 15 holds the ``clk_reg`` flops, so no chain crosses a clock domain. The reset synchronizer flops stay out of the chains, and no chain ends on a synchronizer's first stage. Each flop's inverted output drives the next flop's scan input, and a buffer drives ``scan_out[n]`` from the last flop, so a chain of odd length delivers the complement of the bits shifted in. The chain lengths are given in Figures (Scan chains).
+
+``scan_en`` is a single input. High, it selects the scan input of each scan flop and enables the clock gates through their test enable. The constraints hold it at 0 in ``func`` and at 1 in ``shift``, so no path from ``scan_en`` is timed, and the time it needs to settle between shift and capture is not given.
+
+Shift runs at 100 MHz, with both clocks at 10 ns from the tester. The constraints keep the two clocks asynchronous in ``shift`` as in ``func``, so chain 15 shifts on ``clk_reg`` with any phase to ``clk_core``. The scan check (``make check-scan``, ``scripts/check_scan.py``) shifts random bits through each chain of the final netlist with both clocks at 10 ns, ``scan_en`` high and both resets high, and compares each ``scan_out`` bit with the bit shifted in one chain length earlier.
+
+Power
+-----
+
+Power is taken from the chip's bumps at a 50 um pitch for each rail, with the two rails offset by 25 um in both directions. The sign-off IR analysis takes ideal supplies at these points on M9 (``signoff/abacus_rtr.toml``, ``[power]``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Bump points (um)
+     - Points inside the L
+   * - VDD
+     - (12.5 + 50i, 12.5 + 50j)
+     - 22
+   * - VSS
+     - (37.5 + 50i, 37.5 + 50j)
+     - 13
+
+The VSS points at y = 87.5 in the east arm fall outside its core and are not used, and the points in the notch belong to the collective engine. The chip must place the block so that its bumps land on these points, which puts the block's origin 12.5 um west and 12.5 um south of a VDD bump.
+
+Each bump lands on the crossing of the middle M8 and M9 straps of its rail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Straps
+     - Width (um)
+     - VDD bundle centres (um)
+     - VSS bundle centres (um)
+   * - M8
+     - horizontal
+     - five per bundle, 3 um apart
+     - 1.6
+     - y = 12.5 + 50j
+     - y = 37.5 + 50j
+   * - M9
+     - vertical
+     - five per bundle, 4 um apart
+     - 1.6
+     - x = 12.5 + 50i
+     - x = 37.5 + 50i
+
+The M8 bundles stay between y = 6.5 and y = 168.5, within the reach of the M6 straps. Below them the grid has rails on M1 and M2, straps on M5 and M6 at a 5.4 um pitch, and minimum-width M7 straps, placed between the reserved tracks, that join M6 to M8 (Floorplan, Power grid). The SRAMs join the M5 straps from their M4 supply pins.
+
+The specification allows a static IR drop of 3% per rail. This is the block's share of the chip's budget. It is measured from the bump points, taken as ideal supplies, down to the cells, and the drop in the bumps and the package adds to it. The chip's total budget and its division between the levels are not given here. For the analysis each of the six ``fakeram7_64x256`` draws 4 mW and the ``fakeram_256x64`` 1.5 mW, as the specification sets. The SRAM views are typical only, so these powers, the block's power and its IR drop are estimates. The kit's technology LEF gives M8 and M9 no resistance, so the drop in the top straps is not confirmed by the kit's own data.
+
+Layers and keep-outs
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use in the block
+     - Open to the chip over the L
+   * - M1, M2
+     - signals (routed from M2 up), rails
+     - no
+   * - M3 to M6
+     - signals, pins, M5 and M6 straps, clock wiring on M6
+     - no
+   * - M7
+     - signals, clock wiring, minimum-width straps
+     - the reserved tracks
+   * - M8, M9
+     - power straps only
+     - no
+
+Signals route on M1 to M7, and M8 and M9 carry only power. Clock wiring above the leaf buffers runs on M6 and M7, apart from vias and pin access. The abstract obstructs all layers in use over the L apart from the reserved M7 tracks, so the chip crosses the block only on those tracks.
+
+Every fourth track of the kit's M7 grid (offset 0.016 um, pitch 0.064 um), counted from the die origin, is reserved for the chip's long-haul wiring. The reserved tracks lie at x = 0.016 + 0.256k and run over the whole height of the west arm (y 0 to 177) and the east arm (y 0 to 88.5). In the block each is a routing obstruction 0.032 um wide, and each M7 strap is centred between two of them, 0.096 um clear of each. In the abstract the M7 obstruction is cut open for 0.048 um on each side of every reserved track's centre, up to the edge of the wires on the neighboring tracks, and carries ``DESIGNRULEWIDTH 0.032``. Without that width the chip's router would take the block's M7 as wide metal and keep the wide spacing from it, which would close the reserved tracks. The chip must place the block so that these positions fall on its long-haul tracks, which fixes the block's x position on a 0.256 um grid. Since the bump points fix the position too, the chip's bump grid and its reserved M7 grid must agree at the block's origin.
+
+The keep-outs are:
+
+- The notch, which holds no block shape on any layer and is left to the collective engine and the wiring to the local port.
+- The L, over which the chip places nothing and routes only on the reserved M7 tracks.
+
+A halo around the block's outline is not given.
+
+Views
+-----
+
+``make views`` writes the hand-off views to ``build/abacus_rtr/views`` from the final database. They are build products and are not committed. A ``make views`` in a clean checkout runs the layout stages first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Standard cells
+     - SRAMs
+     - Parasitics
+   * - slow
+     - the kit's SS libraries (0.63 V, 100 C)
+     - typical views
+     - the kit's one set of RC rules
+   * - typical
+     - the kit's TT libraries
+     - typical views
+     - the same rules
+   * - fast
+     - the kit's FF libraries
+     - typical views
+     - the same rules
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+     - Limits
+   * - ``abacus_rtr.gds``
+     - the routed layout with fill and taps, and the kit's cell layouts merged in
+     - The SRAMs are empty cells, because the kit has no layout for them, so the chip merges their layouts.
+   * - ``abacus_rtr.lef``
+     - abstract: the bounding box, all signal and supply pins, and obstructions over the L with the reserved M7 tracks open
+     - No ``OVERLAP`` geometry (see Outline) and no antenna data, since the kit has no antenna rules.
+   * - ``abacus_rtr.v``
+     - the final netlist, with the clock tree, the repair buffers and the stitched scan chains, without tap and fill cells
+     - The SRAMs are instances of their masters.
+   * - ``abacus_rtr_slow.spef``, ``abacus_rtr_typical.spef``, ``abacus_rtr_fast.spef``
+     - extracted wires of the routed block, one file per corner, from the final DEF by the extractor that sign-off runs
+     - The three files come from the kit's one set of RC rules, so they carry the same wires.
+   * - ``abacus_rtr_func.sdc``, ``abacus_rtr_shift.sdc``
+     - the block's constraints for each mode, as the timer writes them once the clock tree is built
+     - The port delays refer to an internal register clock pin, so the files apply to the netlist, not to the abstract.
+   * - ``abacus_rtr_{slow,typical,fast}_func.lib``, ``abacus_rtr_{slow,typical,fast}_shift.lib``
+     - timing models of the block's boundary, ``func`` with ``clk_core`` at 850 MHz and ``shift`` with both clocks at 100 MHz, each corner written in a session of its own
+     - The arcs carry the SDC's OCV derates, so the chip does not derate them again. Paths through the SRAMs use their typical views at all corners and are estimates. The models leave out the input driving cell, whose delay would otherwise be counted into every arc. A model holds no clock period, and holding ``scan_en`` removes no arc, because the scan multiplexer lies inside the scan flops, so a corner's two models have the same arcs and differ only in name. The modes differ in the SDC files. Path exceptions with ``-through`` or ``-to`` are left out of the models, which are therefore tighter than the block on those paths.
+   * - ``abacus_rtr.odb``, ``abacus_rtr.def``
+     - the routed database of the final stage, and its DEF
+     - The database is in the router's format. The DEF gives the die as the bounding box (see Outline).
+
+The rest of the hand-off stays in the repository:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Where
+   * - SystemVerilog RTL, one module per file, and the SRAM simulation models
+     - ``rtl/``, ``rtl/ram/``
+   * - Tcl block files, one per layout stage
+     - ``flow/``
+   * - Python checks, the manufacturability rules and the abstract's outline
+     - ``scripts/``
+   * - pin-order file
+     - ``flow/pins.order``
+   * - constraints by mode
+     - ``constraints/``
+   * - sign-off configuration and locked limits
+     - ``signoff/``
+
+Figures
+-------
+
+The figures below come from the recorded release run of 7837686 (record: release runs). That run, ``make signoff`` in a fresh clone, ended SIGNOFF PASS and passed all of the project's own checks. Its views were the set that came before the one described above, with one SDC and Liberty for ``func`` only, so the ``shift`` models and the per-mode SDC files have not yet been through a release run.
+
+Clocks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Mean arrival at the registers (ps)
+     - Earliest, mean and latest over registers and SRAM clock pins (ps)
+     - Spread (ps)
+     - Largest offset of a port register from the mean (ps)
+   * - ``clk_core``
+     - SS
+     - 343.8
+     - 334.3, 352.6, 385.2
+     - 51.0
+     - 35.3
+   * - ``clk_core``
+     - TT
+     - 250.8
+     - 241.5, 256.5, 279.1
+     - 37.6
+     - 24.8
+   * - ``clk_core``
+     - FF
+     - 197.5
+     - 187.0, 201.6, 218.5
+     - 31.6
+     - 19.1
+   * - ``clk_reg``
+     - SS
+     - 137.7
+     - 137.3, 138.2, 139.7
+     - 2.5
+     - 2.1
+   * - ``clk_reg``
+     - TT
+     - 98.5
+     - 97.5, 98.8, 101.0
+     - 3.6
+     - 1.6
+   * - ``clk_reg``
+     - FF
+     - 76.4
+     - 75.0, 76.7, 79.5
+     - 4.4
+     - 2.3
+
+The mean arrival and the port-register offsets are the sign-off command's, over 2,831 ``clk_core`` and 84 ``clk_reg`` port registers. The earliest, mean and latest arrivals and the spread are the skew check's (``make check-skew``), over 18,732 ``clk_core`` sinks (7 of them SRAM clock pins) and 90 ``clk_reg`` sinks, measured from the clock port on extracted wires without the OCV derate. The figures at the SRAM clock pins rest on the typical-only SRAM model. The spread of ``clk_core`` is held to the specification's 80 ps. The sign-off command's own ``clk_core`` skew, between launching and capturing registers, was 54.6 ps, and the worst clock slew 30.5 ps at TT.
+
+Timing
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slack (ps)
+     - SS
+     - TT
+     - FF
+   * - setup, ``func``
+     - +182.9
+     - +362.7
+     - +455.2
+   * - hold, ``func``
+     - +32.3
+     - +21.4
+     - +5.9
+   * - setup, ``shift``
+     - +5,430.1
+     - +5,606.7
+     - +5,703.4
+   * - hold, ``shift``
+     - +32.3
+     - +21.4
+     - +5.9
+   * - setup at an output port, ``func``
+     - +223.6
+     - +373.7
+     - +458.5
+   * - hold at an output port, ``func``
+     - +115.3
+     - +79.6
+     - +53.5
+
+The worst setup path starts at an input port at TT (``noc_out_ready``), at FF (``link_yp_in_credit[1]``) and in ``shift`` at all three corners (``noc_out_ready``). The worst output setup path ends at ``link_zn_out_flit[95]`` at all three corners. The hold slack of +5.9 ps at FF, on a path into a queue SRAM's write data, is the smallest margin of the block.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - static IR drop, VDD
+     - 1.56% (10.9 mV)
+   * - static IR drop, VSS
+     - 2.51% (17.6 mV)
+   * - supply points in the analysis
+     - 22 VDD, 13 VSS
+   * - power on the workload run at TT, estimate
+     - 68.7 mW
+   * - of which the SRAMs, from their Liberty views, estimate
+     - 43.3 mW
+   * - of which the clock network
+     - 4.2 mW
+
+The IR analysis is set up with the specification's SRAM powers, 25.5 mW for all seven, while the power analysis reads 43.3 mW for them from their Liberty views. Which of the two the IR figures rest on is not given in the sign-off report.
+
+Scan chains
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops per chain
+   * - 0 to 14
+     - ``clk_core``
+     - 1,248, and 1,249 in chains 4, 9 and 14
+   * - 15
+     - ``clk_reg``
+     - 88
+
+The 16 chains hold 18,811 flops, and every bit passed through each chain of the final netlist in 1,449 shift cycles. Chains 4, 9 and 14 are of odd length and deliver the complement of their input.
+
+Layout
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - shapes on a reserved M7 track
+     - none (``make check-m7``)
+   * - clock wiring above the leaves outside M6 and M7
+     - none (``make check-clock-layers``)
+   * - routing markers counted by sign-off, opens and shorts
+     - 0
+   * - DRC markers beyond those of a stock block
+     - 0, with the deck run on 130 of 648 windows
+   * - LVS
+     - pass, with the metal traced to the pins, since the kit has no LVS deck
+   * - utilization over the L, final placement
+     - 50.6%
