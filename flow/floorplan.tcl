@@ -29,19 +29,35 @@ proc to_dbu {value} {
     expr {round($value * $dbu)}
 }
 
+# pin layers by edge
+set edge_layers {
+    south {M3 M5}
+    north {M3 M5}
+    notch_south {M3 M5}
+    west {M4 M6}
+    notch_west {M4 M6}
+}
+
 # notch keep-out on every layer
-# the routing keep-out starts 0.1 um inside the notch, because the router takes an obstruction for wide metal,
-# 72 nm from any wire on M4 to M7, and so marked every pin on the notch's edges against one that began there.
-# the die's own edge keeps wires out of that strip.
+# the router takes an obstruction for wide metal, 72 nm from any wire on M4 to M7, so on the layers of the notch
+# pins the routing keep-out starts 0.1 um inside the notch edge that holds them. each such strip runs across its
+# layer's direction, and every other edge and layer is kept out from the notch's edge itself.
 set notch [list [to_dbu $notch_x] [to_dbu $notch_y] [to_dbu $die_width] [to_dbu $die_height]]
 odb::dbBlockage_create $block {*}$notch
 set notch_gap 0.1
-set notch_routing [list [to_dbu [expr {$notch_x + $notch_gap}]] [to_dbu [expr {$notch_y + $notch_gap}]] \
-    [to_dbu $die_width] [to_dbu $die_height]]
 foreach layer [$tech getLayers] {
-    if {[$layer getType] eq "ROUTING"} {
-        odb::dbObstruction_create $block $layer {*}$notch_routing
+    if {[$layer getType] ne "ROUTING"} {
+        continue
     }
+    set left $notch_x
+    set bottom $notch_y
+    if {[$layer getName] in [dict get $edge_layers notch_west]} {
+        set left [expr {$notch_x + $notch_gap}]
+    }
+    if {[$layer getName] in [dict get $edge_layers notch_south]} {
+        set bottom [expr {$notch_y + $notch_gap}]
+    }
+    odb::dbObstruction_create $block $layer [to_dbu $left] [to_dbu $bottom] [to_dbu $die_width] [to_dbu $die_height]
 }
 
 # reserved M7 tracks, every fourth from the die origin
@@ -55,13 +71,6 @@ for {set track 0} {$track < $reserved_count} {incr track} {
 }
 
 # pins from the pin-order file
-set edge_layers {
-    south {M3 M5}
-    north {M3 M5}
-    notch_south {M3 M5}
-    west {M4 M6}
-    notch_west {M4 M6}
-}
 set pin_depth 0.4
 set edge_margin 1.0
 

@@ -255,6 +255,10 @@ def overlaps(box, other):
     return box[0] < other[2] and other[0] < box[2] and box[1] < other[3] and other[1] < box[3]
 
 
+def separation(box, other):
+    return max(other[0] - box[2], box[0] - other[2], other[1] - box[3], box[1] - other[3])
+
+
 def inside(box, other):
     return other[0] <= box[0] and other[1] <= box[1] and box[2] <= other[2] and box[3] <= other[3]
 
@@ -390,7 +394,7 @@ class Checker:
                 if overlaps((int(x), int(y), int(x) + 1, int(y) + 1), self.notch):
                     self.fault(f"net {net} is routed in the notch on {layer}")
                     break
-        # routing blockages start a gap inside the notch, clear of the pins on its edges
+        # routing blockages cover the notch from at most a gap inside it, and keep that gap from every pin
         gap = round(self.figures["notch_gap"] * self.design.dbu)
         inner = (self.notch[0] + gap, self.notch[1] + gap, self.notch[2], self.notch[3])
         routing_layers = {f"M{level}" for level in range(1, 10)}
@@ -400,8 +404,16 @@ class Checker:
                 kinds.add(kind)
             elif kind in routing_layers and inside(inner, box) and inside(box, self.notch):
                 kinds.add(kind)
-            if kind in routing_layers and overlaps(box, self.notch) and (box[0] < inner[0] or box[1] < inner[1]):
-                self.fault(f"routing blockage on {kind} reaches within {gap} of the notch's edges, where its pins are")
+            if kind not in routing_layers or not overlaps(box, self.notch):
+                continue
+            for name, pin in self.design.pins.items():
+                if pin["layer"] != kind or not pin["at"] or not pin["rect"]:
+                    continue
+                x, y, _ = pin["at"]
+                shape = (x + pin["rect"][0], y + pin["rect"][1], x + pin["rect"][2], y + pin["rect"][3])
+                if separation(box, shape) < gap:
+                    self.fault(f"routing blockage on {kind} lies within {gap} of pin {name}")
+                    break
         if "placement" not in kinds:
             self.fault("no placement blockage covers the notch")
         missing = routing_layers - kinds

@@ -88,7 +88,7 @@ CASES = [
     ("chain_across_domains", clock_from_register_domain, None, "crosses clock domains"),
     ("scan_enable_from_reset", scan_enable_from_reset, None, "has no scan enable"),
     ("notch_without_m3_blockage", drop_notch_blockage, None, "no routing blockage covers the notch on M3"),
-    ("notch_blockage_on_pins", notch_blockage_on_pins, None, "routing blockage on M4 reaches within"),
+    ("notch_blockage_on_pins", notch_blockage_on_pins, None, "routing blockage on M4 lies within 100 of pin noc_in"),
     ("padding_lost", crowd_padded_cell, None, "padding lost"),
     ("core_overfilled", overfill_core, None, "% lies outside"),
     ("signal_on_power_layers", None, HERE / "bad_routing_layers.tcl", "reach beyond M1-M7"),
