@@ -9,16 +9,16 @@ abacus_rtr,bench_header_latency_cycles,7
 abacus_rtr,bench_longest_run_packets,4
 abacus_rtr,bench_output_busy_min_pct,99.97
 abacus_rtr,bench_starve_wait_cycles,52
-abacus_rtr,cell_area_um2,12402.1
+abacus_rtr,cell_area_um2,12450.7
 abacus_rtr,core_area_um2,60325.1
 abacus_rtr,die_area_um2,62658
 abacus_rtr,excepted_endpoints,352
 abacus_rtr,exceptions,14
-abacus_rtr,hold_slack_ns,0.005921
+abacus_rtr,hold_slack_ns,0.013917
 abacus_rtr,max_delays_ns,11.176
 abacus_rtr,period_ns,1.176
-abacus_rtr,power_mw,68.7383
-abacus_rtr,setup_slack_ns,0.182943
+abacus_rtr,power_mw,68.723
+abacus_rtr,setup_slack_ns,0.157257
 abacus_rtr,synth_cells,51555
 abacus_rtr,timed_endpoints,80740
-abacus_rtr,wire_length_um,762599
+abacus_rtr,wire_length_um,762321
