@@ -51,7 +51,7 @@ The plan of record was reviewed before design work, by readers who had only the 
      - The SRAM's 50 ps hold, derated by 10% and with 8 ps of uncertainty, is 63 ps, against 35 to 43 ps from a scan flop at FF. About 1,700 hold cells are needed on the 1,658 SRAM inputs and were not budgeted.
      - minor
      - The plan states 63 ps and counts the hold cells in the area budget. The SRAM clock pins stay on the register tree.
-     - Hold slack in the recorded release run (+9.4 ps at FF, +22.2 ps at SS, runs/2026-12-20-release-runs.rst), with each SRAM clock pin on its own buffer of the register tree (D6). In the first sign-off (runs/2026-12-20-first-signoff.rst) the hold cells were counted: 7,827 buffers on 4,114 endpoints, of which only 121 are SRAM inputs. Most sit behind the input ports, whose minimum delay of 0 counts from the mean clock arrival, so the area budget's 1,700 was too low.
+     - Hold slack in the sixth release run (+13.9 ps at FF, +35.5 ps at SS, runs/2026-12-20-release-runs.rst), with each SRAM clock pin on its own buffer of the register tree (D6). In the first sign-off (runs/2026-12-20-first-signoff.rst) the hold cells were counted: 7,827 buffers on 4,114 endpoints, of which only 121 are SRAM inputs. Most sit behind the input ports, whose minimum delay of 0 counts from the mean clock arrival, so the area budget's 1,700 was too low.
 
 Findings during design
 ----------------------
@@ -143,3 +143,28 @@ A second reading of the plan against the requirements raised the cases below aft
      - none
      - Already handled. One plain distribution register follows each reset synchronizer, and all logic takes its reset from it, so the assertion reaches the logic only at a clock edge and is timed as a normal synchronous path. The distribution register alone samples the asynchronous edge, so it is a single stage for the assertion. The design is unchanged.
      - Bench run ``reset_edges`` (each reset pin asserted at 40 offsets inside a cycle with an access or traffic in progress, and a probe that the distributed reset changes only at a rising edge of its clock, seen to fail once when pointed at the synchronizer's own output).
+
+Findings after sign-off
+-----------------------
+
+The recorded release run of ``7837686`` passed sign-off with the two cases below left, and both were fixed in the flow. The record of the closure (runs/2026-12-20-closure.rst) gives the trials and figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - Detailed routing ended with 455 violations between the 260 pins on the notch's inner edges and an obstruction, and the ECO stage passed over them. The chip abuts the collective engine on those edges, so a clean layout must have none.
+     - minor
+     - The die is the L's bounding box, and the notch is held by the placement blockage and routing keep-outs on every layer. On the layers of each inner edge's pins the keep-out starts 0.1 um inside the notch, clear of them, and elsewhere at the notch's edge. The router took both the old keep-out and the die's notch for obstructions. The ECO stage now counts every marker.
+     - The fifth release run (``de2c7bb``): 0 violations after detailed routing, post-route routing and the ECO stage. The floorplan check and its planted case ``notch_blockage_on_pins``, and the view check of every ``noc_*`` pin on the notch's edge in the abstract.
+   * - P2
+     - The flow read hold at FF +12.5 ps where sign-off read +5.9 ps, so post-route repair aimed at a margin that sign-off did not see.
+     - minor
+     - The stages after detailed routing read a SPEF extracted from the DEF by the extractor that sign-off runs (``flow/extract.tcl``). Its file equals sign-off's SPEF. Uncertainty and OCV are unchanged.
+     - The fifth release run: the flow read +13.9 ps of hold at FF and sign-off +13.9 ps (+9.3 and +9.3 ps in the fifth).

@@ -429,7 +429,7 @@ The rest of the hand-off stays in the repository:
 Figures
 -------
 
-The figures below come from the recorded release run of 7837686 (record: release runs). That run, ``make signoff`` in a fresh clone, ended SIGNOFF PASS and passed all of the project's own checks. Its views were the set that came before the one described above, with one SDC and Liberty for ``func`` only, so the ``shift`` models and the per-mode SDC files have not yet been through a release run.
+The figures below come from the sixth release run, of commit ``de2c7bb`` (record: release runs), the run of release 1.0. That run, ``make signoff`` in a fresh clone, ended SIGNOFF PASS, passed all of the project's own checks, and wrote and checked the 16 views described above.
 
 Clocks
 ~~~~~~
@@ -445,42 +445,42 @@ Clocks
      - Largest offset of a port register from the mean (ps)
    * - ``clk_core``
      - SS
-     - 343.8
-     - 334.3, 352.6, 385.2
-     - 51.0
-     - 35.3
+     - 326.8
+     - 318.6, 336.1, 360.7
+     - 42.1
+     - 26.7
    * - ``clk_core``
      - TT
-     - 250.8
-     - 241.5, 256.5, 279.1
-     - 37.6
-     - 24.8
+     - 242.2
+     - 233.3, 248.4, 262.4
+     - 29.1
+     - 16.9
    * - ``clk_core``
      - FF
-     - 197.5
-     - 187.0, 201.6, 218.5
-     - 31.6
-     - 19.1
+     - 193.3
+     - 182.9, 197.9, 211.6
+     - 28.6
+     - 15.2
    * - ``clk_reg``
      - SS
-     - 137.7
-     - 137.3, 138.2, 139.7
-     - 2.5
-     - 2.1
+     - 136.4
+     - 136.0, 137.6, 139.2
+     - 3.2
+     - 1.9
    * - ``clk_reg``
      - TT
-     - 98.5
-     - 97.5, 98.8, 101.0
-     - 3.6
-     - 1.6
+     - 97.5
+     - 97.1, 98.2, 100.0
+     - 3.0
+     - 1.3
    * - ``clk_reg``
      - FF
-     - 76.4
-     - 75.0, 76.7, 79.5
-     - 4.4
-     - 2.3
+     - 75.5
+     - 74.5, 75.9, 78.4
+     - 3.9
+     - 2.0
 
-The mean arrival and the port-register offsets are the sign-off command's, over 2,831 ``clk_core`` and 84 ``clk_reg`` port registers. The earliest, mean and latest arrivals and the spread are the skew check's (``make check-skew``), over 18,732 ``clk_core`` sinks (7 of them SRAM clock pins) and 90 ``clk_reg`` sinks, measured from the clock port on extracted wires without the OCV derate. The figures at the SRAM clock pins rest on the typical-only SRAM model. The spread of ``clk_core`` is held to the specification's 80 ps. The sign-off command's own ``clk_core`` skew, between launching and capturing registers, was 54.6 ps, and the worst clock slew 30.5 ps at TT.
+The mean arrival and the port-register offsets are the sign-off command's, over 2,831 ``clk_core`` and 84 ``clk_reg`` port registers. The earliest, mean and latest arrivals and the spread are the skew check's (``make check-skew``), over 18,732 ``clk_core`` sinks (7 of them SRAM clock pins) and 90 ``clk_reg`` sinks, measured from the clock port on extracted wires without the OCV derate. The figures at the SRAM clock pins rest on the typical-only SRAM model. The spread of ``clk_core`` is held to the specification's 80 ps. The sign-off command's own ``clk_core`` skew, between launching and capturing registers, was 47.0 ps, and the worst clock slew 30.6 ps at TT.
 
 Timing
 ~~~~~~
@@ -493,31 +493,31 @@ Timing
      - TT
      - FF
    * - setup, ``func``
-     - +182.9
-     - +362.7
-     - +455.2
+     - +157.3
+     - +345.4
+     - +431.7
    * - hold, ``func``
-     - +32.3
-     - +21.4
-     - +5.9
+     - +35.5
+     - +23.9
+     - +13.9
    * - setup, ``shift``
-     - +5,430.1
-     - +5,606.7
-     - +5,703.4
+     - +5,401.3
+     - +5,589.4
+     - +5,687.9
    * - hold, ``shift``
-     - +32.3
-     - +21.4
-     - +5.9
+     - +35.5
+     - +23.9
+     - +13.9
    * - setup at an output port, ``func``
-     - +223.6
-     - +373.7
-     - +458.5
+     - +218.0
+     - +369.6
+     - +449.0
    * - hold at an output port, ``func``
-     - +115.3
-     - +79.6
-     - +53.5
+     - +108.2
+     - +73.2
+     - +53.7
 
-The worst setup path starts at an input port at TT (``noc_out_ready``), at FF (``link_yp_in_credit[1]``) and in ``shift`` at all three corners (``noc_out_ready``). The worst output setup path ends at ``link_zn_out_flit[95]`` at all three corners. The hold slack of +5.9 ps at FF, on a path into a queue SRAM's write data, is the smallest margin of the block.
+The worst setup path starts at an input port (``noc_out_ready``) at SS and TT and in ``shift`` at all three corners, and at ``link_yp_in_credit[0]`` at FF. The worst output setup path ends at ``link_xn_out_flit[116]`` at SS and at ``link_yp_out_flit[61]`` at TT and FF. The hold slack of +13.9 ps at FF, on a scan shift path between two flops of a zp queue head buffer, is the smallest margin of the block.
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
@@ -528,9 +528,9 @@ Power and IR drop
    * - Figure
      - Value
    * - static IR drop, VDD
-     - 1.56% (10.9 mV)
+     - 1.73% (12.1 mV)
    * - static IR drop, VSS
-     - 2.51% (17.6 mV)
+     - 2.55% (17.9 mV)
    * - supply points in the analysis
      - 22 VDD, 13 VSS
    * - power on the workload run at TT, estimate
@@ -538,7 +538,7 @@ Power and IR drop
    * - of which the SRAMs, from their Liberty views, estimate
      - 43.3 mW
    * - of which the clock network
-     - 4.2 mW
+     - 4.3 mW
 
 The IR analysis is set up with the specification's SRAM powers, 25.5 mW for all seven, while the power analysis reads 43.3 mW for them from their Liberty views. Which of the two the IR figures rest on is not given in the sign-off report.
 
@@ -558,7 +558,7 @@ Scan chains
      - ``clk_reg``
      - 88
 
-The 16 chains hold 18,811 flops, and every bit passed through each chain of the final netlist in 1,449 shift cycles. Chains 4, 9 and 14 are of odd length and deliver the complement of their input.
+The 16 chains hold 18,811 flops, and every bit passed through each chain of the final netlist in 1,449 shift cycles. Chains 4, 9 and 14 are of odd length and deliver the complement of their input. The lengths are those of the sixth run's stitching (``build/abacus_rtr/layout/scan_chains.txt``).
 
 Layout
 ~~~~~~
@@ -572,11 +572,11 @@ Layout
      - none (``make check-m7``)
    * - clock wiring above the leaves outside M6 and M7
      - none (``make check-clock-layers``)
-   * - routing markers counted by sign-off, opens and shorts
-     - 0
+   * - routing markers, opens and shorts
+     - 0, after detailed routing and in sign-off
    * - DRC markers beyond those of a stock block
      - 0, with the deck run on 130 of 648 windows
    * - LVS
      - pass, with the metal traced to the pins, since the kit has no LVS deck
    * - utilization over the L, final placement
-     - 50.6%
+     - 50.7%

@@ -4,7 +4,7 @@ Release runs
 Each release run is ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone
 of the repository with an empty build folder: synthesis, every layout stage
 to the GDS, the whole sign-off run, the project's own checks and the hand-off
-views. runs/signoff.csv holds the figures of the fourth run.
+views. runs/signoff.csv holds the figures of the sixth run.
 
 .. list-table::
    :header-rows: 1
@@ -34,10 +34,22 @@ views. runs/signoff.csv holds the figures of the fourth run.
      - 88 minutes, with own checks and views
      - SIGNOFF PASS, 28 passed
      - none
+   * - fifth release run
+     - ``6031539``
+     - 80 minutes, with own checks and views
+     - SIGNOFF PASS, 28 passed
+     - own check ``check-utilization`` (a wire in the notch)
+   * - sixth release run (recorded, release 1.0)
+     - ``de2c7bb``
+     - 87 minutes, with own checks and views
+     - SIGNOFF PASS, 28 passed
+     - none
 
-Every run passed every own check (scan shift on the final netlist, four-state
-reset, SLVT, reserved M7 tracks, clock layers, skew per corner, padding and
-utilization) and wrote and checked the ten hand-off views.
+The first four runs passed every own check (scan shift on the final netlist,
+four-state reset, SLVT, reserved M7 tracks, clock layers, skew per corner,
+padding and utilization) and wrote and checked the ten hand-off views of the
+time. The fifth failed one own check, and the sixth passed them all and wrote
+and checked the 16 views of release 1.0.
 
 Static IR drop
 --------------
@@ -151,3 +163,126 @@ The fourth run passed every check, every own check and the views::
 
 The survivor is input yn's one-slot path into zp on channel 0, which no packet
 uses, because a packet from yn to zp always turns (record: second review).
+
+
+Fifth and sixth runs
+--------------------
+
+The fifth and sixth runs carry the closure on the updated limits (record:
+closure): the die as the L's bounding box with the notch held by keep-outs,
+the extraction that sign-off runs in the flow after routing, and the hand-off
+views for both modes. The fifth run, of commit ``6031539``, passed sign-off
+and failed one own check, because a net ran into the notch through the strip
+that the keep-out left open on every layer::
+
+    SIGNOFF PASS abacus_rtr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    FAIL net _001748_ is routed in the notch on M2
+    == check-utilization FAIL 36 s
+
+The sixth run, of commit ``de2c7bb``, keeps the strip open only on the pins'
+layers, and is the run of release 1.0. It passed every check, every own check
+and the 16 views, and its figures are in runs/signoff.csv::
+
+    PASS  routing      6 of 6 items passed, 2483 s
+    PASS  drc          3 of 3 items passed, 2572 s
+    PASS  goals        3 of 3 items passed, 0 s
+    SIGNOFF PASS abacus_rtr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SCAN CHECK PASS 16 chains, 18811 flops, 1449 cycles
+    M7 CHECK PASS no M7 shape overlaps a reserved track
+    CLOCK LAYER CHECK PASS clock wiring above the leaves is on M6, M7
+    PADDING CHECK PASS only physical cells in the padding of 714 instances
+    SKEW CHECK PASS clk_core at most 80 ps at SS, TT, FF
+    own checks: 0 failed
+    VIEWS CHECK PASS 16 views of abacus_rtr for 3 corners and 2 modes, 1988 ports in the abstract, the routed DEF and each timing model
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Fourth run (``7837686``)
+     - Sixth run (``de2c7bb``)
+   * - setup, func, SS / TT / FF
+     - +182.9 / +362.7 / +455.2 ps
+     - +157.3 / +345.4 / +431.7 ps
+   * - setup, shift, SS / TT / FF
+     - +5,430.1 / +5,606.7 / +5,703.4 ps
+     - +5,401.3 / +5,589.4 / +5,687.9 ps
+   * - hold, func and shift, SS / TT / FF
+     - +32.3 / +21.4 / +5.9 ps
+     - +35.5 / +23.9 / +13.9 ps
+   * - clk_core skew (sign-off), insertion at SS
+     - 54.6 ps, 344 ps
+     - 47.0 ps, 327 ps
+   * - port-register offset from the mean arrival, clock slew
+     - 35.3 ps, 30.5 ps
+     - 26.7 ps, 30.6 ps
+   * - own skew, SS / TT / FF
+     - 51.0 / 37.6 / 31.6 ps
+     - 42.1 / 29.1 / 28.6 ps
+   * - IR drop, VDD / VSS
+     - 1.56% / 2.51%
+     - 1.73% / 2.55%
+   * - router markers after routing, passed over by the ECO stage
+     - 455, 455
+     - 0, 0
+   * - DRC markers, routing violations
+     - 0, 0
+     - 0, 0
+   * - synthesized cells, placed cells, cell area
+     - 51,555, 75,302, 12,402 um2
+     - 51,555, 75,966, 12,451 um2
+   * - utilization over the L, stitched and final
+     - 46.8%, 50.6%
+     - 46.8%, 50.7%
+   * - die area (goal at most 62,658 um2)
+     - 62,658 um2, no goal
+     - 62,658 um2
+   * - SLVT share
+     - 0.4%
+     - 0.3% (262 of 75,966)
+   * - power at TT on the workload, of which SRAMs
+     - 68.7 mW, 43.3 mW
+     - 68.7 mW, 43.3 mW
+   * - mutants, coverage
+     - 29 of 30, 20 of 20; 100% of lines and branches
+     - 29 of 30, 20 of 20; 100% of lines and branches
+   * - bench: busiest output, header latency
+     - 99.97%, 7 cycles
+     - 99.97%, 7 cycles
+
+The survivor is the same as in the fourth run (rtl/switch_alloc.sv, line 71).
+
+Exit criteria of the sixth run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The one rebuild showed every requirement at every corner and mode, with the
+throughput from the sustained workload (bench ``workload``, 99.97%); no block
+shape on a reserved M7 track in the final GDS (``check-m7``, 1,383 tracks);
+clock wiring above the leaves on M6 and M7 only (``check-clock-layers``, 245
+nets); padding kept on all 714 padded cells (``check-padding``); and every
+hand-off view written and checked:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Corners
+     - Modes
+   * - ``abacus_rtr.gds``, ``abacus_rtr.lef``, ``abacus_rtr.v``, ``abacus_rtr.def``, ``abacus_rtr.odb``
+     - none
+     - none
+   * - ``abacus_rtr_slow.spef``, ``abacus_rtr_typical.spef``, ``abacus_rtr_fast.spef``
+     - SS, TT, FF (one RC rule set)
+     - both
+   * - ``abacus_rtr_func.sdc``, ``abacus_rtr_shift.sdc``
+     - all
+     - func, shift
+   * - ``abacus_rtr_{slow,typical,fast}_{func,shift}.lib``
+     - SS, TT, FF
+     - func, shift
+
+Every figure in the README's table of targets was read from this run's report
+or own-check output and compared with it: throughput, latency, the six setup
+and six hold slacks, skew and insertion, SLVT, utilization, die area, IR
+drop, the M7, clock-layer and padding checks, cells, routing, DRC and LVS,
+mutants, coverage, scan and reset. None differs.

@@ -94,3 +94,25 @@ Each row is one run of the flow. Setup slack is at SS with 5% OCV, 10% on the SR
      - 75,302
      - 12,402, taps aside
      - 50.6%
+   * - fifth release run, bounding-box die with the keep-out 0.1 um inside on every layer, sign-off extraction in the flow (records: closure, release runs)
+     - ``6031539``
+     - GDS, whole sign-off, own checks (one failed), views
+     - +98.8
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 75,479
+     - 12,383, taps aside
+     - 50.5%
+   * - sixth release run, recorded, release 1.0, keep-out inside only on the pins' layers (records: closure, release runs)
+     - ``de2c7bb``
+     - GDS, whole sign-off, own checks, views
+     - +157.3
+     - 0
+     - +13.9
+     - 0
+     - 0
+     - 75,966
+     - 12,451, taps aside
+     - 50.7%
