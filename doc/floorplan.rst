@@ -6,7 +6,13 @@ of 177 um by 88.5 um, where the collective engine sits. The die origin is the
 southwest corner. The core lies 2.16 um inside every edge of the die, which is
 8 rows and 40 sites, so that the rows and sites of the kit start on the die's
 grid. The notch is kept empty of every block shape: it has a placement
-blockage and a routing obstruction on each of M1 to M9, no rows and no pins.
+blockage and a routing obstruction on each of M1 to M9, and no rows. The
+DEF's die area is the L's bounding box, because the router takes a notch in
+the die area for an obstruction and marks every pin on its edges against it.
+On M4 and M6 along the notch's west edge and on M3 and M5 along its south
+edge, where the local port's pins end, the obstruction starts 0.1 um inside
+the notch, which clears the 72 nm that the router keeps between an
+obstruction and a wire. Elsewhere it starts at the notch's edge.
 
 The floorplan script finds every object by query. The SRAMs are found by their
 master, and each queue SRAM by the link name in its instance path, such as
