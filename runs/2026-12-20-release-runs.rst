@@ -44,6 +44,11 @@ views. runs/signoff.csv holds the figures of the sixth run.
      - 87 minutes, with own checks and views
      - SIGNOFF PASS, 28 passed
      - none
+   * - release bars on the sixth run's build
+     - ``8274ffd``
+     - 68 minutes, sign-off command only
+     - SIGNOFF PASS, 29 passed (``--release``)
+     - none
 
 The first four runs passed every own check (scan shift on the final netlist,
 four-state reset, SLVT, reserved M7 tracks, clock layers, skew per corner,
@@ -251,6 +256,19 @@ and the 16 views, and its figures are in runs/signoff.csv::
      - 99.97%, 7 cycles
 
 The survivor is the same as in the fourth run (rtl/switch_alloc.sv, line 71).
+
+Release bars on the same build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff-release`` ran ``signoff run signoff/abacus_rtr.toml --release``
+on the sixth run's build, from a checkout of commit ``8274ffd``, which differs
+from ``de2c7bb`` only by the run's runs/signoff.csv and picture. It took 68
+minutes, and the record check compared 25 figures with runs/signoff.csv::
+
+    PASS  exceptions   3 of 3 items passed, 4085 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       25 of 25 items passed, 0 s
+    SIGNOFF PASS abacus_rtr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Exit criteria of the sixth run
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
