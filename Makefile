@@ -13,6 +13,7 @@ include tools/tools.mk
 -include flow/backend.mk
 -include flow/views.mk
 -include scripts/checks.mk
+include eco/eco.mk
 
 SYNTH_DIR = $(BUILD)/synth
 RULES_DIR = $(BUILD)/rules
