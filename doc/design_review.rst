@@ -162,9 +162,9 @@ The recorded release run of ``7837686`` passed sign-off with the two cases below
      - Detailed routing ended with 455 violations between the 260 pins on the notch's inner edges and an obstruction, and the ECO stage passed over them. The chip abuts the collective engine on those edges, so a clean layout must have none.
      - minor
      - The die is the L's bounding box, and the notch is held by the placement blockage and routing keep-outs on every layer. On the layers of each inner edge's pins the keep-out starts 0.1 um inside the notch, clear of them, and elsewhere at the notch's edge. The router took both the old keep-out and the die's notch for obstructions. The ECO stage now counts every marker.
-     - The fifth release run (``de2c7bb``): 0 violations after detailed routing, post-route routing and the ECO stage. The floorplan check and its planted case ``notch_blockage_on_pins``, and the view check of every ``noc_*`` pin on the notch's edge in the abstract.
+     - The sixth release run (``de2c7bb``): 0 violations after detailed routing, post-route routing and the ECO stage. The floorplan check and its planted case ``notch_blockage_on_pins``, and the view check of every ``noc_*`` pin on the notch's edge in the abstract.
    * - P2
      - The flow read hold at FF +12.5 ps where sign-off read +5.9 ps, so post-route repair aimed at a margin that sign-off did not see.
      - minor
      - The stages after detailed routing read a SPEF extracted from the DEF by the extractor that sign-off runs (``flow/extract.tcl``). Its file equals sign-off's SPEF. Uncertainty and OCV are unchanged.
-     - The fifth release run: the flow read +13.9 ps of hold at FF and sign-off +13.9 ps (+9.3 and +9.3 ps in the fifth).
+     - The sixth release run: the flow read +13.9 ps of hold at FF and sign-off +13.9 ps (+9.3 and +9.3 ps in the fifth).
