@@ -6,12 +6,20 @@ MODEL_CC ?= cc
 MODEL_CFLAGS := -O2 -mcx16
 MODEL_TRACE := tests/cases/messages_flit_deadlock.trace
 MODEL_UNTIMED_TRACE := tests/cases/messages_untimed_deadlock.trace
+LINK_STALE_TRACE := tests/cases/link_restart_stale_ready.trace
+LINK_SLOTS_TRACE := tests/cases/link_restart_stale_slots.trace
+LINK_ONE_SHOT_TRACE := tests/cases/link_restart_one_shot.trace
 
 FLIT_VARIANT := -e 's/COUNT_IN_FLITS : false/COUNT_IN_FLITS : true/' \
                 -e 's/ALL_ENTRIES : true/ALL_ENTRIES : false/'
 UNTIMED_VARIANT := -e 's/RELEASE_BY_TIME : true/RELEASE_BY_TIME : false/'
 ALLOCATOR_ONLY := -e 's/CHECK_INJECTION : true/CHECK_INJECTION : false/'
 INJECTION_ONLY := -e 's/CHECK_ALLOCATOR : true/CHECK_ALLOCATOR : false/'
+LINK_COUNTS_ONLY := -e 's/CHECK_ARRIVALS : true/CHECK_ARRIVALS : false/'
+LINK_NO_HOLD := -e 's/ENABLE_HOLD : 2 \* DELAY;/ENABLE_HOLD : 0;/'
+LINK_STRICT := -e 's/SAME_CYCLE_READY : true/SAME_CYCLE_READY : false/'
+LINK_DELAY3 := -e 's/DELAY : 2;/DELAY : 3;/' -e 's/SLOTS : 3;/SLOTS : 2;/'
+LINK_ONE_SHOT := $(LINK_NO_HOLD) -e 's/ONE_SHOT : false/ONE_SHOT : true/'
 
 # $(call model_build,name,source,sed expressions)
 define model_build
@@ -27,47 +35,75 @@ define model_build
 	  echo $$status > $(MODEL_BUILD)/$(1).status
 endef
 
-# $(call model_expect,name,pass or deadlock)
+# $(call model_expect,name,pass or deadlock or slots)
 define model_expect
 	@status=$$(cat $(MODEL_BUILD)/$(1).status); \
 	  log=$(MODEL_BUILD)/$(1).log; \
 	  states=$$(sed -n 's/^[[:space:]]*\([0-9]*\) states, [0-9]* rules fired in \([0-9]*\)s\./\1 states in \2 s/p' $$log); \
+	  case "$(2)" in \
+	    deadlock) failure='invariant "no packet stuck" failed' ;; \
+	    slots) failure='invariant "slots conserved" failed' ;; \
+	    stale) failure='ready marker after the neighbor left ready' ;; \
+	    *) failure= ;; \
+	  esac; \
 	  if [ "$$status" = 124 ]; then \
-	    echo "model $(1): FAIL, time-out after $(MODEL_TIMEOUT) s"; exit 1; \
+	    echo "model $(1): FAIL, time-out after $(MODEL_TIMEOUT) s"; echo $(1) >> $(MODEL_BUILD)/misses; \
 	  elif [ "$(2)" = pass ] && [ "$$status" = 0 ] && grep -q 'No error found' $$log; then \
 	    echo "model $(1): PASS, $$states"; \
-	  elif [ "$(2)" = deadlock ] && [ "$$status" = 1 ] && grep -q 'invariant "no packet stuck" failed' $$log; then \
-	    echo "model $(1): PASS, deadlock found as expected, $$states"; \
+	  elif [ -n "$$failure" ] && [ "$$status" = 1 ] && grep -q "$$failure" $$log; then \
+	    echo "model $(1): PASS, $$failure as expected, $$states"; \
 	  else \
 	    echo "model $(1): FAIL, exit $$status, expected $(2), see $$log"; \
-	    grep -m 3 -i 'failed\|error' $$log; exit 1; \
+	    grep -A 2 -m 1 'error trace for the error' $$log | tail -1; \
+	    echo $(1) >> $(MODEL_BUILD)/misses; \
 	  fi
 endef
 
-.PHONY: model model-rumur model-trace
+# $(call model_trace,name,file,error,first line)
+define model_trace
+	@grep -A 2 'error trace for the error' $(MODEL_BUILD)/$(1).log | grep -q '$(3)' || \
+	  { echo "model-trace: $(1) did not fail with $(3), so $(2) is not written"; exit 1; }
+	{ echo "$(4)"; \
+	  sed -n '/error trace for the error/,/End of the error trace/p' $(MODEL_BUILD)/$(1).log; } > $(2)
+endef
+
+.PHONY: model model-rumur model-run model-trace
 
 model-rumur:
 	@command -v $(RUMUR) > /dev/null || { echo "model: rumur is not installed (Debian package rumur)"; exit 1; }
 	@mkdir -p $(MODEL_BUILD)
+	@rm -f $(MODEL_BUILD)/misses
 
-model: model-rumur
+model-run: model-rumur
 	$(call model_build,messages,model/messages.m,)
 	$(call model_build,messages_flits,model/messages.m,$(FLIT_VARIANT))
 	$(call model_build,messages_untimed,model/messages.m,$(UNTIMED_VARIANT))
 	$(call model_build,pipeline_allocator,model/pipeline.m,$(ALLOCATOR_ONLY))
 	$(call model_build,pipeline_injection,model/pipeline.m,$(INJECTION_ONLY))
-	sed -n '/error trace for the error/,/End of the error trace/p' \
-	  $(MODEL_BUILD)/messages_flits.log > $(MODEL_BUILD)/messages_flits.trace
-	sed -n '/error trace for the error/,/End of the error trace/p' \
-	  $(MODEL_BUILD)/messages_untimed.log > $(MODEL_BUILD)/messages_untimed.trace
+	$(call model_build,link_restart,model/link_restart.m,)
+	$(call model_build,link_restart_strict,model/link_restart.m,$(LINK_STRICT))
+	$(call model_build,link_restart_delay3,model/link_restart.m,$(LINK_DELAY3))
+	$(call model_build,link_restart_no_hold,model/link_restart.m,$(LINK_NO_HOLD))
+	$(call model_build,link_restart_no_hold_counts,model/link_restart.m,$(LINK_NO_HOLD) $(LINK_COUNTS_ONLY))
+	$(call model_build,link_restart_one_shot,model/link_restart.m,$(LINK_ONE_SHOT))
+
+model: model-run
 	$(call model_expect,messages,pass)
 	$(call model_expect,messages_flits,deadlock)
 	$(call model_expect,messages_untimed,deadlock)
 	$(call model_expect,pipeline_allocator,pass)
 	$(call model_expect,pipeline_injection,pass)
+	$(call model_expect,link_restart,pass)
+	$(call model_expect,link_restart_strict,pass)
+	$(call model_expect,link_restart_delay3,pass)
+	$(call model_expect,link_restart_no_hold,stale)
+	$(call model_expect,link_restart_no_hold_counts,slots)
+	$(call model_expect,link_restart_one_shot,slots)
+	@if [ -s $(MODEL_BUILD)/misses ]; then echo "model: FAIL, misses: $$(tr '\n' ' ' < $(MODEL_BUILD)/misses)"; exit 1; fi
 
-model-trace: model
-	{ echo "Generated by make model-trace from model/messages.m with COUNT_IN_FLITS true and ALL_ENTRIES false."; \
-	  cat $(MODEL_BUILD)/messages_flits.trace; } > $(MODEL_TRACE)
-	{ echo "Generated by make model-trace from model/messages.m with RELEASE_BY_TIME false."; \
-	  cat $(MODEL_BUILD)/messages_untimed.trace; } > $(MODEL_UNTIMED_TRACE)
+model-trace: model-run
+	$(call model_trace,messages_flits,$(MODEL_TRACE),no packet stuck,Generated by make model-trace from model/messages.m with COUNT_IN_FLITS true and ALL_ENTRIES false.)
+	$(call model_trace,messages_untimed,$(MODEL_UNTIMED_TRACE),no packet stuck,Generated by make model-trace from model/messages.m with RELEASE_BY_TIME false.)
+	$(call model_trace,link_restart_no_hold,$(LINK_STALE_TRACE),ready marker after the neighbor left ready,Generated by make model-trace from model/link_restart.m with ENABLE_HOLD 0.)
+	$(call model_trace,link_restart_no_hold_counts,$(LINK_SLOTS_TRACE),slots conserved,Generated by make model-trace from model/link_restart.m with ENABLE_HOLD 0 and CHECK_ARRIVALS false.)
+	$(call model_trace,link_restart_one_shot,$(LINK_ONE_SHOT_TRACE),slots conserved,Generated by make model-trace from model/link_restart.m with ENABLE_HOLD 0 and ONE_SHOT true.)
