@@ -80,7 +80,7 @@ A node address is 8 bits: ``x`` in ``[2:0]`` (0 to 7), ``y`` in ``[5:3]`` (0 to 
    * - ``10``
      - tail
    * - ``11``
-     - never sent by the router; received as a body flit
+     - in release 1.0, never sent by the router and received as a body flit; in release 1.1, a marker (Link restart)
 
 Routing
 -------
@@ -337,7 +337,7 @@ The edges below count rising edges of the domain's clock. After a reset pin rise
    * - ``rst_core_n`` low
      - From edge ``F2`` on, and for as long as the pin is low, every ``link_<d>_out_valid``, ``link_<d>_out_credit``, ``noc_out_valid`` and ``noc_in_ready`` is low, and the link inputs and ``noc_out_ready`` are ignored.
    * - ``rst_core_n`` released
-     - The core leaves reset with empty queues, full slot counts (7), free outputs, and registers at their reset values. Link flits and credits in the cycle that ends at edge ``R4`` are the first accepted. ``noc_in_ready`` is first high in the cycle that ends at edge ``R5``, so the first flit is accepted at that edge.
+     - The core leaves reset with empty queues, full slot counts (7), free outputs, and registers at their reset values. In release 1.1 every link is in ``restart`` with its slot counts at 0 (Link restart). Link flits and credits in the cycle that ends at edge ``R4`` are the first accepted. ``noc_in_ready`` is first high in the cycle that ends at edge ``R5``, so the first flit is accepted at that edge.
    * - ``rst_reg_n`` low
      - ``reg_ack`` falls at edge ``F2`` and the access in progress is abandoned. If the core had already started it, it completes there, otherwise it is not performed. A write may therefore be performed or not, but never in part. The core's registers and traffic are not affected.
    * - ``rst_reg_n`` released
@@ -349,4 +349,125 @@ The edges below count rising edges of the domain's clock. After a reset pin rise
 
 A core reset is a link reset. The links have no reset wire of their own, so the chip's link layer drains or resets both ends of every link together with the router, and resets the network-on-chip port with the core. After a core reset the router may receive body flits of packets whose heads it never saw. It discards and counts them.
 
-The router has no restart of a single link. A neighbor that was receiving a packet when this router's core reset cut it keeps the output that it granted to that packet, because the tail never comes. A neighbor that was sending keeps counting the slots that the lost packets held, and the reset router starts again with all 7 slots free towards a neighbor whose queue may still be full. The only reset of a neighbor's link end is the neighbor's own core reset, which cuts the packets on its other links in the same way. A core reset of one router with traffic on its links therefore needs a core reset of every router in the torus, released together, unless the traffic was drained first. A router whose upstream stops inside a packet holds that packet's output until its own core reset.
+Release 1.0 has no restart of a single link, and the rest of this paragraph describes it. Release 1.1 restarts each link in-band (Link restart). A neighbor that was receiving a packet when this router's core reset cut it keeps the output that it granted to that packet, because the tail never comes. A neighbor that was sending keeps counting the slots that the lost packets held, and the reset router starts again with all 7 slots free towards a neighbor whose queue may still be full. The only reset of a neighbor's link end is the neighbor's own core reset, which cuts the packets on its other links in the same way. A core reset of one router with traffic on its links therefore needs a core reset of every router in the torus, released together, unless the traffic was drained first. A router whose upstream stops inside a packet holds that packet's output until its own core reset.
+
+Link restart (release 1.1)
+--------------------------
+
+Release 1.1 lets each link resynchronize in-band after a core reset of either end, while the neighbors keep their other links running. Everything in the sections above holds for release 1.1 except where this section says otherwise. Every router of a torus must carry the same release, because a release 1.0 end does not speak this protocol.
+
+Markers
+~~~~~~~
+
+A flit with ``type = 11`` and ``valid`` high is a marker, and its ``flit`` bits are don't-care. ``vc`` gives the kind. An end sends its marker in every cycle of the state that the marker names, so a marker always reports the sender's present state, and one lost while the receiver is in reset does no harm.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Marker
+     - ``vc``
+     - Sent in state
+     - Meaning
+   * - restart
+     - 0
+     - ``restart``
+     - The sender's queue for this link is empty, its slot counts towards this link are 0, and it discards every flit from this link.
+   * - ready
+     - 1
+     - ``ready``
+     - The sender's slot counts towards this link are 0, and it has closed every packet that it was receiving on this link.
+
+In ``run`` an end sends flits and never a marker. ``link_<d>_out_credit`` is 0 in every cycle of ``restart`` and ``ready``.
+
+Link states
+~~~~~~~~~~~
+
+Each of the six link ends has three states. Every link is in ``restart`` when the core reset ends.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Sends
+     - Leaves
+   * - ``restart`` (0)
+     - restart markers
+     - to ``ready`` in a cycle in which the link's ``ENABLE`` bit is 1, the restart hold has ended, and a marker of either kind arrives
+   * - ``ready`` (1)
+     - ready markers
+     - to ``run`` in a cycle in which a ready marker arrives, once at least one ready marker has been sent
+   * - ``run`` (2)
+     - flits and slot pulses
+     - to ``ready`` after a restart marker, once its open packets are closed and the output holds no packet
+
+The restart hold keeps every link in ``restart`` for the first 1,024 cycles after the core reset ends (from edge ``R4``), whatever its ``ENABLE`` bit. A ready marker that the neighbor sent just before this router's reset can still be on the link after the reset. Taken in ``ready``, it would let both ends count an announcement that the neighbor then abandons, and the counts would end one slot above the free slots. The hold lasts until every marker and slot pulse sent before the reset has arrived, which needs a round trip of the link. 1,024 cycles cover links whose one-way delay, from this router's output pins to the neighbor's input pins, is at most 500 cycles. For a longer link, firmware must wait for the round trip after the core reset before it writes ``LINK[k]``.
+
+In ``restart`` and ``ready`` the link input discards every flit and ignores its credit bits, and the slot counts of the link output are 0, so the output is never granted. Discarded flits and markers are not counted in ``DROP``. In ``run`` a marker is never written into a queue, and a body or tail flit with no open packet is discarded and counted as in release 1.0.
+
+A restart marker that arrives in ``run`` means that the neighbor was reset. The end then does the following, and goes to ``ready`` when the first two are done:
+
+1. Each channel's open packet on the link input is closed. It is completed to the length in its head with filler flits, the last of them a tail, which enter the queue as if they had arrived. ``CLOSED`` counts each closed packet.
+2. The packet in progress on the link output is sent to its tail. No new packet is granted the output.
+3. Both slot counts of the output are set to 0, and ``GIVEN_UP`` adds, for each channel, 7 less the channel's count, counting every packet granted on the output until it stops taking grants.
+
+``STATE`` reads ``run`` until the end enters ``ready``. A ready marker that arrives in ``run`` sets both counts of the output to 0.
+
+Slot counts after a restart
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On entering ``run``, an end announces the free slots of each channel of its link input. For channel ``v`` it sends as many pulses on ``link_<d>_out_credit[v]`` as 7 less the packets of that channel from this link still in its queue (head accepted, tail not yet left), one per cycle. Slot pulses for tails that leave the queue follow as in release 1.0, and never share a cycle with another pulse of the same channel. The neighbor's counts rise with these pulses. Every ready marker sets them to 0, and the announcement follows the sender's last ready marker, so the counts end at exactly the receiver's free slots, whatever the order in which the two ends were reset and released. After both ends enter ``run``, each count reaches the neighbor's free slots within the announcement (at most 7 pulses) and the link delay, and both counts of an idle link reach 7. With no announcement pending the slot pulses have release 1.0's timing, so the slot loop, throughput and latency do not change.
+
+Closed packets
+~~~~~~~~~~~~~~
+
+A closed packet keeps its head, so it has the length and the ``dest``, ``inter``, ``src`` and ``seq`` fields of the packet that was cut, and its tail releases every output held for it downstream. The payload of the filler flits is undefined. The destination therefore receives a packet of the right length and sequence number whose payload after the cut is corrupt, and the sequence numbers show no gap. The network-on-chip's end-to-end check must detect such a packet, since the router cannot mark it. Packets that the reset router had taken into its queues are lost, and the sending router cannot tell which. ``GIVEN_UP`` counts the slots that they and the packets in flight held.
+
+Link registers
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - ``0x0020`` to ``0x0025``
+     - ``LINK[k]``
+     - read/write
+     - 0
+     - Link ``k`` (0 ``xp``, 1 ``xn``, 2 ``yp``, 3 ``yn``, 4 ``zp``, 5 ``zn``). Fields below. Any write sets ``ENABLE`` from bit 0 and clears ``CLOSED`` and ``GIVEN_UP``. An event in the cycle of the clearing write is counted after the clear.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Access
+     - Description
+   * - ``[0]``
+     - ``ENABLE``
+     - read/write
+     - Lets the link leave ``restart``. Cleared by the core reset.
+   * - ``[2:1]``
+     - ``STATE``
+     - read
+     - 0 ``restart``, 1 ``ready``, 2 ``run``
+   * - ``[15:8]``
+     - ``CLOSED``
+     - read
+     - Packets closed on the link input, saturating at 255
+   * - ``[23:16]``
+     - ``GIVEN_UP``
+     - read
+     - Slots given up on the link output, saturating at 255
+
+Bits ``[7:3]`` and ``[31:24]`` read 0. Addresses ``0x0016`` to ``0x001f`` and ``0x0026`` to ``0x00ff`` are not listed.
+
+Bring-up
+~~~~~~~~
+
+After a core reset, firmware writes ``NODE``, then ``CAND[D]`` and ``SEQ[D]`` for every destination in use, and then ``LINK[k] = 1`` for each link that has a neighbor. The link leaves ``restart`` once the bit is set and the restart hold has ended. The bit only gates the way out of ``restart``, so no neighbor sends to a router that does not yet know its own address. A neighbor that receives the restart markers still closes its open packets and releases its held outputs at once. A link whose neighbor is absent or not enabled stays in ``restart``, and packets routed to it wait, as they would without a neighbor in release 1.0. A register access during the core reset waits, as in release 1.0, and is performed after the reset ends.
+
+A core reset of one router therefore needs no reset of its neighbors. The links of that router restart, each neighbor keeps its other links running, and the packets that were cut arrive closed.
