@@ -241,7 +241,7 @@ In ``shift`` mode both clocks run at 10 ns from the tester and ``scan_en`` is hi
 Protocol models
 ---------------
 
-Two Murphi models check the protocols before and beside the RTL. ``make model`` runs them with rumur, outside CI, in about two minutes.
+Three Murphi models check the protocols before and beside the RTL. ``make model`` runs them with rumur, outside CI, in about four minutes.
 
 .. list-table::
    :header-rows: 1
@@ -282,6 +282,58 @@ The injection model follows the RTL's stages rather than the plan's fixed write 
 A firmware access completes before its write-back reaches the SRAM, and forwarding covers the gap. A core reset in that gap of one or two cycles can drop an acknowledged write, which is why firmware rewrites the injection SRAM after a core reset.
 
 The counterexample of the flit-counting variant is kept in ``tests/cases/messages_flit_deadlock.trace``. Six entries and seven moves leave each channel-0 queue with 5 of its 6 flits full, every head a 2-flit packet, and 3 flits free in the ring where an entry needs 4. The bench's ``slots`` run replays the full-size form of this case with slots counted.
+
+Link restart model
+~~~~~~~~~~~~~~~~~~
+
+A third model, ``link_restart.m``, checks the link restart of release 1.1 (Link restart, below) on two link ends. Both ends step together, one cycle at a time, with registered outputs. Each direction of the link is a shift register of ``DELAY`` stages that carries the flit kind (idle, head, tail, restart marker, ready marker) and the credit bit, so flits and slot pulses have the same delay. In every cycle the model chooses freely, for each end, whether a core reset starts or ends, whether firmware sets the enable bit, whether a packet leaves, and whether a tail leaves the queue. Each end may be reset twice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Size
+     - Checks
+     - States
+   * - ``link_restart.m``
+     - two link ends, one channel, 3 slots, a link of 2 cycles each way, packets of 2 flits, two core resets per end, each end held in ``restart`` for 4 cycles after its reset
+     - no arrival at a full queue, slots conserved, each count equal to the neighbor's free slots on a quiet link, no marker, flit or credit where the state does not expect it, open packets closed within 3 cycles, both ends in ``run`` within 12 cycles of both enable bits
+     - 244,305
+   * - the same, a ready marker counted as sent only from the next cycle
+     - as above
+     - as above
+     - 243,723
+   * - the same, a link of 3 cycles and 2 slots
+     - as above
+     - as above
+     - 267,418
+   * - the plan without the hold
+     - as the first row, no hold
+     - must fail: a stale ready marker reaches an end that has left ``ready``, in 11 cycles, and with that check off the slots are no longer conserved
+     - 3,079 and 6,393
+   * - the first plan, one request and one answer
+     - as the first row, no hold
+     - must fail: an end counts two announcements of its neighbor (finding L1)
+     - 2,685
+
+The plan as written fails. A ready marker can still be on the link when its sender is reset. The other end takes that stale marker, enters ``run``, announces its free slots, and returns to ``ready`` when the new restart markers arrive. The reset end, its enable bit set again, reaches ``run`` on the other end's earlier ready marker, counts the abandoned announcement, and grants a packet before the other end's new ready markers clear its count. That packet arrives in the other end's new session, which has already announced the whole queue, so the counts end one slot above the free slots and a later packet overflows the queue. The counterexamples are kept in ``tests/cases/link_restart_stale_ready.trace`` and ``tests/cases/link_restart_stale_slots.trace``. An end must therefore stay in ``restart`` for the link's round trip after its core reset. The smallest hold that passes is twice the one-way delay less 3 cycles, at delays of 2, 3 and 4 cycles, and the router holds every link for 1,024 cycles. Closing a session on a ready marker that follows traffic in ``run`` was tried instead and still overflowed the count.
+
+The model leaves out the second channel, whose queue, count and pulses are independent of the first, slots beyond 3, packets longer than 2 flits, the time that closing takes (which only delays ``ready``), the latency from grant to pins, the ``CLOSED``, ``GIVEN_UP`` and ``DROP`` counts, the register port's timing of the enable bit, and more than two resets per end. The bench covers these. The model relies on three properties of the RTL, which the bench checks: flits and slot pulses have the same latency up to the count, a core reset holds the link outputs low for at least one cycle, and at least one restart marker leaves before an end can leave ``restart``. A grant in the cycle after a restart marker is allowed, as the registered eligibility allows it in the RTL.
+
+Link restart (release 1.1)
+--------------------------
+
+Release 1.1 adds an in-band restart of each link, so that a core reset of one router no longer needs a reset of the whole torus. The protocol, the link registers and the bring-up are given in the interface document (Link restart). The change is a functional ECO on release 1.0's routed database. The RTL and testbench changes are patches in ``eco/link_restart/`` that make applies to a copy of the sources under ``build/abacus_rtr_restart/src``.
+
+Each link input unit holds a link end (``link_state``) with the three states of the protocol and a fourth, internal state for closing and draining, which reads as ``run``. Markers are decoded from the pins into registers beside the port register, so the state machine starts from flops. In ``restart`` and ``ready`` the unit takes no flit into its queue. A restart marker in ``run`` hands the open packets to a fill mask, and the unit then writes one filler flit per cycle into the lower open channel through the queue's normal enqueue path, with a tail when the count of flits left in the packet reaches zero. The SRAM data path and the queue are unchanged, and the filler flits carry whatever the port register holds. Each channel counts the packets that it holds from head to departing tail. On entering ``run`` the unit owes the neighbor 7 less that count, and it sends one pulse per cycle while it owes any. A departing tail adds to the debt, so a tail that meets the announcement is paid in a later cycle, and with no debt the pulse has release 1.0's timing.
+
+The allocator holds a link's slot counts at 0 while the link is not in ``run`` and in every cycle with a marker, in the registered next-state logic of the counts and their eligibility flags. Nothing is added between the requests and the grant. A grant made in the cycle of a restart marker takes its slot one cycle after the counts went to 0, so the allocator adds that take to ``GIVEN_UP`` instead of subtracting it, and the counts never wrap. A copy of the link outputs' busy flags tells each link end when its output is free. The link output registers send the marker of a state one cycle after the state, and only while the output holds no grant, so a marker only sets the type and channel bits. The output's clock gate is enabled for a marker as for a flit.
+
+A single counter holds every link in ``restart`` for 1,024 cycles after the core reset (the restart hold). The link model shows that an end must stay in ``restart`` for the link's round trip. Counting the output register, the pins and the marker register at each end, a hold of ``H`` cycles covers a one-way delay between the pins of up to about ``H/2 - 3`` cycles, so 1,024 cycles cover 500 cycles with margin.
+
+After both ends enter ``run``, each count reaches the neighbor's free slots within the announcement, at most 7 cycles, and the link's one-way delay. A restart adds nothing to the steady-state slot loop of 10 cycles. ``GIVEN_UP`` adds 7 less each count, so a restart that comes before the neighbor's announcement has been counted reports the slots not yet announced as given up.
+
+The plan estimated 1,500 added cells, 2.0% of the 75,966 cells after repair and 2.9% of the 51,555 synthesized. Synthesis of the copy gives 53,107 cells against 51,562 for release 1.0 with the same settings (+1,545, +3.0%), and 300 new register bits. No register of release 1.0 is removed or renamed.
 
 Size
 ----
