@@ -14,6 +14,7 @@ include tools/tools.mk
 -include flow/views.mk
 -include scripts/checks.mk
 include eco/eco.mk
+include eco/link_restart/bench.mk
 
 SYNTH_DIR = $(BUILD)/synth
 RULES_DIR = $(BUILD)/rules
@@ -167,7 +168,7 @@ signoff: gds
 	$(MAKE) --no-print-directory views || status=1; exit $$status
 
 # every step of CI, run to the end, with one closing count
-TEST_STEPS = unit model-test bench-local function place check-floorplan check-floorplan-cases check-flow-cases equivalence early
+TEST_STEPS = unit model-test bench-local function restart-function place check-floorplan check-floorplan-cases check-flow-cases equivalence early
 test:
 	@mkdir -p $(BUILD)
 	@passed=0; failed=0; for step in $(TEST_STEPS); do \
