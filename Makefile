@@ -168,15 +168,34 @@ signoff: gds
 	$(MAKE) --no-print-directory views || status=1; exit $$status
 
 # every step of CI, run to the end, with one closing count
-TEST_STEPS = unit model-test bench-local function restart-function place check-floorplan check-floorplan-cases check-flow-cases equivalence early
+# The copy's function checks run beside the other steps on cores of their own, and are counted last.
+TEST_STEPS = unit model-test bench-local function place check-floorplan check-floorplan-cases check-flow-cases equivalence early
+TEST_BESIDE = restart-function restart-ring
+BESIDE_CPU_SET = 9-14
 test:
 	@mkdir -p $(BUILD)
-	@passed=0; failed=0; for step in $(TEST_STEPS); do \
+	@passed=0; failed=0; \
+	for step in $(TEST_BESIDE); do \
+	    echo "== $$step started beside the other steps, log in $(BUILD)/$$step.log"; \
+	    ( start=$$(date +%s); \
+	      if taskset -c $(BESIDE_CPU_SET) $(MAKE) --no-print-directory $$step SIGNOFF_JOBS=6 > $(BUILD)/$$step.log 2>&1; \
+	      then result=pass; else result=FAIL; fi; \
+	      echo "== $$step $$result $$(( $$(date +%s) - start )) s" > $(BUILD)/$$step.result ) & \
+	done; \
+	for step in $(TEST_STEPS); do \
 	    echo "== $$step"; start=$$(date +%s); \
 	    if $(MAKE) --no-print-directory $$step; then result=pass; passed=$$((passed + 1)); \
 	    else result=FAIL; failed=$$((failed + 1)); fi; \
 	    echo "== $$step $$result $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/test_times.txt; \
-	done; echo "$$passed passed, $$failed failed"; [ $$failed = 0 ]
+	done; \
+	wait; \
+	for step in $(TEST_BESIDE); do \
+	    tail -n 25 $(BUILD)/$$step.log; \
+	    if grep -q " pass " $(BUILD)/$$step.result 2>/dev/null; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	    cat $(BUILD)/$$step.result 2>/dev/null || echo "== $$step FAIL, no result"; \
+	    cat $(BUILD)/$$step.result >> $(BUILD)/test_times.txt 2>/dev/null || true; \
+	done; \
+	echo "$$passed passed, $$failed failed"; [ $$failed = 0 ]
 
 clean-layout:
 	rm -rf $(LAYOUT_DIR)

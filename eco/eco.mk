@@ -13,3 +13,9 @@ $(RESTART_BUILD)/design.json: $(RESTART_BUILD)/src.stamp
 restart-src: $(RESTART_BUILD)/design.json
 
 .PHONY: restart-src
+
+# sign-off's function checks on the patched copy and its benches
+restart-function: restart-src
+	signoff run signoff/$(RESTART_TOP).toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(RESTART_BUILD)/function
+
+.PHONY: restart-function
