@@ -136,8 +136,8 @@ A second reading of the plan against the requirements raised the cases below aft
    * - S4
      - A core reset of one router cuts packets on its links. The neighbor that receives a cut packet holds its granted output for ever, the sender keeps counting the lost slots, and the reset router restarts with full counts towards a queue that may be full. The only reset of a neighbor's link end is its own core reset, so the reset spreads through the torus.
      - serious
-     - Still open. The router has no restart of a single link. The interface document now states that a core reset with traffic on the links needs a core reset of every router in the torus, released together, unless the traffic was drained first.
-     - Bench run ``cut_upstream`` (an upstream that stops inside a packet holds the output until the router's own core reset, after which the router restarts with full slot counts and discards and counts the rest of the cut packet).
+     - Open in release 1.0, whose interface document states that a core reset with traffic on the links needs a core reset of every router in the torus, released together, unless the traffic was drained first. Closed in release 1.1 by the link restart (Release 1.1 review, below).
+     - Release 1.0: bench run ``cut_upstream`` (an upstream that stops inside a packet holds the output until the router's own core reset, after which the router restarts with full slot counts and discards and counts the rest of the cut packet).
    * - S5
      - Only the release of a reset is synchronized, so the synchronizer's output falls at any time in the cycle, and logic that samples it at its D inputs could enter reset over two cycles and act on a half-reset request.
      - none
@@ -168,3 +168,53 @@ The recorded release run of ``7837686`` passed sign-off with the two cases below
      - minor
      - The stages after detailed routing read a SPEF extracted from the DEF by the extractor that sign-off runs (``flow/extract.tcl``). Its file equals sign-off's SPEF. Uncertainty and OCV are unchanged.
      - The sixth release run: the flow read +13.9 ps of hold at FF and sign-off +13.9 ps (+9.3 and +9.3 ps in the fifth).
+
+Release 1.1 review
+------------------
+
+The plan of the link restart (Link restart, in the interface document) was reviewed in the same way before its RTL was written. The model of two link ends then found one more case, M1, which the review had not.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - A leaves a first reset and sends a request. B drains its output packet towards A. A is reset again, and B's answer to the first request arrives in A's first accepted cycle. A counts B's announcement of 4 slots and then B's second announcement too, reaching 8 or more against 4 free slots, so B's queue overflows. B misses A's first pulses and stops at 5.
+     - serious
+     - Markers are levels, sent in every cycle of ``restart`` and ``ready``. Every ready marker sets the receiver's counts to 0, and an end announces only on entering ``run``, after its last ready marker.
+     - ``model/link_restart.m`` (resets of either end at any moment, a link of 2 and of 3 cycles), and its variant with the first plan's single request and answer, which must fail (trace in ``tests/cases/link_restart_one_shot.trace``). Restart run ``drain_reset`` (the neighbor reset a second time while the router drains towards it, released 6 cycles before to 8 cycles after the drain ends) and ring run ``drain_reset``. Restart run ``model_traces`` replays the model's traces with the router as either end.
+   * - L2
+     - A core reset clears ``NODE`` to 0. The links restart at once, and a neighbor sends a phase-1 packet for (5,0,0) into node (3,0,0), which routes with node 0 and sends it back the way it came. Reversals break the ring's deadlock argument, and packets for node 0 are ejected at the wrong node.
+     - serious
+     - A per-link enable bit, cleared by the core reset and set by firmware after ``NODE``, ``CAND`` and ``SEQ``, gates the way out of ``restart``. Neighbors still close their packets and release their held outputs at once.
+     - Restart run ``enable_held`` (links held in ``restart`` for about 900 cycles with packets for the router waiting at the neighbors and at ``noc_in``, nothing sent either way and no packet misrouted, and a neighbor left disabled) and ring run ``enable_held``. Every run checks that no link leaves ``restart`` with its bit clear.
+   * - L3
+     - A 9-flit packet with sequence number 41 is cut after three flits. The next router closes it with six filler flits of stale SRAM data. The destination receives 41 with the right length and then 42, so the sequence numbers show no gap.
+     - serious
+     - The interface states that a closed packet keeps its head and has an undefined payload, the integration notes require an end-to-end check in the network-on-chip, and ``CLOSED`` counts the packets closed on each link.
+     - Restart run ``cut_packet`` (a 9-flit packet cut after 3 flits reaches ``noc_out`` at full length with its tail, packets cut on both channels of one link, the outputs held for them released, ``CLOSED`` read and compared) and ring run ``cut_packet`` (closed at one router, ejected at another).
+   * - L4
+     - With the resets released one cycle apart, the first plan had A count from the cycle after its own answer, so it missed the start of B's announcement and stopped at 6 or 5 slots, which halves the rate of entering packets on that link.
+     - minor
+     - As L1. The counts are set to 0 by every ready marker and the announcement follows the sender's last ready marker.
+     - Restart run ``both_reset`` (the router and its neighbor reset together, the neighbor enabled 0 to 13 cycles after the router's first ready marker and released 0 to 2 cycles apart, then both counts of both ends at 7, seen as 7 packets sent each way without a slot returned and the 8th held) and ring run ``both_reset`` (released 0, 1, 5, -1, -5 and 12 cycles apart).
+   * - L5
+     - B's count towards A is 5 when A's reset comes, and B sends up to 5 more packets before A's marker arrives. A discards them all, and nothing at B records the loss.
+     - minor
+     - ``GIVEN_UP`` counts the slots given up at each restart, 7 less each count when a restart marker arrives in ``run``, with the packets granted before the output stops taking grants.
+     - Restart run ``neighbor_reset`` (four neighbors reset while sending and receiving, ``GIVEN_UP`` and ``CLOSED`` read through the register port and compared exactly with the counts that the testbench keeps at the pins), and the same comparison after every restart in every run.
+   * - L6
+     - The cell share was given without its base, and "counts reach 7 within 7 cycles of the answer" ignores the link delay and the answering end.
+     - minor
+     - The estimate is stated against the 75,966 cells after repair and the 51,555 synthesized, and recovery as the announcement plus the link delay.
+     - The ECO's ``cells_added`` goal in ``signoff/abacus_rtr_restart.toml``, and restart run ``both_reset`` as for L4.
+   * - M1
+     - A ready marker is still on the link when its sender is reset. The other end takes it, enters ``run``, announces and returns to ``ready`` on the new restart markers. The reset end, enabled again, reaches ``run`` on the other end's earlier ready marker, counts the abandoned announcement and grants a packet before the new ready markers clear its count. The packet lands in the other end's new session, which has announced the whole queue, so the counts end one slot high and a later packet overflows the queue.
+     - serious
+     - Every link stays in ``restart`` for 1,024 cycles after the core reset, whatever its enable bit (the restart hold), which covers a round trip of links of up to 500 cycles each way. Firmware waits for the round trip of a longer link before it writes ``LINK[k]``.
+     - ``model/link_restart.m`` with the hold (passes), and its variant without it, which must fail (traces in ``tests/cases/link_restart_stale_ready.trace`` and ``tests/cases/link_restart_stale_slots.trace``). Every bench run checks that no link leaves ``restart`` inside the hold, seen to fail once on a hold of 512 cycles. Restart run ``model_traces`` replays the traces.

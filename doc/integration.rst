@@ -261,7 +261,18 @@ Core reset with traffic
 
 A core reset is a link reset. The links have no reset wire, so the chip's link layer drains or resets both ends of every link together with the router, and resets the network-on-chip port with the core. After the reset the router discards and counts (in ``DROP``) body flits whose heads it never saw. A core reset loses the packets in the injection FIFO and can lose the last increment of ``SEQ[D]`` or a write whose acknowledge was already on its way, so firmware writes ``CAND[D]`` and ``SEQ[D]`` again for every destination in use.
 
-The router has no restart of a single link, and this stays open (Design review, Second review, S4). A neighbor that was receiving a packet when the core reset cut it holds the output that it granted to that packet, and a neighbor that was sending keeps counting the slots that the lost packets held. A core reset of one router with traffic on its links therefore needs a core reset of every router in the torus, released together, unless the links were drained first. The chip's reset and link-layer design must provide one or the other. The full behavior is in the Abacus-RTR interface document (Resets).
+Release 1.0 has no restart of a single link (Design review, Second review, S4), and the rest of this paragraph describes it. Release 1.1 restarts each link in-band (Link restart, below). A neighbor that was receiving a packet when the core reset cut it holds the output that it granted to that packet, and a neighbor that was sending keeps counting the slots that the lost packets held. A core reset of one router with traffic on its links therefore needs a core reset of every router in the torus, released together, unless the links were drained first. The chip's reset and link-layer design must provide one or the other. The full behavior is in the Abacus-RTR interface document (Resets).
+
+Link restart
+~~~~~~~~~~~~
+
+Release 1.1 restarts each link in-band after a core reset of either end, so a core reset of one router needs no reset of its neighbors. Every router of the torus must carry release 1.1. The protocol and the registers are in the Abacus-RTR interface document (Link restart).
+
+After a core reset, firmware writes ``NODE``, then ``CAND[D]`` and ``SEQ[D]`` for every destination in use, and then ``LINK[k] = 1`` (address ``0x0020 + k``) for each link that has a neighbor. Until then the links stay in ``restart``, so no neighbor sends transit traffic to a router that does not know its own address. Every link also stays in ``restart`` for 1,024 cycles after the core reset, whatever its bit (the restart hold). The hold covers links whose one-way delay, from one router's output pins to the other's input pins, is at most 500 ``clk_core`` cycles. For a longer link, firmware must wait for the link's round trip after the core reset before it writes ``LINK[k]``. Flits and slot pulses must have the same delay on the link, and a link whose neighbor is absent stays in ``restart``.
+
+Seen from the chip, a core reset of one router goes as follows. Its neighbors see restart markers on the links to it. Each neighbor closes the packets that the router was sending it, sends the packet in progress towards the router to its tail, gives up the slots that it held there, and waits in ``ready``. Its other links keep running. Once the router's bits are set and the hold has ended, each link goes to ``run`` at both ends and the counts come back to the free slots within the announcement and the link's delay. ``LINK[k]`` shows the state of each link and counts the packets closed (``CLOSED``) and the slots given up (``GIVEN_UP``).
+
+A closed packet has its head, length, sequence number and tail, and an undefined payload after the cut. The sequence numbers show no gap. The network-on-chip must check every packet end to end (for example by a checksum or CRC in the payload that the destination checks) and discard or report a packet that fails, because the router cannot mark it. Packets that the reset router had taken into its queues, and the packets in the reset router's injection FIFO, are lost, so the network-on-chip's end-to-end protocol must also recover lost packets. ``CLOSED`` and ``GIVEN_UP`` tell firmware that a cut happened on a link.
 
 Scan
 ----
