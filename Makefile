@@ -15,6 +15,7 @@ include tools/tools.mk
 -include scripts/checks.mk
 include eco/eco.mk
 include eco/link_restart/bench.mk
+include flow/link_restart.mk
 
 SYNTH_DIR = $(BUILD)/synth
 RULES_DIR = $(BUILD)/rules
@@ -161,11 +162,18 @@ SIGNOFF_JOBS ?= 8
 function:
 	signoff run signoff/$(DESIGN_TOP).toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/function
 
-# the whole sign-off: every stage to the GDS, the sign-off command, the project's own checks and the hand-off views
+# the whole sign-off: every stage to the GDS, the sign-off command, the project's own checks and the hand-off views,
+# for release 1.0 and, beside it from release 1.0's final database, for the link restart ECO
 signoff: gds
-	@status=0; $(MAKE) --no-print-directory signoff-full || status=1; \
+	@status=0; \
+	( $(MAKE) --no-print-directory restart-signoff > $(dir $(BUILD))restart_signoff.log 2>&1; \
+	  echo $$? > $(dir $(BUILD))restart_signoff.status ) & \
+	$(MAKE) --no-print-directory signoff-full || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory views || status=1; exit $$status
+	$(MAKE) --no-print-directory views || status=1; \
+	wait; echo "== link restart ECO, log in $(dir $(BUILD))restart_signoff.log"; \
+	grep -E '^(PASS|FAIL|ERROR|N/A|SIGNOFF|VIEWS|OWN)|passed|failed' $(dir $(BUILD))restart_signoff.log | tail -n 60; \
+	[ "$$(cat $(dir $(BUILD))restart_signoff.status 2>/dev/null)" = 0 ] || status=1; exit $$status
 
 # every step of CI, run to the end, with one closing count
 # The copy's function checks run beside the other steps on cores of their own, and are counted last.
