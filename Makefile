@@ -163,17 +163,25 @@ function:
 	signoff run signoff/$(DESIGN_TOP).toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/function
 
 # the whole sign-off: every stage to the GDS, the sign-off command, the project's own checks and the hand-off views,
-# for release 1.0 and, beside it from release 1.0's final database, for the link restart ECO
+# for release 1.0 and then for the link restart ECO on release 1.0's final database
+# The ECO's layout runs beside release 1.0's sign-off, but the two sign-off runs go one after the other, since
+# their single-threaded timing audits ran out of time side by side.
 signoff: gds
-	@status=0; \
-	( $(MAKE) --no-print-directory restart-signoff > $(dir $(BUILD))restart_signoff.log 2>&1; \
-	  echo $$? > $(dir $(BUILD))restart_signoff.status ) & \
+	@status=0; rm -f $(dir $(BUILD))release_checks.status $(dir $(BUILD))restart_gds.status; \
+	( $(MAKE) --no-print-directory restart-gds > $(dir $(BUILD))restart_signoff.log 2>&1; \
+	  echo $$? > $(dir $(BUILD))restart_gds.status ) & \
 	$(MAKE) --no-print-directory signoff-full || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory views || status=1; \
-	wait; echo "== link restart ECO, log in $(dir $(BUILD))restart_signoff.log"; \
-	grep -E '^(PASS|FAIL|ERROR|N/A|SIGNOFF|VIEWS|OWN)|passed|failed' $(dir $(BUILD))restart_signoff.log | tail -n 60; \
-	[ "$$(cat $(dir $(BUILD))restart_signoff.status 2>/dev/null)" = 0 ] || status=1; exit $$status
+	wait; \
+	( $(MAKE) --no-print-directory own-checks > $(dir $(BUILD))own_checks.log 2>&1 || echo 1 > $(dir $(BUILD))release_checks.status; \
+	  $(MAKE) --no-print-directory views >> $(dir $(BUILD))own_checks.log 2>&1 || echo 1 > $(dir $(BUILD))release_checks.status ) & \
+	$(MAKE) --no-print-directory restart-signoff >> $(dir $(BUILD))restart_signoff.log 2>&1 || status=1; \
+	wait; \
+	echo "== release 1.0 own checks and views, log in $(dir $(BUILD))own_checks.log"; \
+	grep -E 'PASS|FAIL|passed|failed' $(dir $(BUILD))own_checks.log | tail -n 30; \
+	[ ! -e $(dir $(BUILD))release_checks.status ] || status=1; \
+	echo "== link restart ECO, log in $(dir $(BUILD))restart_signoff.log"; \
+	grep -E '^(PASS|FAIL|ERROR|N/A|SIGNOFF)|passed|failed' $(dir $(BUILD))restart_signoff.log | tail -n 60; \
+	[ "$$(cat $(dir $(BUILD))restart_gds.status 2>/dev/null)" = 0 ] || status=1; exit $$status
 
 # every step of CI, run to the end, with one closing count
 # The copy's function checks run beside the other steps on cores of their own, and are counted last.

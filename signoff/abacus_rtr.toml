@@ -1,6 +1,10 @@
 include = "signoff/abacus_rtr.limits.toml"
 design = "design.json"
 
+# The single-threaded timing audit of this block takes about 40 minutes alone, near the 60-minute
+# time-out, and ran out at 60 minutes with a second sign-off on the machine. Twice the time-out.
+patience = 2
+
 # make's build folder of the block
 [vars]
 build = "build/abacus_rtr"
