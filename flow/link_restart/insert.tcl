@@ -158,33 +158,51 @@ proc nearest_net {source parity location clock} {
 
 # of the leaves near a new flop, the one whose clock arrives nearest the median register, because the nearest
 # leaf alone put a launching flop 110 ps behind its capture and missed setup by 39 ps
+# A leaf takes new flops only up to the sinks of the release's fullest leaf. Without that bound, one leaf took
+# 99 new flops and its clock pins reached 78.7 ps of slew at TT against the limit of 60.
 proc clock_leaf {tree location nearest} {
-    global leaf_arrival median_arrival dbu
-    set reach [expr {max(1.5 * $nearest, $nearest + 10.0)}]
+    global leaf_arrival median_arrival dbu leaf_sinks leaf_capacity
     set chosen ""
-    foreach {net parity held depth} $tree {
-        if {$parity || ![leaf_kind $net 1]} {
-            continue
-        }
-        set place [driver_location $net]
-        set distance [expr {(abs([lindex $place 0] - [lindex $location 0]) + abs([lindex $place 1] - [lindex $location 1])) / double($dbu)}]
-        if {$distance > $reach} {
-            continue
-        }
-        if {![info exists leaf_arrival([$net getName])]} {
-            foreach iterm [$net getITerms] {
-                if {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
-                    set pin [get_pins "[[$iterm getInst] getName]/CLK"]
-                    set leaf_arrival([$net getName]) [get_property $pin arrival_max_rise]
-                    break
+    foreach widen {1.0 2.0 4.0 8.0 16.0} {
+        set reach [expr {$widen * max(1.5 * $nearest, $nearest + 10.0)}]
+        foreach {net parity held depth} $tree {
+            if {$parity || ![leaf_kind $net 1]} {
+                continue
+            }
+            set name [$net getName]
+            if {![info exists leaf_sinks($name)]} {
+                set leaf_sinks($name) [llength [$net getITerms]]
+            }
+            if {$leaf_sinks($name) >= $leaf_capacity} {
+                continue
+            }
+            set place [driver_location $net]
+            set distance [expr {(abs([lindex $place 0] - [lindex $location 0]) + abs([lindex $place 1] - [lindex $location 1])) / double($dbu)}]
+            if {$distance > $reach} {
+                continue
+            }
+            if {![info exists leaf_arrival($name)]} {
+                foreach iterm [$net getITerms] {
+                    if {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+                        set pin [get_pins "[[$iterm getInst] getName]/CLK"]
+                        set leaf_arrival($name) [get_property $pin arrival_max_rise]
+                        break
+                    }
                 }
             }
+            set error [expr {abs($leaf_arrival($name) - $median_arrival)}]
+            if {$chosen eq "" || $error < [lindex $chosen 1]} {
+                set chosen [list $net $error]
+            }
         }
-        set error [expr {abs($leaf_arrival([$net getName]) - $median_arrival)}]
-        if {$chosen eq "" || $error < [lindex $chosen 1]} {
-            set chosen [list $net $error]
+        if {$chosen ne ""} {
+            break
         }
     }
+    if {$chosen eq ""} {
+        error "no clock leaf with room for a new flop"
+    }
+    incr leaf_sinks([[lindex $chosen 0] getName])
     return [lindex $chosen 0]
 }
 
@@ -299,6 +317,18 @@ foreach clock_pin [all_registers -clock [get_clocks clk_core] -clock_pins] {
 set arrivals [lsort -real $arrivals]
 set median_arrival [lindex $arrivals [expr {[llength $arrivals] / 2}]]
 puts "median register clock arrival [format %.1f $median_arrival] ps"
+
+# pins of the release's fullest leaf of the tree builder
+set leaf_capacity 0
+foreach net [$block getNets] {
+    if {[string match clknet_leaf_* [$net getName]]} {
+        set leaf_capacity [expr {max($leaf_capacity, [llength [$net getITerms]])}]
+    }
+}
+if {$leaf_capacity == 0} {
+    error "no leaf net of the clock tree found"
+}
+puts "clock leaves take new flops up to $leaf_capacity pins"
 
 # connections, each to the nearest net of its source with the right polarity, through a new inverter where none has it
 # a pin behind hold buffers of its own keeps them, and the first of them takes the new signal
