@@ -184,13 +184,15 @@ signoff: gds
 	[ "$$(cat $(dir $(BUILD))restart_gds.status 2>/dev/null)" = 0 ] || status=1; exit $$status
 
 # every step of CI, run to the end, with one closing count
-# The copy's function checks run beside the other steps on cores of their own, and are counted last.
+# The copy's function checks run beside the other steps on cores of their own, and are counted last. The copy is
+# written once before they start, since both steps would otherwise write it at the same time.
 TEST_STEPS = unit model-test bench-local function place check-floorplan check-floorplan-cases check-flow-cases equivalence early
 TEST_BESIDE = restart-function restart-ring
 BESIDE_CPU_SET = 9-14
 test:
 	@mkdir -p $(BUILD)
 	@passed=0; failed=0; \
+	$(MAKE) --no-print-directory restart-src > $(BUILD)/restart-src.log 2>&1 || cat $(BUILD)/restart-src.log; \
 	for step in $(TEST_BESIDE); do \
 	    echo "== $$step started beside the other steps, log in $(BUILD)/$$step.log"; \
 	    ( start=$$(date +%s); \
