@@ -156,43 +156,158 @@ proc nearest_net {source parity location clock} {
     return [list [lindex $fallback 0] 1]
 }
 
+# clock pin capacitance of a sink, from the slow corner's library
+proc sink_capacitance {iterm} {
+    global sink_cap_cache
+    set key "[[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]"
+    if {![info exists sink_cap_cache($key)]} {
+        set lib_pin [lindex [get_lib_pins -quiet */$key] 0]
+        if {$lib_pin eq ""} {
+            error "no library pin $key"
+        }
+        set sink_cap_cache($key) [get_property $lib_pin capacitance]
+    }
+    return $sink_cap_cache($key)
+}
+
+# length in um of a spanning tree over points in database units, a stand-in for the leaf's wire
+proc spanning_length {points} {
+    global dbu
+    if {[llength $points] < 2} {
+        return 0.0
+    }
+    lassign [lindex $points 0] x0 y0
+    set rest [lrange $points 1 end]
+    set best {}
+    foreach point $rest {
+        lappend best [expr {abs([lindex $point 0] - $x0) + abs([lindex $point 1] - $y0)}]
+    }
+    set total 0
+    while {[llength $rest]} {
+        set index 0
+        set chosen 0
+        set shortest [lindex $best 0]
+        foreach distance $best {
+            if {$distance < $shortest} {
+                set shortest $distance
+                set chosen $index
+            }
+            incr index
+        }
+        set total [expr {$total + $shortest}]
+        lassign [lindex $rest $chosen] xn yn
+        set rest [lreplace $rest $chosen $chosen]
+        set best [lreplace $best $chosen $chosen]
+        set updated {}
+        foreach point $rest distance $best {
+            lappend updated [expr {min($distance, abs([lindex $point 0] - $xn) + abs([lindex $point 1] - $yn))}]
+        }
+        set best $updated
+    }
+    return [expr {$total / double($dbu)}]
+}
+
+# a leaf's driver cell, pins and load in fF: its sinks' clock pins and the wire of a spanning tree over them
+proc leaf_state {net} {
+    global leaf_points leaf_load leaf_driver clock_wire_cap
+    set name [$net getName]
+    if {[info exists leaf_load($name)]} {
+        return
+    }
+    set points {}
+    set load 0.0
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [[[$iterm getInst] getMaster] getName]
+            set points [linsert $points 0 [center [$iterm getInst]]]
+        } else {
+            lappend points [center [$iterm getInst]]
+            set load [expr {$load + [sink_capacitance $iterm]}]
+        }
+    }
+    set leaf_points($name) $points
+    set leaf_driver($name) $driver
+    set leaf_load($name) [expr {$load + $clock_wire_cap * [spanning_length $points]}]
+}
+
 # of the leaves near a new flop, the one whose clock arrives nearest the median register, because the nearest
 # leaf alone put a launching flop 110 ps behind its capture and missed setup by 39 ps
 # A leaf takes new flops only up to the sinks of the release's fullest leaf. Without that bound, one leaf took
 # 99 new flops and its clock pins reached 78.7 ps of slew at TT against the limit of 60.
+# A leaf also takes a new flop only while its load stays within the largest load that a leaf buffer of the same
+# cell drives in the release. With the bound on sinks alone, two leaves of BUFx4 went from 10 and 11 sinks to 24
+# each, their load from 6 to 22 fF against 7.8 fF on the release's most loaded BUFx4 leaf, and their clock pins
+# reached 65.9 ps of slew at TT.
+# Where no leaf within twice the nearest one's distance has room, the flop gets a new leaf: a buffer of the
+# cell that drives the best leaf there, on that leaf's parent net, at the flop. Looking further out for room
+# hung new flops 100 um and more from their leaf, and its clock pins reached 101.7 ps of slew at TT.
+proc leaf_arrival_of {net} {
+    global leaf_arrival
+    set name [$net getName]
+    if {![info exists leaf_arrival($name)]} {
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+                set leaf_arrival($name) [get_property [get_pins "[[$iterm getInst] getName]/CLK"] arrival_max_rise]
+                break
+            }
+        }
+    }
+    if {![info exists leaf_arrival($name)]} {
+        error "no register on the clock leaf $name"
+    }
+    return $leaf_arrival($name)
+}
+
 proc clock_leaf {tree location nearest} {
-    global leaf_arrival median_arrival dbu leaf_sinks leaf_capacity
+    global median_arrival dbu leaf_sinks leaf_capacity leaf_arrival
+    global leaf_points leaf_load leaf_driver load_limit clock_wire_cap flop_clock_cap
+    global new_leaves new_cells block
+    set root [[lindex $tree 0] getName]
+    if {![info exists new_leaves($root)]} {
+        set new_leaves($root) {}
+    }
+    set candidates {}
+    foreach {net parity held depth} $tree {
+        if {!$parity && [leaf_kind $net 1]} {
+            lappend candidates $net
+        }
+    }
     set chosen ""
-    foreach widen {1.0 2.0 4.0 8.0 16.0} {
+    set reference ""
+    foreach widen {1.0 2.0} {
         set reach [expr {$widen * max(1.5 * $nearest, $nearest + 10.0)}]
-        foreach {net parity held depth} $tree {
-            if {$parity || ![leaf_kind $net 1]} {
-                continue
-            }
+        foreach net [concat $candidates $new_leaves($root)] {
             set name [$net getName]
-            if {![info exists leaf_sinks($name)]} {
-                set leaf_sinks($name) [llength [$net getITerms]]
-            }
-            if {$leaf_sinks($name) >= $leaf_capacity} {
-                continue
-            }
             set place [driver_location $net]
             set distance [expr {(abs([lindex $place 0] - [lindex $location 0]) + abs([lindex $place 1] - [lindex $location 1])) / double($dbu)}]
             if {$distance > $reach} {
                 continue
             }
-            if {![info exists leaf_arrival($name)]} {
-                foreach iterm [$net getITerms] {
-                    if {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
-                        set pin [get_pins "[[$iterm getInst] getName]/CLK"]
-                        set leaf_arrival($name) [get_property $pin arrival_max_rise]
-                        break
-                    }
+            set error [expr {abs([leaf_arrival_of $net] - $median_arrival)}]
+            leaf_state $net
+            if {[lsearch -exact $candidates $net] >= 0 && ($reference eq "" || $error < [lindex $reference 1])} {
+                set reference [list $net $error]
+            }
+            if {![info exists leaf_sinks($name)]} {
+                set leaf_sinks($name) [llength [$net getITerms]]
+            }
+            if {$leaf_sinks($name) >= $leaf_capacity || ![dict exists $load_limit $leaf_driver($name)]} {
+                continue
+            }
+            set spur ""
+            foreach point $leaf_points($name) {
+                set length [expr {(abs([lindex $point 0] - [lindex $location 0]) + abs([lindex $point 1] - [lindex $location 1])) / double($dbu)}]
+                if {$spur eq "" || $length < $spur} {
+                    set spur $length
                 }
             }
-            set error [expr {abs($leaf_arrival($name) - $median_arrival)}]
+            set added [expr {$flop_clock_cap + $clock_wire_cap * $spur}]
+            if {$leaf_load($name) + $added > [dict get $load_limit $leaf_driver($name)]} {
+                continue
+            }
             if {$chosen eq "" || $error < [lindex $chosen 1]} {
-                set chosen [list $net $error]
+                set chosen [list $net $error $added]
             }
         }
         if {$chosen ne ""} {
@@ -200,9 +315,42 @@ proc clock_leaf {tree location nearest} {
         }
     }
     if {$chosen eq ""} {
-        error "no clock leaf with room for a new flop"
+        if {$reference eq ""} {
+            error "no clock leaf near [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]"
+        }
+        set model [lindex $reference 0]
+        set driver ""
+        foreach iterm [$model getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+            error "the clock leaf [$model getName] has no buffer to copy"
+        }
+        set index [llength [array names leaf_driver eco_restart_clock_leaf_*]]
+        set buffer [odb::dbInst_create $block [$driver getMaster] "eco_restart_clock_leaf_$index"]
+        $buffer setLocation {*}$location
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+        set net [odb::dbNet_create $block "eco_restart_clock_leaf_${index}_Y"]
+        $net setSigType [$model getSigType]
+        [$buffer findITerm Y] connect $net
+        lappend new_cells $buffer
+        lappend new_leaves($root) $net
+        set name [$net getName]
+        set leaf_arrival($name) [leaf_arrival_of $model]
+        set leaf_sinks($name) 1
+        set leaf_points($name) [list $location]
+        set leaf_load($name) 0.0
+        set leaf_driver($name) [[$driver getMaster] getName]
+        puts "new clock leaf $name of $leaf_driver($name) beside [$model getName]"
+        set chosen [list $net [lindex $reference 1] $flop_clock_cap]
     }
-    incr leaf_sinks([[lindex $chosen 0] getName])
+    set name [[lindex $chosen 0] getName]
+    incr leaf_sinks($name)
+    set leaf_load($name) [expr {$leaf_load($name) + [lindex $chosen 2]}]
+    lappend leaf_points($name) $location
     return [lindex $chosen 0]
 }
 
@@ -329,6 +477,29 @@ if {$leaf_capacity == 0} {
     error "no leaf net of the clock tree found"
 }
 puts "clock leaves take new flops up to $leaf_capacity pins"
+
+# the largest load of a release leaf for each leaf buffer cell, in fF, with clock wires as the flow estimates them
+set clock_wire_cap [expr {[est::wire_clk_capacitance [sta::find_corner slow] max] * 1e9}]
+set flop_clock_cap 0.0
+foreach lib_pin [get_lib_pins -quiet */SDFH*/CLK] {
+    set flop_clock_cap [expr {max($flop_clock_cap, [get_property $lib_pin capacitance])}]
+}
+if {$clock_wire_cap <= 0 || $flop_clock_cap <= 0} {
+    error "no clock wire or flop clock pin capacitance: $clock_wire_cap fF/um, $flop_clock_cap fF"
+}
+set load_limit [dict create]
+foreach net [$block getNets] {
+    if {[string match clknet_leaf_* [$net getName]]} {
+        leaf_state $net
+        set name [$net getName]
+        if {![dict exists $load_limit $leaf_driver($name)] || [dict get $load_limit $leaf_driver($name)] < $leaf_load($name)} {
+            dict set load_limit $leaf_driver($name) $leaf_load($name)
+        }
+    }
+}
+dict for {cell limit} $load_limit {
+    puts "leaves of $cell take new flops up to [format %.1f $limit] fF"
+}
 
 # connections, each to the nearest net of its source with the right polarity, through a new inverter where none has it
 # a pin behind hold buffers of its own keeps them, and the first of them takes the new signal
