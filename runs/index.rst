@@ -116,3 +116,36 @@ Each row is one run of the flow. Setup slack is at SS with 5% OCV, 10% on the SR
      - 75,966
      - 12,451, taps aside
      - 50.7%
+   * - first link restart ECO on release 1.0's final database, in the first run of ``make signoff`` with both levels (record: link restart)
+     - ``10638a6``
+     - ECO to GDS, whole sign-off (clocks failed: clock slew at TT), own checks, views
+     - +74.5
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - 78,462
+     - not kept
+     - not kept
+   * - second link restart ECO, leaves bounded by sinks, in the second run of ``make signoff`` (record: link restart)
+     - ``6bbf4b3``
+     - ECO to GDS, whole sign-off (clocks failed: clock slew at TT)
+     - +18.8
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 78,444
+     - 12,770, taps aside
+     - not measured
+   * - release 1.1 run, recorded, leaves bounded by load and five new leaf buffers (record: link restart)
+     - ``3a30205``
+     - ECO to GDS, whole sign-off, own checks, views
+     - +67.7
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - 78,431
+     - 12,772, taps aside
+     - 51.4%

@@ -22,3 +22,26 @@ abacus_rtr,setup_slack_ns,0.157257
 abacus_rtr,synth_cells,51555
 abacus_rtr,timed_endpoints,80740
 abacus_rtr,wire_length_um,762321
+abacus_rtr_restart,bench_cycles,4956
+abacus_rtr_restart,bench_eject_busy_contested_pct,100
+abacus_rtr_restart,bench_eject_busy_mixed_pct,100
+abacus_rtr_restart,bench_eject_busy_short_pct,100
+abacus_rtr_restart,bench_eject_longest_run_packets,6
+abacus_rtr_restart,bench_eject_starve_wait_cycles,64
+abacus_rtr_restart,bench_header_latency_cycles,7
+abacus_rtr_restart,bench_longest_run_packets,4
+abacus_rtr_restart,bench_output_busy_min_pct,100
+abacus_rtr_restart,bench_starve_wait_cycles,47
+abacus_rtr_restart,cell_area_um2,12771.9
+abacus_rtr_restart,core_area_um2,60325.1
+abacus_rtr_restart,die_area_um2,62658
+abacus_rtr_restart,excepted_endpoints,352
+abacus_rtr_restart,exceptions,14
+abacus_rtr_restart,hold_slack_ns,0.005735
+abacus_rtr_restart,max_delays_ns,11.176
+abacus_rtr_restart,period_ns,1.176
+abacus_rtr_restart,power_mw,67.8288
+abacus_rtr_restart,setup_slack_ns,0.067715
+abacus_rtr_restart,synth_cells,52420
+abacus_rtr_restart,timed_endpoints,81984
+abacus_rtr_restart,wire_length_um,815145

@@ -1,0 +1,135 @@
+Link restart: the model, the RTL and the layout ECO
+===================================================
+
+Release 1.1 adds the link restart as a functional ECO on release 1.0's final database. This record covers the runs that decided its shape: the link model, which changed the protocol, and the layout ECO, whose settings came from the failing paths of its first runs. The table under Layout ECO gives the first ECO layout, built by commit ``10638a6`` (``make restart-gds``) and repeated in the first run of ``make signoff``, and the layout that the release 1.1 run signed off, built by commit ``3a30205``.
+
+Link model
+----------
+
+The plan as written failed the two-end model in 11 cycles. A ready marker still on the link when its sender is reset lets the other end enter ``run``, announce and return to ``ready``. The reset end, enabled again, then counts the abandoned announcement and grants a packet into the other end's new session. ``make model`` keeps the plan as the variant without the hold, which must fail (lines from its logs)::
+
+    link_restart_no_hold:         ready marker after the neighbor left ready
+                                  3379 states, 12052 rules fired in 1s.
+    link_restart_no_hold_counts:  invariant "slots conserved" failed
+                                  4479 states, 14741 rules fired in 0s.
+
+With the count checks relaxed, the same case reached an arrival at a full queue in 20 cycles.
+
+Holding each end in ``restart`` for the link's round trip after its reset passes every check (244,305 states at a delay of 2, 267,418 at 3). The smallest hold that passes is twice the one-way delay less 3 cycles at delays of 2, 3 and 4. Closing a session on a ready marker that follows traffic was tried instead and overflowed the count in 31 cycles. The RTL holds every link for 1,024 cycles after the core reset, and the interface document states the link delay that this covers. The plan without the hold stays in ``make model`` as a variant that must fail.
+
+Layout ECO
+----------
+
+The router's netlist update between release 1.0's synthesized netlist and the patched copy's gives the patch under release 1.0's names. Run on the routed database itself, the same command turned all 18,811 scan flops back into plain flops and removed about 11,000 cells, so it runs on the synthesized netlists only, and ``scripts/eco_patch.py`` carries the result onto the routed database.
+
+Three settings of the ECO came from reading its first runs:
+
+- Hold repair at the release's 15 ps margin padded 2,223 buffers onto scan inputs that release 1.0 leaves at +13.9 ps. The ECO repairs hold at 5 ps.
+- Hold repair by default added 785 buffers for 27 missing ends. The ECO pads only the ends that miss.
+- New loads hung on the nearest net of a source landed behind up to nine repair buffers and missed setup by 73 ps. They now join the source's net near the top of its buffer tree.
+
+Before repair the slow corner read -2,706 ps of setup (TNS -12,745 ns) and -20.3 ps of hold at FF, on the new nets without buffers. Repair inserted 272 buffers for slew and capacitance, 430 for setup and 54 for hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - First ECO (``10638a6``)
+     - Release 1.1 run (``3a30205``)
+   * - cells, fill and taps aside
+     - 75,966
+     - 78,462
+     - 78,431 (sign-off's count)
+   * - cells added, removed, moved, resized (sign-off's frozen figures)
+     -
+     - 2,869, 380, 0, 0
+     - 2,845, 380, 0, 0
+   * - nets routed again (sign-off)
+     -
+     - 5,416
+     - 5,456
+   * - setup at SS, func, flow's timing on the sign-off extractor's SPEF
+     - +157.3 ps
+     - +69.6 ps
+     - +60.6 ps (sign-off +67.7 ps)
+   * - hold at FF, same
+     - +13.9 ps
+     - +5.1 ps
+     - +5.3 ps (sign-off +5.7 ps)
+   * - clock slew at TT (sign-off)
+     - 30.6 ps
+     - 78.7 ps
+     - 32.8 ps
+   * - router violations after each route
+     - 0
+     - 0
+     - 0
+   * - scan flops, chains 0 to 14
+     - 18,811
+     - 19,122, 1,265 to 1,270 per chain
+     - 19,122, 1,265 to 1,270 per chain
+
+The 380 removed cells are 377 gates and repair buffers left without loads and 3 registers that synthesis of the copy named anew, which keep their place under the new name. The sign-off configuration lists them under ``[frozen] except``, written by ``make restart-frozen`` from the insertion stage's records. In the first ECO the cells added are 2,110 from the patch (311 of them flops) and 756 from repair, against the plan's estimate of 1,500. In the release 1.1 run they are 2,110 from the patch, 5 new clock leaf buffers (below), 727 from repair and the 3 renamed registers.
+
+Clock slew of the first ECO layout
+----------------------------------
+
+The first ECO layout went through the whole sign-off in the first run of ``make signoff`` with both levels (a clean clone of commit ``10638a6``). The link restart's run ended SIGNOFF FAIL with 28 checks passed and one failed::
+
+    FAIL  clocks       14 of 16 items passed, 5897 s
+            fail slew/func/TT: 78.738 ps (at most 60), u_in_yp.owed[0][0]$_DFF_P_/CLK; 162 of 19126 pins over
+            fail slew/shift/TT: 78.738 ps (at most 60), u_in_yp.owed[0][0]$_DFF_P_/CLK; 162 of 19126 pins over
+
+Each new flop took the leaf, within reach, whose clock arrives nearest the median register. Many new flops lie in the same places, so one leaf (``clknet_leaf_259_clk_core``) took 99 of the 311 new flops, 110 sinks in all, and three more took 22 to 33. Release 1.0's leaves hold at most 24 sinks. A leaf now takes new flops only up to the pins of release 1.0's fullest leaf, and a flop with no leaf in reach looks twice as far, up to 16 times. The leaves of the second ECO layout hold at most 24 sinks.
+
+In the same run, release 1.0's sign-off ended SIGNOFF FAIL with 24 checks passed: the clocks, sdc, constrained and exceptions checks did not run, because the single-threaded timing audit had not finished after 60 minutes::
+
+    ERROR clocks       0 of 1 items passed, 6037 s
+            error run: openroad had not finished after 60 minutes (patience = 3 triples every time-out)
+
+The two sign-offs ran side by side, and both audits took over 50 minutes of processor time, against 41 minutes of wall time in the sixth release run. ``make signoff`` now runs the two sign-offs one after the other, and both configurations set ``patience = 2``.
+
+Clock slew of the second ECO layout
+-----------------------------------
+
+The second run of ``make signoff`` (a clean clone of commit ``6bbf4b3``, with the bound on sinks) rebuilt release 1.0 to the same figures as the sixth release run, all 23 recorded figures equal, and its sign-off ended SIGNOFF PASS with 28 checks passed in 42 minutes, one run after the other. The link restart's run ended SIGNOFF FAIL with 28 checks passed and the clocks check failed again, by less::
+
+    FAIL  clocks       14 of 16 items passed, 2629 s
+            fail slew/func/TT: 65.891 ps (at most 60), u_in_yp.owed[0][0]$_DFF_P_/CLK; 23 of 19126 pins over
+            fail slew/shift/TT: 65.891 ps (at most 60), u_in_yp.owed[0][0]$_DFF_P_/CLK; 23 of 19126 pins over
+
+Its setup slack at SS was +18.8 ps and its hold slack +5.6 ps (sign-off's figures).
+
+All 23 pins hang on two leaves of BUFx4, ``clknet_leaf_311_clk_core`` and ``clknet_leaf_313_clk_core``, which held 11 and 10 sinks in release 1.0 and 24 each in the ECO. On the flow's extraction at TT their buffers' output slew rose from 20 to 59 ps. Taken as the clock pins' capacitance and the wire of a spanning tree over the pins at the flow's clock wire estimate (0.145 fF/um), their load rose from 6.0 to 23.0 and 21.8 fF, where the most loaded BUFx4 leaf of release 1.0 drives 7.8 fF. The bound on sinks let a weak leaf buffer take flops up to the count of the strongest one.
+
+The leaf choice now also bounds each leaf's load by the largest load of a release leaf with the same buffer cell. Two trials were read on the flow's extraction at TT, each as ``make restart-gds`` on the same release build, before the next whole run:
+
+- The load bound, with the search for room widened up to 16 times the nearest leaf's distance as before: the near leaves filled, and new flops were hung on leaves 100 um and more away. One leaf of BUFx12 with 12 sinks within 3 um took 8 flops up to 160 um away, 184 um of wire, and its clock pins read 101.7 ps of slew.
+- The load bound, a search for room out to twice the nearest leaf's distance, and otherwise a new leaf: a copy of the buffer of the best nearby leaf (the clock arriving nearest the median register), on that leaf's parent net, at the flop, which later flops join within the same bounds. Five new leaves took the flops that found no room (two of BUFx4, two of BUFx16f, one of BUFx6f). No clock pin read over 55 ps of slew, the flow's setup slack at SS was +60.6 ps and its hold slack at FF +5.3 ps, and the release cells kept their places (the ``[frozen]`` exceptions were unchanged).
+
+The second trial is the ECO of commit ``3a30205``. Its own checks passed on the trial's build (skew 59.1, 43.4 and 36.0 ps at SS, TT and FF, 19,122 scan flops).
+
+Release 1.1 run
+---------------
+
+``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of commit ``3a30205`` rebuilt release 1.0 from synthesis to GDS, ran its sign-off, then the ECO's sign-off, and the own checks and views of both, in 98 minutes. The ECO's final DEF equals, byte for byte, the one of the second trial above. Release 1.0 ended as before (its 23 recorded figures equal to the sixth release run's)::
+
+    SIGNOFF PASS abacus_rtr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The link restart's sign-off, from its log::
+
+    PASS  bench        16 of 16 items passed, 118 s
+    PASS  coverage     3 of 3 items passed, 280 s
+    PASS  frozen       6 of 6 items passed, 348 s
+            note: placement: frozen.except allows 380 changes
+    PASS  slack        42 of 42 items passed, 817 s
+    PASS  mutants      2 of 2 items passed, 1707 s
+    PASS  drc          3 of 3 items passed, 1736 s
+    PASS  clocks       16 of 16 items passed, 2686 s
+    PASS  goals        5 of 5 items passed, 0 s
+    SIGNOFF PASS abacus_rtr_restart: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+and from its report: setup +67.7, +283.6 and +369.8 ps at SS, TT and FF, hold +21.7, +13.9 and +5.7 ps in both modes, clock slew 32.8 ps at TT, skew 63.0 ps between registers, port skew 41.0 ps at SS against 58.8, IR drop 1.71% on VDD and 2.48% on VSS, 67.8 mW, 0 DRC markers, ports, pins, pin order, outline and placement unchanged with 380 listed exceptions, 2,845 cells added and none moved or resized, and 5,456 nets routed again. Its function checks on the copy: 12 of 12 design runs, the seven restart runs in coverage and mutants, 838 of 838 lines and 323 of 324 branches (``rtl/reg_core.sv`` line 183, the saturation of ``GIVEN_UP`` at 255, is not reached), 29 of 30 mutants and 20 of 20 in control logic. The own checks on the ECO layout passed (16 chains and 19,122 flops shifted in 1,470 cycles, no unknown control output after reset on the copy's RTL, synthesized and placed netlists, 0.8% SLVT, no shape on the 1,383 reserved M7 tracks, clock wiring above the leaves on M6 and M7, skew 59.1, 43.4 and 36.0 ps at SS, TT and FF, 879 padded cells, 51.4% utilization), and the 16 views of release 1.1 were written and checked. The picture of the ECO layout is runs/final_restart.png.
+
+Not checked here: eqcheck on the ECO netlist (sign-off's ``equiv`` and ``rtl`` checks prove it against the copy's synthesized netlist and RTL).
