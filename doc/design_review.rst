@@ -137,7 +137,7 @@ A second reading of the plan against the requirements raised the cases below aft
      - A core reset of one router cuts packets on its links. The neighbor that receives a cut packet holds its granted output for ever, the sender keeps counting the lost slots, and the reset router restarts with full counts towards a queue that may be full. The only reset of a neighbor's link end is its own core reset, so the reset spreads through the torus.
      - serious
      - Open in release 1.0, whose interface document states that a core reset with traffic on the links needs a core reset of every router in the torus, released together, unless the traffic was drained first. Closed in release 1.1 by the link restart (Release 1.1 review, below).
-     - Release 1.0: bench run ``cut_upstream`` (an upstream that stops inside a packet holds the output until the router's own core reset, after which the router restarts with full slot counts and discards and counts the rest of the cut packet).
+     - Release 1.0: bench run ``cut_upstream`` (an upstream that stops inside a packet holds the output until the router's own core reset, after which the router restarts with full slot counts and discards and counts the rest of the cut packet). Release 1.1: the release 1.1 run (``make signoff`` of commit ``3a30205``), whose sign-off of ``abacus_rtr_restart`` passed with the seven restart runs in its coverage and mutant checks; restart run ``neighbor_reset`` (one neighbor reset at a time while packets flow both ways, the router's other links running) and ring run ``router_reset`` (one router of the ring reset in mid-traffic, its neighbors not reset), with the rows below.
    * - S5
      - Only the release of a reset is synchronized, so the synchronizer's output falls at any time in the cycle, and logic that samples it at its D inputs could enter reset over two cycles and act on a half-reset request.
      - none

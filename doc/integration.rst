@@ -591,3 +591,53 @@ Layout
      - pass, with the metal traced to the pins, since the kit has no LVS deck
    * - utilization over the L, final placement
      - 50.7%
+
+Release 1.1
+~~~~~~~~~~~
+
+The figures of release 1.1 come from the release 1.1 run, ``make signoff`` in a fresh clone of commit ``3a30205`` (record: link restart, Release 1.1 run). Its sign-off of ``abacus_rtr_restart``, the link restart ECO on release 1.0's routed database, ended SIGNOFF PASS with the ``[frozen]`` check among those passed, the project's own checks passed on its layout, and its 16 views were written and checked. Ports, pins, pin order, outline and the place of every release 1.0 cell that the ECO kept are those of release 1.0, so the block's footprint, pin map and abstract do not change. The timing models, SPEF, netlist and routed database change and must be taken anew.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.0
+   * - setup slack, func, at SS, TT and FF
+     - +67.7, +283.6, +369.8 ps
+     - +157.3, +345.4, +431.7 ps
+   * - hold slack, func and shift, at SS, TT and FF
+     - +21.7, +13.9, +5.7 ps
+     - +35.5, +23.9, +13.9 ps
+   * - ``clk_core`` mean arrival at the registers (sign-off), SS, TT and FF
+     - 328.5, 243.4, 194.1 ps
+     - 326.8, 242.2, 193.3 ps
+   * - ``clk_reg`` mean arrival, SS, TT and FF
+     - 136.4, 97.5, 75.5 ps
+     - 136.4, 97.5, 75.5 ps
+   * - largest ``clk_core`` port-register offset from the mean, SS, TT and FF (at most 58.8 ps)
+     - 41.0, 28.9, 21.9 ps
+     - 26.7, 16.9, 15.2 ps
+   * - ``clk_core`` spread over every register and SRAM clock pin (skew check), SS, TT and FF
+     - 59.1, 43.4, 36.0 ps
+     - as in Clocks above
+   * - worst clock slew at TT
+     - 32.8 ps
+     - 30.6 ps
+   * - power at TT on the ``workload`` run
+     - 67.8 mW
+     - 68.7 mW
+   * - static IR drop, VDD and VSS
+     - 1.71%, 2.48%
+     - 1.73%, 2.55%
+   * - cells after layout, cell area
+     - 78,431, 12,772 um2
+     - 75,966, 12,451 um2
+   * - scan chains 0 to 14 (``clk_core``), chain 15 (``clk_reg``)
+     - 1,265 in chain 0, 1,270 in chains 4, 9 and 14, 1,269 in the others; 88
+     - as in Scan chains above
+   * - utilization over the L, final placement
+     - 51.4%
+     - 50.7%
+
+The 16 chains of release 1.1 hold 19,122 flops, and every bit passed through each chain of the ECO's final netlist in 1,470 shift cycles. Each new flop of the link restart went into a chain ahead of a near flop of its own clock, up to an equal share of the new flops for each chain, so chain lengths and the chains of odd length differ from release 1.0's: the chip's scan patterns must be generated anew from the release 1.1 netlist. The largest port-register offset is at ``u_in_yp.restart_in``, a new register of the link input on a leaf chosen by its arrival.
