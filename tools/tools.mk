@@ -20,7 +20,7 @@ SLOW_LIBS = $(strip $(slow_libs)) $(MACRO_LIBS)
 export PLATFORM_DIR THREADS TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS
 
 # synthesis
-synth_command = SYNTH_LIBS="$(SLOW_LIBS)" RTL_FILES="$(RTL_FILES)" FUNC_SDC=constraints/func.sdc \
+synth_command = SYNTH_LIBS="$(SLOW_LIBS)" RTL_FILES="$(RTL_FILES)" FUNC_SDC=$(FUNC_SDC) \
     SYNTH_DIR=$(SYNTH_DIR) DESIGN_TOP=$(DESIGN_TOP) \
     taskset -c $(CPU_SET) $(SYNTHESIS) --run-record $(SYNTH_DIR)/record.json tools/synth.tcl
 
