@@ -3,6 +3,7 @@ BUILD ?= build/$(DESIGN_TOP)
 CPU_SET ?= 0-7
 PLACE_DENSITY ?= 0.60
 PYTHON ?= python3
+FUNC_SDC ?= constraints/func.sdc
 .DEFAULT_GOAL := all
 
 RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"] or []))' 2>/dev/null)
@@ -16,6 +17,7 @@ include tools/tools.mk
 include eco/eco.mk
 include eco/link_restart/bench.mk
 include flow/link_restart.mk
+include grade_1g/grade.mk
 
 SYNTH_DIR = $(BUILD)/synth
 RULES_DIR = $(BUILD)/rules
@@ -25,9 +27,9 @@ stamp = $(PYTHON) scripts/content_stamp.py
 export BUILD_DIR = $(LAYOUT_DIR)
 export NETLIST = $(SYNTH_DIR)/synth.v
 export RULES_TCL = $(RULES_DIR)/rules.tcl
-export PLACE_DENSITY
+export PLACE_DENSITY FUNC_SDC
 
-.PHONY: all synth rules floorplan scan global-place stitch place paths picture picture-final check-floorplan check-floorplan-cases check-flow-cases \
+.PHONY: all synth rules floorplan scan global-place stitch place paths paths-cts picture picture-final check-floorplan check-floorplan-cases check-flow-cases \
         equivalence early ci test unit model-test function signoff clean-layout FORCE
 
 all: place
@@ -35,7 +37,7 @@ all: place
 # synthesis
 $(SYNTH_DIR)/inputs.stamp: FORCE
 	@test -n "$(RTL_FILES)" || (echo "no RTL files in design.json" && false)
-	@$(stamp) $@ $(RTL_FILES) constraints/func.sdc tools/synth.tcl "=$(SLOW_LIBS)"
+	@$(stamp) $@ $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl "=$(SLOW_LIBS)"
 
 $(SYNTH_DIR)/synth.v: $(SYNTH_DIR)/inputs.stamp
 	@mkdir -p $(SYNTH_DIR)
@@ -55,7 +57,7 @@ $(RULES_DIR)/rules.tcl: $(RULES_DIR)/inputs.stamp
 rules: $(RULES_DIR)/rules.tcl
 
 # layout stages, each restarted only when the content of its inputs changes
-layout_common = flow/setup.tcl constraints/func.sdc $(RULES_DIR)/rules.tcl "=$(SLOW_LIBS) $(CELL_LEFS) $(MACRO_LEFS)"
+layout_common = flow/setup.tcl $(FUNC_SDC) $(RULES_DIR)/rules.tcl "=$(SLOW_LIBS) $(CELL_LEFS) $(MACRO_LEFS)"
 
 $(LAYOUT_DIR)/floorplan.stamp: $(SYNTH_DIR)/synth.v $(RULES_DIR)/rules.tcl FORCE
 	@$(stamp) $@ $(layout_common) flow/floorplan.tcl flow/pins.order $(SYNTH_DIR)/synth.v
@@ -89,6 +91,12 @@ place: $(LAYOUT_DIR)/placed.odb
 paths: $(LAYOUT_DIR)/placed.odb
 	$(call run_layout,report_paths,paths)
 	@cat $(LAYOUT_DIR)/paths.rpt
+
+# the same after the clock tree and hold repair, at the slow corner
+paths-cts: export PATHS_STAGE = cts
+paths-cts: $(LAYOUT_DIR)/cts.odb
+	$(call run_layout,report_paths,paths_cts)
+	@cat $(LAYOUT_DIR)/paths_cts.rpt
 
 # picture of the placed layout
 picture: $(LAYOUT_DIR)/placed.odb

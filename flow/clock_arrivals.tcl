@@ -5,7 +5,7 @@ foreach library $::env(CORNER_LIBS) {
     read_liberty $library
 }
 
-read_sdc constraints/func.sdc
+read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 
 # arrivals are taken without the OCV derate, because the skew target is a property of the tree

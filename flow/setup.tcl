@@ -33,7 +33,7 @@ proc load_stage {stage} {
 
 proc read_timing {} {
     global platform
-    read_sdc constraints/func.sdc
+    read_sdc $::env(FUNC_SDC)
     source $platform/setRC.tcl
 }
 

@@ -12,21 +12,24 @@ SOURCES = ["rtl", "tb", "tests", "design.json"]
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--eco", required=True, help="folder with the series file and the patches")
+    parser.add_argument("--eco", required=True, action="append",
+                        help="folder with the series file and the patches, repeated for series applied in turn")
     parser.add_argument("--out", required=True, help="build folder of the copy")
     args = parser.parse_args()
 
-    eco = Path(args.eco)
     out = Path(args.out)
     source = out / "src"
-    series = eco / "series"
-    if not series.is_file():
-        sys.exit(f"error: {series} is missing")
-    patches = [line.split("#")[0].strip() for line in series.read_text().splitlines()]
-    patches = [eco / name for name in patches if name]
-    for patch in patches:
-        if not patch.is_file():
-            sys.exit(f"error: {patch} is listed in {series} and missing")
+    patches = []
+    for folder in args.eco:
+        eco = Path(folder)
+        series = eco / "series"
+        if not series.is_file():
+            sys.exit(f"error: {series} is missing")
+        names = [line.split("#")[0].strip() for line in series.read_text().splitlines()]
+        for name in names:
+            if name and not (eco / name).is_file():
+                sys.exit(f"error: {eco / name} is listed in {series} and missing")
+        patches += [eco / name for name in names if name]
 
     if source.exists():
         shutil.rmtree(source)
