@@ -315,8 +315,18 @@ A third model, ``link_restart.m``, checks the link restart of release 1.1 (Link 
      - as the first row, no hold
      - must fail: an end counts two announcements of its neighbor (finding L1)
      - 2,685
+   * - the 1 GHz grade's hold
+     - as the first row, a link of 3 cycles, each end held in ``restart`` for 4 cycles
+     - as the first row
+     - 1,290,779
+   * - the 850 MHz grade's hold on the same link
+     - as the first row, a link of 3 cycles, a hold of 2 cycles
+     - must fail: the stale ready marker of the plan without the hold, in 14 cycles, and with that check off the slots are no longer conserved
+     - 7,578 and 31,493
 
 The plan as written fails. A ready marker can still be on the link when its sender is reset. The other end takes that stale marker, enters ``run``, announces its free slots, and returns to ``ready`` when the new restart markers arrive. The reset end, its enable bit set again, reaches ``run`` on the other end's earlier ready marker, counts the abandoned announcement, and grants a packet before the other end's new ready markers clear its count. That packet arrives in the other end's new session, which has already announced the whole queue, so the counts end one slot above the free slots and a later packet overflows the queue. The counterexamples are kept in ``tests/cases/link_restart_stale_ready.trace`` and ``tests/cases/link_restart_stale_slots.trace``. An end must therefore stay in ``restart`` for the link's round trip after its core reset. The smallest hold that passes is twice the one-way delay less 3 cycles, at delays of 2, 3 and 4 cycles, and the router holds every link for 1,024 cycles. Closing a session on a ready marker that follows traffic in ``run`` was tried instead and still overflowed the count.
+
+The 1 GHz grade holds every link for 2,048 cycles instead of 1,024, because a link's delay is fixed in nanoseconds and so takes more cycles at 1 GHz. A 550 ns link is 550 cycles, which 1,024 cycles do not cover. The model cannot run links of hundreds of cycles, so it checks the doubled hold at a small scale. In the model a hold of ``H`` covers a delay of up to ``(H + 3) / 2`` cycles. A hold of 2 then stands for the 850 MHz grade's and covers a link of 2 cycles, and the grade's hold of 4 covers 3. On a link of 3 cycles the hold of 4 passes every check, and the hold of 2 fails in the same way as the plan without the hold. The pair nearer the grade's proportions, a link of 4 cycles with holds of 4 and 8, was run once outside ``make model``. The hold of 4 failed on the stale ready marker, and the hold of 8 passed in 5,744,847 states but took 385 s, which is over the five-minute limit. That pair is therefore left out of ``make model``, and the rule at delays above 4 cycles is taken from the smaller runs.
 
 The model leaves out the second channel, whose queue, count and pulses are independent of the first, slots beyond 3, packets longer than 2 flits, the time that closing takes (which only delays ``ready``), the latency from grant to pins, the ``CLOSED``, ``GIVEN_UP`` and ``DROP`` counts, the register port's timing of the enable bit, and more than two resets per end. The bench covers these. The model relies on three properties of the RTL, which the bench checks: flits and slot pulses have the same latency up to the count, a core reset holds the link outputs low for at least one cycle, and at least one restart marker leaves before an end can leave ``restart``. A grant in the cycle after a restart marker is allowed, as the registered eligibility allows it in the RTL.
 

@@ -21,6 +21,14 @@ LINK_STRICT := -e 's/SAME_CYCLE_READY : true/SAME_CYCLE_READY : false/'
 LINK_DELAY3 := -e 's/DELAY : 2;/DELAY : 3;/' -e 's/SLOTS : 3;/SLOTS : 2;/'
 LINK_ONE_SHOT := $(LINK_NO_HOLD) -e 's/ONE_SHOT : false/ONE_SHOT : true/'
 
+# 1 GHz grade's restart hold, scaled
+# a hold covers delays up to (hold + 3) / 2, so a hold of 2 stands for the 850 MHz grade's
+# 1,024 cycles and covers a delay of 2, and the grade's doubled hold of 4 covers 3.
+# at a delay of 3 the short hold must fail, as 1,024 cycles do on a 550-cycle link.
+# delay 4 with holds of 4 and 8 shows the same but runs past five minutes
+LINK_GRADE_1G := -e 's/DELAY : 2;/DELAY : 3;/' -e 's/ENABLE_HOLD : 2 \* DELAY;/ENABLE_HOLD : 4;/'
+LINK_SHORT_HOLD := -e 's/DELAY : 2;/DELAY : 3;/' -e 's/ENABLE_HOLD : 2 \* DELAY;/ENABLE_HOLD : 2;/'
+
 # $(call model_build,name,source,sed expressions)
 define model_build
 	sed -e '' $(3) $(2) > $(MODEL_BUILD)/$(1).m
@@ -86,6 +94,9 @@ model-run: model-rumur
 	$(call model_build,link_restart_no_hold,model/link_restart.m,$(LINK_NO_HOLD))
 	$(call model_build,link_restart_no_hold_counts,model/link_restart.m,$(LINK_NO_HOLD) $(LINK_COUNTS_ONLY))
 	$(call model_build,link_restart_one_shot,model/link_restart.m,$(LINK_ONE_SHOT))
+	$(call model_build,link_restart_grade_1g,model/link_restart.m,$(LINK_GRADE_1G))
+	$(call model_build,link_restart_grade_1g_short_hold,model/link_restart.m,$(LINK_SHORT_HOLD))
+	$(call model_build,link_restart_grade_1g_short_hold_counts,model/link_restart.m,$(LINK_SHORT_HOLD) $(LINK_COUNTS_ONLY))
 
 model: model-run
 	$(call model_expect,messages,pass)
@@ -99,6 +110,9 @@ model: model-run
 	$(call model_expect,link_restart_no_hold,stale)
 	$(call model_expect,link_restart_no_hold_counts,slots)
 	$(call model_expect,link_restart_one_shot,slots)
+	$(call model_expect,link_restart_grade_1g,pass)
+	$(call model_expect,link_restart_grade_1g_short_hold,stale)
+	$(call model_expect,link_restart_grade_1g_short_hold_counts,slots)
 	@if [ -s $(MODEL_BUILD)/misses ]; then echo "model: FAIL, misses: $$(tr '\n' ' ' < $(MODEL_BUILD)/misses)"; exit 1; fi
 
 model-trace: model-run
