@@ -115,13 +115,15 @@ check_floorplan = $(PYTHON) scripts/check_floorplan.py --pins flow/pins.order --
     --rules $(RULES_DIR)/rules.json --lef $(TECH_LEF) $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEFS))
 
 # the frozen outline gives 46% with the cells after scan insertion; placement repair adds a little
+STITCHED_UTILIZATION ?= 45 47
 check-floorplan: $(LAYOUT_DIR)/placed.odb
-	$(check_floorplan) --settings flow/global_place.tcl --def $(LAYOUT_DIR)/stitch.def --utilization-only --utilization 45 47
+	$(check_floorplan) --settings flow/global_place.tcl --def $(LAYOUT_DIR)/stitch.def --utilization-only --utilization $(STITCHED_UTILIZATION)
 	$(check_floorplan) --settings flow/global_place.tcl --def $(LAYOUT_DIR)/placed.def --stitched --utilization 44 52
 
 # each bad case must be caught
 check-floorplan-cases: $(LAYOUT_DIR)/placed.odb
-	$(PYTHON) tests/cases/run_floorplan_cases.py --def $(LAYOUT_DIR)/placed.def --out $(BUILD)/cases -- $(check_floorplan)
+	$(PYTHON) tests/cases/run_floorplan_cases.py --def $(LAYOUT_DIR)/placed.def --out $(BUILD)/cases \
+	    --stitched-def $(LAYOUT_DIR)/stitch.def --stitched-window $(STITCHED_UTILIZATION) -- $(check_floorplan)
 
 # each fault the flow must stop on, planted in the placed design
 FLOW_CASES = unconstrained_endpoint illegal_macro unconnected_supply unmatched_constraint

@@ -19,7 +19,9 @@ view_files = $(addprefix $(views)/$(DESIGN_TOP),.gds .lef .v .odb .def $(VIEW_MO
 
 check_views = $(PYTHON) scripts/check_views.py --design $(DESIGN_TOP) --corners $(VIEW_CORNERS) --tech-lef $(TECH_LEF) \
     --settings flow/setup.tcl
-view_modes = $(foreach mode,$(VIEW_MODES),$(mode)=constraints/$(mode).sdc)
+mode_sdc_func = $(FUNC_SDC)
+mode_sdc_shift = constraints/shift.sdc
+view_modes = $(foreach mode,$(VIEW_MODES),$(mode)=$(mode_sdc_$(mode)))
 view_kit = $(foreach corner,$(VIEW_CORNERS),$(corner)=$(firstword $(view_libs_$(corner))))
 
 # layout and netlist as the final stage wrote them, the netlist without fill and tap cells
@@ -72,7 +74,7 @@ $(view_parasitics): $(views_run)/extracted.spef
 view_stamps = $(view_sessions:%=$(views_run)/%.stamp)
 view_models = $(view_sessions:%=$(views)/$(DESIGN_TOP)_%.lib)
 $(view_stamps): $(views_run)/%.stamp: $(views_run)/extracted.spef FORCE
-	@$(stamp) $@ flow/views.tcl $(view_sdc_$(lastword $(subst _, ,$*))) constraints/$(lastword $(subst _, ,$*)).sdc \
+	@$(stamp) $@ flow/views.tcl $(view_sdc_$(lastword $(subst _, ,$*))) $(mode_sdc_$(lastword $(subst _, ,$*))) \
 	    $(final)/final.odb $< "=$(view_libs_$(firstword $(subst _, ,$*)))"
 $(view_models): $(views)/$(DESIGN_TOP)_%.lib: $(views_run)/%.stamp
 	$(call view_session,$(firstword $(subst _, ,$*)),$(lastword $(subst _, ,$*)),$(views_run)/extracted.spef)

@@ -64,10 +64,14 @@ def notch_blockage_on_pins(text):
 
 def overfill_core(text):
     # six more queue srams, stacked on the first, raise utilization by about 18 points
+    return add_queue_srams(text, 6)
+
+
+def add_queue_srams(text, count):
     found = re.search(r"^    - (\S*u_macro) (fakeram7_64x256 \+ FIXED [^;]*;)\n", text, re.M)
     if not found:
         return text
-    copies = "".join(f"    - {found.group(1)}_copy{index} {found.group(2)}\n" for index in range(6))
+    copies = "".join(f"    - {found.group(1)}_copy{index} {found.group(2)}\n" for index in range(count))
     return text[:found.end()] + copies + text[found.end():]
 
 
@@ -100,6 +104,9 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", default="flow/global_place.tcl")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--stitched-def", help="the stitched DEF, for the case of the stitched utilization window")
+    parser.add_argument("--stitched-window", nargs=2, metavar=("LOW", "HIGH"),
+                        help="the stitched utilization window, whose upper bound the case must cross")
     parser.add_argument("command", nargs=argparse.REMAINDER)
     args = parser.parse_args()
     command = args.command[1:] if args.command[:1] == ["--"] else args.command
@@ -130,6 +137,21 @@ def main():
             print(f"MISS {name}: exit {result.returncode}, expected '{expected}'")
             print(result.stdout[-2000:])
             failed += 1
+    # two more queue srams raise the stitched design by about 6 points, over the window's upper bound
+    if args.stitched_window:
+        name, expected = "stitched_over_window", "% lies outside"
+        case_def = out / f"{name}.def"
+        case_def.write_text(add_queue_srams(Path(args.stitched_def).read_text(), 2))
+        result = subprocess.run(command + ["--def", str(case_def), "--settings", args.settings, "--utilization-only",
+                                           "--utilization", *args.stitched_window], capture_output=True, text=True)
+        if result.returncode != 0 and expected in result.stdout:
+            print(f"caught {name}: {expected}")
+            passed += 1
+        else:
+            print(f"MISS {name}: exit {result.returncode}, expected '{expected}'")
+            print(result.stdout[-2000:])
+            failed += 1
+
     print(f"{passed} passed, {failed} failed")
     return 1 if failed else 0
 
