@@ -4,6 +4,7 @@ CPU_SET ?= 0-7
 PLACE_DENSITY ?= 0.60
 PYTHON ?= python3
 FUNC_SDC ?= constraints/func.sdc
+GRID_EXTRA ?=
 .DEFAULT_GOAL := all
 
 RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"] or []))' 2>/dev/null)
@@ -27,7 +28,7 @@ stamp = $(PYTHON) scripts/content_stamp.py
 export BUILD_DIR = $(LAYOUT_DIR)
 export NETLIST = $(SYNTH_DIR)/synth.v
 export RULES_TCL = $(RULES_DIR)/rules.tcl
-export PLACE_DENSITY FUNC_SDC
+export PLACE_DENSITY FUNC_SDC GRID_EXTRA
 
 .PHONY: all synth rules floorplan scan global-place stitch place paths paths-cts picture picture-final check-floorplan check-floorplan-cases check-flow-cases \
         equivalence early ci test unit model-test function signoff clean-layout FORCE
@@ -60,7 +61,7 @@ rules: $(RULES_DIR)/rules.tcl
 layout_common = flow/setup.tcl $(FUNC_SDC) $(RULES_DIR)/rules.tcl "=$(SLOW_LIBS) $(CELL_LEFS) $(MACRO_LEFS)"
 
 $(LAYOUT_DIR)/floorplan.stamp: $(SYNTH_DIR)/synth.v $(RULES_DIR)/rules.tcl FORCE
-	@$(stamp) $@ $(layout_common) flow/floorplan.tcl flow/pins.order $(SYNTH_DIR)/synth.v
+	@$(stamp) $@ $(layout_common) flow/floorplan.tcl flow/pins.order $(SYNTH_DIR)/synth.v $(GRID_EXTRA) "=$(GRID_EXTRA)"
 $(LAYOUT_DIR)/scan.stamp: $(LAYOUT_DIR)/floorplan.odb FORCE
 	@$(stamp) $@ $(layout_common) flow/scan_swap.tcl $(LAYOUT_DIR)/floorplan.odb
 $(LAYOUT_DIR)/global_place.stamp: $(LAYOUT_DIR)/scan.odb FORCE
@@ -194,21 +195,29 @@ signoff: gds
 	[ "$$(cat $(dir $(BUILD))restart_gds.status 2>/dev/null)" = 0 ] || status=1; exit $$status
 
 # every step of CI, run to the end, with one closing count
-# The copy's function checks run beside the other steps on cores of their own, and are counted last. The copy is
-# written once before they start, since both steps would otherwise write it at the same time.
-TEST_STEPS = unit model-test bench-local function place check-floorplan check-floorplan-cases check-flow-cases equivalence early
-TEST_BESIDE = restart-function restart-ring
-BESIDE_CPU_SET = 9-14
+# The copies' function checks and rings run beside the other steps, each copy's in a chain on cores of its own,
+# and are counted last. Each copy is written once before they start, since its steps would otherwise write it
+# at the same time.
+TEST_STEPS = unit model-test bench-local function place check-floorplan check-floorplan-cases check-flow-cases equivalence early \
+    grade-place grade-check-floorplan grade-check-floorplan-cases grade-equivalence grade-early
+TEST_BESIDE = restart-function,restart-ring grade-function,grade-ring
+BESIDE_CPU_SETS = 9-11 12-14
 test:
 	@mkdir -p $(BUILD)
-	@passed=0; failed=0; \
-	$(MAKE) --no-print-directory restart-src > $(BUILD)/restart-src.log 2>&1 || cat $(BUILD)/restart-src.log; \
-	for step in $(TEST_BESIDE); do \
-	    echo "== $$step started beside the other steps, log in $(BUILD)/$$step.log"; \
-	    ( start=$$(date +%s); \
-	      if taskset -c $(BESIDE_CPU_SET) $(MAKE) --no-print-directory $$step SIGNOFF_JOBS=6 > $(BUILD)/$$step.log 2>&1; \
-	      then result=pass; else result=FAIL; fi; \
-	      echo "== $$step $$result $$(( $$(date +%s) - start )) s" > $(BUILD)/$$step.result ) & \
+	@passed=0; failed=0; rm -f $(BUILD)/*.result; \
+	for copy in restart-src grade-src; do \
+	    $(MAKE) --no-print-directory $$copy > $(BUILD)/$$copy.log 2>&1 || cat $(BUILD)/$$copy.log; \
+	done; \
+	set -- $(BESIDE_CPU_SETS); \
+	for chain in $(TEST_BESIDE); do \
+	    cores=$$1; shift; \
+	    ( for step in $$(echo $$chain | tr ',' ' '); do \
+	          echo "== $$step started beside the other steps on cores $$cores, log in $(BUILD)/$$step.log"; \
+	          start=$$(date +%s); \
+	          if taskset -c $$cores $(MAKE) --no-print-directory $$step SIGNOFF_JOBS=3 > $(BUILD)/$$step.log 2>&1; \
+	          then result=pass; else result=FAIL; fi; \
+	          echo "== $$step $$result $$(( $$(date +%s) - start )) s" > $(BUILD)/$$step.result; \
+	      done ) & \
 	done; \
 	for step in $(TEST_STEPS); do \
 	    echo "== $$step"; start=$$(date +%s); \
@@ -217,7 +226,7 @@ test:
 	    echo "== $$step $$result $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/test_times.txt; \
 	done; \
 	wait; \
-	for step in $(TEST_BESIDE); do \
+	for step in $$(echo $(TEST_BESIDE) | tr ',' ' '); do \
 	    tail -n 25 $(BUILD)/$$step.log; \
 	    if grep -q " pass " $(BUILD)/$$step.result 2>/dev/null; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	    cat $(BUILD)/$$step.result 2>/dev/null || echo "== $$step FAIL, no result"; \

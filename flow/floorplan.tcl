@@ -247,6 +247,11 @@ foreach shift {-8.0 -4.0 0.0 4.0 8.0} {
         -offset [expr {$bump_offset + $bump_pitch / 2 + $shift - $core_low}]
 }
 
+# straps that a speed grade adds to the release's grid
+if {[info exists ::env(GRID_EXTRA)] && $::env(GRID_EXTRA) ne ""} {
+    source $::env(GRID_EXTRA)
+}
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -3,6 +3,7 @@ GRADE_TOP = abacus_rtr_1g
 GRADE_BUILD ?= build/$(GRADE_TOP)
 GRADE_SERIES ?= eco/link_restart grade_1g
 GRADE_SDC = constraints/func_1g.sdc
+GRADE_GRID = flow/grid_1g.tcl
 grade_patches = $(foreach folder,$(GRADE_SERIES),$(folder)/series \
     $(addprefix $(folder)/,$(shell sed -e 's/#.*//' $(folder)/series 2>/dev/null)))
 
@@ -17,7 +18,7 @@ grade-src: $(GRADE_BUILD)/design.json
 
 # the release's stage rules on the grade's build folder, copy and constraints
 grade_make = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) RTL_FILES="$$(cat $(GRADE_BUILD)/rtl_files.txt)" \
-    FUNC_SDC=$(GRADE_SDC)
+    FUNC_SDC=$(GRADE_SDC) GRID_EXTRA=$(GRADE_GRID)
 
 GRADE_STAGES = synth place paths paths-cts cts global-route route eco final gds
 $(GRADE_STAGES:%=grade-%): grade-src
@@ -25,7 +26,8 @@ $(GRADE_STAGES:%=grade-%): grade-src
 
 # the baseline: release 1.1's RTL unchanged at 1.000 ns on release 1.0's floorplan, through the tree and hold repair
 grade-baseline:
-	$(MAKE) --no-print-directory grade-paths grade-paths-cts GRADE_BUILD=build/$(GRADE_TOP)_baseline GRADE_SERIES=eco/link_restart
+	$(MAKE) --no-print-directory grade-paths grade-paths-cts GRADE_BUILD=build/$(GRADE_TOP)_baseline GRADE_SERIES=eco/link_restart \
+	    GRADE_GRID=
 
 .PHONY: grade-src $(GRADE_STAGES:%=grade-%) grade-baseline
 
@@ -92,3 +94,12 @@ grade-signoff: grade-gds
 	$(MAKE) --no-print-directory grade-views || status=1; exit $$status
 
 .PHONY: grade-signoff-full grade-signoff
+
+# the early checks and the equivalence proof on the grade's placed layout, as CI runs them for release 1.0
+grade-early: grade-place
+	signoff run signoff/$(GRADE_TOP).toml -j $(THREADS) --early $(GRADE_BUILD)/layout/placed.def --out $(GRADE_BUILD)/early
+
+grade-equivalence: grade-place
+	$(grade_make) equivalence
+
+.PHONY: grade-early grade-equivalence
