@@ -1,9 +1,10 @@
 include = "signoff/abacus_rtr_1g.limits.toml"
 design = "$build/design.json"
 
-# The single-threaded timing audit of this block takes about 40 minutes alone, near the 60-minute
-# time-out, and ran out at 60 minutes with a second sign-off on the machine. Twice the time-out.
-patience = 2
+# The single-threaded timing audit of release 1.0 takes about 40 minutes alone, and ran out at 60 minutes with
+# a second sign-off on the machine. The grade's sign-off runs beside release 1.0's in make signoff, so three
+# times the time-out.
+patience = 3
 
 # the grade's patched copy and its layout
 [vars]
@@ -30,11 +31,13 @@ model = ["$build/src/rtl/ram/fakeram7_64x256.sv"]
 name = "fakeram_256x64"
 model = ["$build/src/rtl/ram/fakeram_256x64.sv"]
 
-# restart runs of the patched bench, one router against neighbor models that restart its links
+# restart runs of the patched bench, one router against neighbor models that restart its links, and the grade's
+# runs of review findings G1 (one free slot) and G2 (a link longer than the 850 MHz grade's hold covers)
 [[extra_bench]]
 top = "abacus_rtr_tb"
 files = ["$build/src/tb/abacus_tb_pkg.sv", "$build/src/tb/abacus_bench_pkg.sv", "$build/src/tb/abacus_rtr_tb.sv"]
-plusargs = ["+test=neighbor_reset", "+test=both_reset", "+test=drain_reset", "+test=enable_held", "+test=cut_packet", "+test=restart_workload", "+test=model_traces"]
+plusargs = ["+test=neighbor_reset", "+test=both_reset", "+test=drain_reset", "+test=enable_held", "+test=cut_packet", "+test=restart_workload", "+test=model_traces",
+    "+test=one_slot", "+test=long_link"]
 
 # scan ports in functional mode, timed like a link port on the clock of their chain
 [[timing.port]]
