@@ -174,25 +174,30 @@ function:
 	signoff run signoff/$(DESIGN_TOP).toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/function
 
 # the whole sign-off: every stage to the GDS, the sign-off command, the project's own checks and the hand-off views,
-# for release 1.0 and then for the link restart ECO on release 1.0's final database
-# The ECO's layout runs beside release 1.0's sign-off, but the two sign-off runs go one after the other, since
-# their single-threaded timing audits ran out of time side by side.
+# for release 1.0, then for the link restart ECO on release 1.0's final database, and beside both for the 1 GHz grade
+# The ECO's layout runs beside release 1.0's sign-off, but those two sign-off runs go one after the other, since
+# their single-threaded timing audits ran out of time side by side. The grade, built anew, runs its own chain.
 signoff: gds
-	@status=0; rm -f $(dir $(BUILD))release_checks.status $(dir $(BUILD))restart_gds.status; \
-	( $(MAKE) --no-print-directory restart-gds > $(dir $(BUILD))restart_signoff.log 2>&1; \
-	  echo $$? > $(dir $(BUILD))restart_gds.status ) & \
+	@status=0; top=$(dir $(BUILD)); rm -f $${top}release_checks.status $${top}restart_gds.status $${top}grade_signoff.status; \
+	( $(MAKE) --no-print-directory grade-signoff > $${top}grade_signoff.log 2>&1; \
+	  echo $$? > $${top}grade_signoff.status ) & \
+	( $(MAKE) --no-print-directory restart-gds > $${top}restart_signoff.log 2>&1; \
+	  echo $$? > $${top}restart_gds.status ) & \
 	$(MAKE) --no-print-directory signoff-full || status=1; \
+	( $(MAKE) --no-print-directory own-checks > $${top}own_checks.log 2>&1 || echo 1 > $${top}release_checks.status; \
+	  $(MAKE) --no-print-directory views >> $${top}own_checks.log 2>&1 || echo 1 > $${top}release_checks.status ) & \
+	while [ ! -e $${top}restart_gds.status ]; do sleep 10; done; \
+	$(MAKE) --no-print-directory restart-signoff >> $${top}restart_signoff.log 2>&1 || status=1; \
 	wait; \
-	( $(MAKE) --no-print-directory own-checks > $(dir $(BUILD))own_checks.log 2>&1 || echo 1 > $(dir $(BUILD))release_checks.status; \
-	  $(MAKE) --no-print-directory views >> $(dir $(BUILD))own_checks.log 2>&1 || echo 1 > $(dir $(BUILD))release_checks.status ) & \
-	$(MAKE) --no-print-directory restart-signoff >> $(dir $(BUILD))restart_signoff.log 2>&1 || status=1; \
-	wait; \
-	echo "== release 1.0 own checks and views, log in $(dir $(BUILD))own_checks.log"; \
-	grep -E 'PASS|FAIL|passed|failed' $(dir $(BUILD))own_checks.log | tail -n 30; \
-	[ ! -e $(dir $(BUILD))release_checks.status ] || status=1; \
-	echo "== link restart ECO, log in $(dir $(BUILD))restart_signoff.log"; \
-	grep -E '^(PASS|FAIL|ERROR|N/A|SIGNOFF)|passed|failed' $(dir $(BUILD))restart_signoff.log | tail -n 60; \
-	[ "$$(cat $(dir $(BUILD))restart_gds.status 2>/dev/null)" = 0 ] || status=1; exit $$status
+	echo "== release 1.0 own checks and views, log in $${top}own_checks.log"; \
+	grep -E 'PASS|FAIL|passed|failed' $${top}own_checks.log | tail -n 30; \
+	[ ! -e $${top}release_checks.status ] || status=1; \
+	echo "== link restart ECO, log in $${top}restart_signoff.log"; \
+	grep -E '^(PASS|FAIL|ERROR|N/A|SIGNOFF)|passed|failed' $${top}restart_signoff.log | tail -n 60; \
+	[ "$$(cat $${top}restart_gds.status 2>/dev/null)" = 0 ] || status=1; \
+	echo "== 1 GHz grade, log in $${top}grade_signoff.log"; \
+	grep -E '^(PASS|FAIL|ERROR|N/A|SIGNOFF)|passed|failed' $${top}grade_signoff.log | tail -n 60; \
+	[ "$$(cat $${top}grade_signoff.status 2>/dev/null)" = 0 ] || status=1; exit $$status
 
 # every step of CI, run to the end, with one closing count
 # The copies' function checks and rings run beside the other steps, each copy's in a chain on cores of its own,
