@@ -14,7 +14,7 @@ Clocks and resets
      - Description
    * - ``clk_core``
      - in
-     - Core clock, 850 MHz (1.176 ns). Every port except the register port is sampled and driven on its rising edge.
+     - Core clock, 850 MHz (1.176 ns), or 1.0 GHz (1.000 ns) in the 1 GHz grade (Speed grades, below). Every port except the register port is sampled and driven on its rising edge.
    * - ``clk_reg``
      - in
      - Register port clock, 100 MHz, asynchronous to ``clk_core``.
@@ -400,7 +400,22 @@ Each of the six link ends has three states. Every link is in ``restart`` when th
      - flits and slot pulses
      - to ``ready`` after a restart marker, once its open packets are closed and the output holds no packet
 
-The restart hold keeps every link in ``restart`` for the first 1,024 cycles after the core reset ends (from edge ``R4``), whatever its ``ENABLE`` bit. A ready marker that the neighbor sent just before this router's reset can still be on the link after the reset. Taken in ``ready``, it would let both ends count an announcement that the neighbor then abandons, and the counts would end one slot above the free slots. The hold lasts until every marker and slot pulse sent before the reset has arrived, which needs a round trip of the link. 1,024 cycles cover links whose one-way delay, from this router's output pins to the neighbor's input pins, is at most 500 cycles. For a longer link, firmware must wait for the round trip after the core reset before it writes ``LINK[k]``.
+The restart hold keeps every link in ``restart`` for the first 1,024 cycles after the core reset ends (from edge ``R4``), whatever its ``ENABLE`` bit. A ready marker that the neighbor sent just before this router's reset can still be on the link after the reset. Taken in ``ready``, it would let both ends count an announcement that the neighbor then abandons, and the counts would end one slot above the free slots. The hold lasts until every marker and slot pulse sent before the reset has arrived, which needs a round trip of the link. The hold is counted in ``clk_core`` cycles, and a link's delay is fixed in nanoseconds, so each grade has its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Restart hold
+     - Longest one-way link delay covered
+   * - 850 MHz (``abacus_rtr``, ``abacus_rtr_restart``)
+     - 1,024 cycles
+     - 500 cycles, 588 ns
+   * - 1 GHz (``abacus_rtr_1g``)
+     - 2,048 cycles
+     - 1,020 cycles, 1,020 ns
+
+The delay is counted from this router's output pins to the neighbor's input pins. The 1 GHz grade covers every link that the 850 MHz grade covers. For a longer link, firmware must wait for the round trip after the core reset before it writes ``LINK[k]``.
 
 In ``restart`` and ``ready`` the link input discards every flit and ignores its credit bits, and the slot counts of the link output are 0, so the output is never granted. Discarded flits and markers are not counted in ``DROP``. In ``run`` a marker is never written into a queue, and a body or tail flit with no open packet is discarded and counted as in release 1.0.
 
@@ -471,3 +486,32 @@ Bring-up
 After a core reset, firmware writes ``NODE``, then ``CAND[D]`` and ``SEQ[D]`` for every destination in use, and then ``LINK[k] = 1`` for each link that has a neighbor. The link leaves ``restart`` once the bit is set and the restart hold has ended. The bit only gates the way out of ``restart``, so no neighbor sends to a router that does not yet know its own address. A neighbor that receives the restart markers still closes its open packets and releases its held outputs at once. A link whose neighbor is absent or not enabled stays in ``restart``, and packets routed to it wait, as they would without a neighbor in release 1.0. A register access during the core reset waits, as in release 1.0, and is performed after the reset ends.
 
 A core reset of one router therefore needs no reset of its neighbors. The links of that router restart, each neighbor keeps its other links running, and the packets that were cut arrive closed.
+
+Speed grades
+------------
+
+The router is built in two speed grades. They have the same ports, pins, pin order, outline, register map and link protocol, so either drops into the same place in the chip. Every router of one pod runs at one core clock. The 1 GHz grade also meets timing at 850 MHz, since its hold timing does not depend on the period, so it can serve an 850 MHz pod.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 850 MHz grade (``abacus_rtr``, ``abacus_rtr_restart``)
+     - 1 GHz grade (``abacus_rtr_1g``)
+   * - ``clk_core``
+     - 1.176 ns
+     - 1.000 ns
+   * - link and local port budgets, register port, scan
+     - as given above, in picoseconds
+     - the same, in picoseconds
+   * - restart hold
+     - 1,024 cycles
+     - 2,048 cycles
+   * - header latency, no contention
+     - 7 cycles at most (8.2 ns)
+     - 7 cycles at most (7.0 ns)
+   * - throughput of each output
+     - one flit per cycle, 108.8 Gb/s
+     - one flit per cycle, 128 Gb/s
+
+Every other figure in cycles is the same in both grades, the slot loop and the first accepted cycle after each reset among them. ``abacus_rtr`` is release 1.0, without the link restart. Its links have no markers and no ``LINK[k]`` registers.

@@ -345,6 +345,64 @@ After both ends enter ``run``, each count reaches the neighbor's free slots with
 
 The plan estimated 1,500 added cells, 2.0% of the 75,966 cells after repair and 2.9% of the 51,555 synthesized. Synthesis of the copy gives 53,107 cells against 51,562 for release 1.0 with the same settings (+1,545, +3.0%), and 300 new register bits. No register of release 1.0 is removed or renamed.
 
+1 GHz speed grade (release 1.2)
+-------------------------------
+
+The 1 GHz grade, ``abacus_rtr_1g``, is release 1.1's router with ``clk_core`` at 1.000 ns, built anew from synthesis on release 1.0's outline, pins and pin order. Its sources are release 1.1's copy with a further patch series in ``grade_1g/``, which make applies after the link restart's under ``build/abacus_rtr_1g/src``. Synthesis, scan, placement, the clock tree, routing and the ECO stage are release 1.0's stages with the grade's constraints (``constraints/func_1g.sdc``) and the grade's added straps (``flow/grid_1g.tcl``).
+
+Timing budget
+~~~~~~~~~~~~~
+
+Every class of one-cycle path loses 176 ps against the 850 MHz grade. The uncertainty, the OCV and the port budgets in picoseconds are unchanged, so the link inputs keep 435 ps inside the block (1,000 ps less the 530 ps input delay and 35 ps of uncertainty), the link outputs 495 ps and the local port 545 ps each way. The baseline run synthesized release 1.1's RTL unchanged at 1.000 ns and took it through placement, the clock tree and hold repair on release 1.0's floorplan. Its worst slack per class at SS, with scan flops, clock gates, OCV and uncertainty in:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Placed, ideal clocks
+     - After the tree and hold repair
+   * - request to registered grant
+     - +129.8 ps
+     - +82.5 ps
+   * - grant to crossbar output register
+     - +82.4 ps
+     - +79.3 ps
+   * - to SRAM inputs
+     - +237.0 ps
+     - +92.3 ps
+   * - SRAM read data onward
+     - +255.0 ps
+     - +228.3 ps
+   * - link and local inputs
+     - +105.1 ps
+     - +33.4 ps (``noc_out_ready`` to the ejection count)
+   * - link and local outputs
+     - +101.9 ps
+     - +85.6 ps
+   * - register port
+     - +677.3 ps
+     - +711.5 ps
+   * - every ``clk_core`` path
+     - +16.3 ps (a scan output in the functional mode)
+     - +33.4 ps
+
+The placement target of the grade is a worst slack no worse than -50 ps, 5% of the period. The baseline meets it on every class, so the grade makes no RTL change for timing, and every class keeps release 1.0's cycles. Synthesis at 1.000 ns gives 53,315 cells against 52,420 for release 1.1 at 1.176 ns (+1.7%).
+
+Changes in cycles
+~~~~~~~~~~~~~~~~~
+
+The only RTL change is the restart hold, 2,048 cycles instead of 1,024, which adds one bit to its counter. A link's delay is fixed in nanoseconds, so at 1.0 GHz the same link takes 17.6% more cycles. A hold of ``H`` cycles covers a one-way delay of up to about ``H/2 - 3`` cycles (Link restart, above), so 2,048 cycles cover 1,020 cycles, 1,020 ns at 1.0 GHz, against 500 cycles (588 ns) for the 850 MHz grade. The link model checks the doubled hold at a small scale (Link restart model, above). Header latency stays at 7 cycles at most, 7.0 ns at 1.0 GHz against 8.2 ns at 850 MHz, and the slot loop of 10 cycles, the allocation loop and every other figure in cycles are release 1.1's.
+
+Utilization budget
+~~~~~~~~~~~~~~~~~~
+
+The outline is release 1.0's, derived from 46% utilization of the L-shaped core at RTL freeze, and must not change for the drop-in. The grade carries release 1.1's restart logic and cells sized for 1.0 GHz, so its stitched design fills 47.4% of the core (11,143 um2 of cells and taps, 10,039 um2 of macros), against 46.8% for release 1.0. Its budget is 50%, and the grade's floorplan check holds the stitched design to 46% to 50% (``make grade-check-floorplan``), with a planted case that crosses the upper bound. No register is added, so the head buffers' places and the queues are release 1.1's.
+
+Power grid
+~~~~~~~~~~
+
+For IR analysis the queue SRAMs take 4.71 mW each and the injection SRAM 1.77 mW, the requirement's figures scaled to the clock. The supply points are release 1.0's 22 VDD and 13 VSS bumps. Release 1.0's grid read 2.78% of drop on VSS at 1.0 GHz, highest along the south edge, whose rows lie 25 um to 37 um from the first row of VSS bumps and drew their current through the M5 and M7 straps. The grade adds VSS straps on M8, one along the south edge and one in each gap between two bundles, each joined to the VSS bundles of M9 that cross it and to the M7 straps below. M7 and the reserved tracks are unchanged.
+
 Size
 ----
 
