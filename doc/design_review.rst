@@ -218,3 +218,68 @@ The plan of the link restart (Link restart, in the interface document) was revie
      - serious
      - Every link stays in ``restart`` for 1,024 cycles after the core reset, whatever its enable bit (the restart hold), which covers a round trip of links of up to 500 cycles each way. Firmware waits for the round trip of a longer link before it writes ``LINK[k]``.
      - ``model/link_restart.m`` with the hold (passes), and its variant without it, which must fail (traces in ``tests/cases/link_restart_stale_ready.trace`` and ``tests/cases/link_restart_stale_slots.trace``). Every bench run checks that no link leaves ``restart`` inside the hold, seen to fail once on a hold of 512 cycles. Restart run ``model_traces`` replays the traces.
+
+Release 1.2 review
+------------------
+
+The plan of the 1 GHz grade (1 GHz speed grade, in the specification) was reviewed in the same way before its implementation, against the requirements, the whole plan and the release records. The run that the last column names for each row is recorded in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - Output xp, channel 0, has 1 free slot. Continuing packet P is granted in cycle A and takes the slot, and the count falls at the end of A+1. With the eligibility flags registered a cycle earlier to shorten the grant path, continuing packet Q's flag is loaded in A+1 from the old count, and Q is granted with no slot. The neighbor's queue receives an eighth packet, or an entering packet takes the ring's bubble.
+     - serious
+     - Eligibility follows the slot count within the cycle, as in release 1.0, and the allocator's pipeline is not changed: the baseline met the grade's placement target on the request-to-grant class (+129.8 ps placed, +82.5 ps after the tree), so no flag is registered earlier. A later change to the allocator's pipeline goes into ``model/pipeline.m`` first.
+     - Bench run ``one_slot`` on the grade's copy (four continuing packets back to back into zp and xn on channel 0 and xp on both channels, each with exactly one free slot; one is sent, then one per returned slot). Seen to fail with the one-slot flag registered a cycle late (4 of 4 sent with one free slot on zp), where ``slots`` and ``workload`` still passed.
+   * - G2
+     - The hold of 1,024 cycles covers a one-way link of about 509 cycles. A 550 ns link is 468 cycles at 850 MHz, which is covered, and 550 cycles at 1 GHz, which needs 1,106. The stale ready marker of case M1 is accepted, the counts go wrong and a queue overflows or the link loses slots.
+     - serious
+     - The grade holds every link for 2,048 cycles, which covers 1,020 cycles (1,020 ns) one way. The interface document gives the covered delay of each grade in cycles and nanoseconds.
+     - ``model/link_restart.m`` at a link of 3 cycles: a hold of 4, the grade's scaled, passes, and a hold of 2, the 850 MHz grade's scaled, must fail (``make model``). Bench run ``long_link``: a 600-cycle link, the router reset twice with markers in flight, both counts at 7 from both ends after each bring-up. Seen to fail with the hold at 1,024 cycles (the router counts 4 slots on each channel). Every restart run and ring run at 1.0 ns.
+   * - G3
+     - The L-shaped core is 44,718 um2. Release 1.0 started at 46.8% after scan, and release 1.1's restart logic and sizing for 1 GHz raise it, so the release's floorplan check, which holds the stitched design to 45% to 47%, cannot pass.
+     - serious
+     - The outline stays for the drop-in. The grade reports its start against the 46% of the frozen outline, holds a budget of 50%, and its floorplan check has its own window of 46% to 50%. No register is added, so no next-flit register and no skid take area.
+     - ``make grade-check-floorplan`` (47.4% stitched) and its planted case ``stitched_over_window`` in ``make grade-check-floorplan-cases``, both in CI, and the final utilization in the grade's own checks.
+   * - G4
+     - The plan's first text set 7.3 mW for every SRAM and said the supply points would be planned again. The supply points are the chip's bumps, so moving or adding them passes the IR check on bumps that the chip does not have, and the injection SRAM's 1.5 mW was replaced rather than scaled.
+     - serious
+     - The locked limits scale the requirement's figures to the clock, 4.71 mW and 1.77 mW. The grade keeps release 1.0's 22 VDD and 13 VSS supply points and adds none: the array's only unused bumps over the block, four VSS bumps at y = 87.5 um east of the notch's corner, lie above the core's edge there (86.1 um) and off every strap. The drop is met with the grid, by VSS straps on M8 (``flow/grid_1g.tcl``), clear of the reserved M7 tracks.
+     - Sign-off's ir check of the grade, and its ``[power]`` sources, equal to release 1.0's configuration. The grade's record gives the drop with release 1.0's grid and with the grade's.
+   * - G5
+     - The plan's slack table comes from the first placement, on pre-freeze RTL and the first outline, with ideal clocks and no hold repair. Release 1.1 as routed reads -108.3 ps at 1.0 ns. The choice of RTL changes cannot follow from it.
+     - serious
+     - The baseline is release 1.1's RTL unchanged at 1.000 ns, through placement, the tree and hold repair on release 1.0's floorplan. Its worst path per class chooses the changes, and the plan's table stays only as the order of the work.
+     - ``make grade-baseline`` and its record (1 GHz grade: baseline): every class within the placement target, so no RTL change for timing.
+
+Findings during the grade's work
+--------------------------------
+
+The grade's bench runs release 1.1's testbench at 1.0 ns with a restart hold of 2,048 cycles. Three of its bounds and one of its models did not hold there. The project's copies of the testbench stay as locked, and the grade's patches correct its copy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - The bench's restart hold is a constant of 1,024 cycles, and its wait for the links after ``LINK[k]`` is written ends 400 cycles after the hold. The ring's first drain waits 500 cycles for the links, and ``reg_reset``'s watchdog covers eleven bring-ups of the shorter hold. With the grade's hold every ring run and ``reg_reset`` stopped on these bounds.
+     - minor
+     - The grade's copy sets the constant to 2,048 cycles, which also makes the check that no link leaves ``restart`` inside the hold stricter, and lengthens the ring's first drain and ``reg_reset``'s watchdog by the 1,024 cycles of each hold, so their margins stay release 1.1's (``grade_1g/tb.patch``).
+     - Every design, restart and ring run on the grade's copy at 1.0 ns.
+   * - K2
+     - While a neighbor model is in its own reset, the bench stops ageing its window of recent slot returns, so a return sent in the three cycles before the reset counts as recent for the whole reset. The router still counts it, as the interface states, so a legal grant at a count of 2 reads as a bubble-rule miss. ``restart_workload`` failed so at 1.0 ns (cycle 1490, xn channel 0), and in about one run in 50 over other seeds and periods, 1.176 ns among them.
+     - minor
+     - The window keeps ageing during the neighbor's reset (``grade_1g/credit_window.patch``). Release 1.1's copy, whose bench is locked, keeps the fault, and its sign-off's seed passes.
+     - ``restart_workload`` on the grade's copy. With the fix, the bench's free-slot count equalled the allocator's at every head over 150 seeds, and a mutant that sets the two-slot flag from a count of 1 was caught.
