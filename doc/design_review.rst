@@ -242,7 +242,7 @@ The plan of the 1 GHz grade (1 GHz speed grade, in the specification) was review
      - The hold of 1,024 cycles covers a one-way link of about 509 cycles. A 550 ns link is 468 cycles at 850 MHz, which is covered, and 550 cycles at 1 GHz, which needs 1,106. The stale ready marker of case M1 is accepted, the counts go wrong and a queue overflows or the link loses slots.
      - serious
      - The grade holds every link for 2,048 cycles, which covers 1,020 cycles (1,020 ns) one way. The interface document gives the covered delay of each grade in cycles and nanoseconds.
-     - ``model/link_restart.m`` at a link of 3 cycles: a hold of 4, the grade's scaled, passes, and a hold of 2, the 850 MHz grade's scaled, must fail (``make model``). Bench run ``long_link``: a 600-cycle link, the router reset twice with markers in flight, both counts at 7 from both ends after each bring-up. Seen to fail with the hold at 1,024 cycles (the router counts 4 slots on each channel). Every restart run and ring run at 1.0 ns.
+     - ``model/link_restart.m`` at a link of 3 cycles: a hold of 4, the grade's scaled, passes, and a hold of 2, the 850 MHz grade's scaled, must fail (``make model``). Bench run ``long_link``: a 600-cycle link on yp, the router reset first inside a packet on the link and then with markers in flight, both counts at 7 from both ends after each bring-up. The bubble rule on yp is checked at the router's pins against the slot returns that have reached them, and every packet on the line at the first reset must reach the neighbor whole or be closed there. Seen to fail with the hold at 1,024 cycles (the router counts 4 slots on each channel), with the two-slot flag of yp set from a count of 1, and with a delay line that loses what it holds at the reset. A reset of the neighbor at the far end of the long link is not run. Every restart run and ring run at 1.0 ns.
    * - G3
      - The L-shaped core is 44,718 um2. Release 1.0 started at 46.8% after scan, and release 1.1's restart logic and sizing for 1 GHz raise it, so the release's floorplan check, which holds the stitched design to 45% to 47%, cannot pass.
      - serious

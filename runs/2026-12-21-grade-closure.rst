@@ -67,4 +67,46 @@ The two runs of the release 1.2 review's findings G1 and G2 are ``one_slot`` and
 
 At 1.0 ns the 12 design runs, the 7 restart runs, ``one_slot``, ``long_link`` and the 6 ring runs pass. ``make grade-function`` passed: 29 of 30 mutants (96.7%) and 20 of 20 in control logic, with release 1.1's survivor at ``rtl/switch_alloc.sv`` line 76, 100% of lines and 99.7% of branches.
 
-Not checked: ``long_link`` follows no packet that a reset cuts on the long link, and its bubble-rule check on that link counts slot returns when the neighbor model sends them, before the router can see them, so it could miss a grant made without a slot there. Its slot counts are checked at the far end, by probe and by the packets sent with returns held.
+Long link at the router's pins
+------------------------------
+
+The first ``long_link`` checked the bubble rule of yp where the neighbor model takes each head, 600 cycles after it leaves the router, against the slot returns that the model had sent. A return reaches the router's pins 600 cycles after it is sent, so at each head the bench counted up to a round trip of returns that the allocator could not yet have seen. Under traffic the neighbor returns each slot a few cycles after the tail arrives, so the bench's count stayed at 2 or more while the allocator's was 1, and a turn, injection or phase change granted with one slot passed. The run also drained yp before the first core reset, because the reset flushed every packet, those already on the line included, and the neighbor model then took their heads as unexpected.
+
+The bench now keeps a second count for each link with a delay, at the router's pins. Slot returns and ready markers are counted when they leave the delay line into the router's inputs, and heads when they leave the router's outputs, with the same four-cycle window for recent returns as on a link without delay. Every head on yp is held to this count for the bubble rule and for overflow, beside the far end's own check, which stays. A packet whose head has left the pins of such a link before the outputs fall silent (up to edge ``F2``) is no longer flushed by the core reset. The far end receives it whole, or closes it at the first restart marker when the reset cut it, and it is then counted as lost, as a cut packet is on a link without delay. ``long_link`` keeps traffic on yp, resets the core while the router is at least five flits from the tail of a packet on yp, and checks that every packet on the line at the reset was received whole or closed, with at least one cut.
+
+Each check was seen to fail with a temporary mutant of the copy. With the two-slot flag of yp set from a count of 1 in ``rtl/switch_alloc.sv``, and with a delay line that loses what it holds at the core reset, the earlier ``long_link`` passed on seeds 1 to 3 and the new one failed on each. On seed 1 the flag's mutant gave the first line below and the emptied line the other two. The emptied line also loses the router's slot returns to the neighbor, so the far end's check on their order fails first::
+
+    ERROR cycle 18506: bubble rule at the pins: packet 2144 (injection, turn or phase change) sent on yp vc 1 with 1 free slot
+    ERROR cycle 8496: yp vc 1: slot of packet 1013 not returned within 664 cycles of its tail leaving
+    ERROR cycle 9547: long link: packet 974, on the line at the core reset, neither received nor closed
+
+A head can leave the pins in the cycles that end at edges ``F1`` and ``F2`` of the reset, after the bench has flushed its packet at ``F1``, so such a head is taken back onto the line. The committed run resets the core inside a packet and puts no head there. A temporary variant that timed the reset from the allocator's grant on yp put the head at ``F1``, and with the reset one cycle earlier at ``F2``, and passed on seeds 1 to 8 with the packet closed at the far end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``long_link`` at 1.0 ns
+     - Before
+     - After
+   * - yp at the first core reset
+     - drained
+     - in traffic, the reset inside a packet (1 to 9 packets on the line and one cut, seeds 1 to 20)
+   * - bubble rule on yp
+     - at the far end, returns counted when sent
+     - also at the router's pins, returns counted when they arrive there
+   * - two-slot flag of yp set from a count of 1
+     - passes
+     - fails (``bubble rule at the pins``)
+   * - delay line emptied at the core reset
+     - passes
+     - fails (``neither received nor closed``)
+   * - restart hold at 1,024 cycles in the RTL and bench
+     - fails (the router counts 4 slots)
+     - fails (the router counts 4 slots)
+   * - length of seeds 1 to 3
+     - 28,218 to 29,328 cycles
+     - 27,008 to 28,228 cycles
+
+On a link without delay the bench is unchanged. The 20 other runs of one router gave the same figures and cycle counts with both versions of the patch. At 1.0 ns ``make grade-bench`` (12 runs), ``make grade-extra`` (9) and ``make grade-ring`` (6) pass, and ``long_link`` passes on seeds 1 to 20, and on seed 1 at 0.95 ns and 1.176 ns. ``make grade-function`` was not run again with the new patch.
+
+Not checked: the neighbor at the far end of yp is never reset in ``long_link``, so a packet on the line that the neighbor's own reset cuts is not run, and the second core reset falls with no traffic on yp. Only yp has a delay. No committed run puts a head on the pins at ``F1`` or ``F2`` of a reset. The slot counts of yp are also checked at the far end, by probe and by the packets sent with returns held.
