@@ -1,7 +1,7 @@
 1 GHz grade closure
 ===================
 
-The grade's layout is release 1.0's flow on the grade's copy (``make grade-gds``): synthesis at 1.000 ns, the floorplan with release 1.0's outline, pins, macro places and supply points, scan insertion, placement, the clock tree with hold repair, routing, the ECO stage and the GDS. Synthesis to GDS takes about 6 minutes at 8 threads. This record covers the two layouts that decided the grid, the testbench's findings on the grade's copy, and the release 1.2 run.
+The grade's layout is release 1.0's flow on the grade's copy (``make grade-gds``): synthesis at 1.000 ns, the floorplan with release 1.0's outline, pins, macro places and supply points, scan insertion, placement, the clock tree with hold repair, routing, the ECO stage and the GDS. Synthesis to GDS takes about 6 minutes at 8 threads. This record covers the two layouts that decided the grid, the testbench's findings on the grade's copy, the long link's checks at the router's pins, and the release 1.2 run.
 
 First layout
 ------------
@@ -110,3 +110,60 @@ A head can leave the pins in the cycles that end at edges ``F1`` and ``F2`` of t
 On a link without delay the bench is unchanged. The 20 other runs of one router gave the same figures and cycle counts with both versions of the patch. At 1.0 ns ``make grade-bench`` (12 runs), ``make grade-extra`` (9) and ``make grade-ring`` (6) pass, and ``long_link`` passes on seeds 1 to 20, and on seed 1 at 0.95 ns and 1.176 ns. ``make grade-function`` was not run again with the new patch.
 
 Not checked: the neighbor at the far end of yp is never reset in ``long_link``, so a packet on the line that the neighbor's own reset cuts is not run, and the second core reset falls with no traffic on yp. Only yp has a delay. No committed run puts a head on the pins at ``F1`` or ``F2`` of a reset. The slot counts of yp are also checked at the far end, by probe and by the packets sent with returns held.
+
+Release 1.2 run
+---------------
+
+``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of commit ``7327773`` built all three levels from synthesis and signed them off, release 1.0 and then the link restart ECO in one chain and the grade beside them, with the own checks and views of each, in 186 minutes. Each sign-off's single-threaded timing audits took about an hour, release 1.0's beside the grade's, and the link restart's after release 1.0's. The grade's final DEF equals the one of the grid layout above, and its sign-off figures are the same. Release 1.0's recorded figures equal those of the sixth release run, and the link restart's those of the release 1.1 run. The grade's sign-off, from its log::
+
+    PASS  frozen       4 of 4 items passed, 1026 s
+    PASS  slack        42 of 42 items passed, 1905 s
+    PASS  ir           2 of 2 items passed, 2907 s
+    PASS  mutants      2 of 2 items passed, 3652 s
+    PASS  drc          3 of 3 items passed, 3685 s
+    PASS  clocks       16 of 16 items passed, 5668 s
+    SIGNOFF PASS abacus_rtr_1g: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+and from its report::
+
+    setup/func/SS pass 0.055147 ns (at least 0), noc_out_ready to u_ej.count[3]$_DFF_P_/D
+    hold/func/FF pass 0.013594 ns (at least 0), u_in_xp.in_flit_q[31]$_DFF_P_/QN to u_in_xp.u_queue.u_ram.u_macro/wd_in[159]
+    port_skew/func/SS/clk_core pass 0.029501 ns (at most 0.05), u_in_yn.in_vc_q$_DFF_P_/CLK at 0.367, mean 0.3375; 0 of 2845 port registers over
+    slew/func/TT pass 28.36 ps (at most 60), u_in_zn.u_queue.g_vc[0].u_head.g_entry[1].high[50]$_DFF_P_/CLK; 0 of 19127 pins over
+    drop/VDD pass 1.5839 % (at most 3), 11.1 mV at clkbuf_leaf_8_clk_core (44.064, 36.99)
+    drop/VSS pass 2.0737 % (at most 3), 14.5 mV at u_in_xn.in_flit_q[25]$_DFF_P_ (21.141, 3.78)
+    total pass 76.45 mW on the run test=workload, mode func, corner TT
+
+Setup is +55.1, +214.1 and +269.5 ps at SS, TT and FF, and hold +35.8, +24.4 and +13.6 ps in both modes. Skew between registers is 51.3 ps, ports, pins, pin order and outline are release 1.0's, the deck found 0 markers beyond a stock block's on its 130 windows, and the router none. The function checks on the grade's copy passed with 12 of 12 design runs and the nine extra runs in coverage and mutants: 838 of 838 lines, 323 of 324 branches (``rtl/reg_core.sv`` line 183, the saturation of ``GIVEN_UP``, as in release 1.1), 29 of 30 mutants and 20 of 20 in control logic, with the survivor at ``rtl/switch_alloc.sv`` line 76.
+
+The own checks on the grade's layout passed: 16 chains and 19,123 flops shifted in 1,469 cycles, no unknown control output after reset on the RTL, synthesized and placed netlists, 2.0% SLVT, no shape on the 1,383 reserved M7 tracks, clock wiring above the leaves on M6 and M7, skew 54.6, 36.0 and 27.7 ps at SS, TT and FF, 714 padded cells and 51.5% utilization. The grade's 16 views were written and checked. The picture of the grade's layout is runs/final_1g.png.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (``abacus_rtr_restart``, 1.176 ns)
+     - 1 GHz grade (``abacus_rtr_1g``, 1.000 ns)
+   * - setup slack at SS, TT, FF
+     - +67.7, +283.6, +369.8 ps
+     - +55.1, +214.1, +269.5 ps
+   * - hold slack at SS, TT, FF
+     - +21.7, +13.9, +5.7 ps
+     - +35.8, +24.4, +13.6 ps
+   * - ``workload``, busiest output
+     - 100.00%
+     - 99.97%
+   * - header latency
+     - 7 cycles, 8.2 ns
+     - 7 cycles, 7.0 ns
+   * - IR drop, VDD and VSS
+     - 1.71%, 2.48%
+     - 1.58%, 2.07%
+   * - power at TT, ``workload``
+     - 67.8 mW
+     - 76.5 mW
+   * - cells after layout, cell area
+     - 78,431, 12,772 um2
+     - 78,245, 12,820 um2
+
+Not run in the release 1.2 run: the equivalence proof of the grade's placed netlist (``make grade-equivalence``) and the ring of three routers (``make grade-ring``). ``.ci/run`` on a clean clone of the same commit, run beside the release run, passed all 19 steps of ``make test`` in 38 minutes, these two among them (the placed netlist equivalent, 6 of 6 ring runs). The extra runs, ``one_slot`` and ``long_link`` among them, ran in sign-off's coverage and mutants, whose run with no mutant on must pass.

@@ -149,3 +149,47 @@ Each row is one run of the flow. Setup slack is at SS with 5% OCV, 10% on the SR
      - 78,431
      - 12,772, taps aside
      - 51.4%
+   * - 1 GHz grade baseline, release 1.1's RTL at 1.000 ns on release 1.0's floorplan (record: 1 GHz grade baseline)
+     - ``8539703``
+     - clock tree and hold repair
+     - +37.0
+     - 0
+     - +5.2
+     - not routed
+     - not routed
+     - 70,304
+     - not measured
+     - 47.3%, stitched
+   * - 1 GHz grade, first layout with release 1.0's grid (record: 1 GHz grade closure)
+     - ``8539703``
+     - GDS, sign-off's grid, ir, electrical and slack checks (ir: 2.78% on VSS)
+     - +49.6
+     - 0
+     - +12.3
+     - 0
+     - not run
+     - not kept
+     - not kept
+     - not kept
+   * - 1 GHz grade with its VSS straps on M8 (record: 1 GHz grade closure)
+     - ``d194838``
+     - GDS, sign-off's frozen, lvs, placement, grid, electrical, slack, routing, ir and drc checks (ir: 2.07% on VSS)
+     - +55.1
+     - 0
+     - +13.6
+     - 0
+     - 0
+     - 78,245
+     - 12,820, taps aside
+     - 51.5%
+   * - release 1.2 run, recorded, all three levels (record: 1 GHz grade closure)
+     - ``7327773``
+     - GDS, whole sign-off, own checks, views
+     - +55.1
+     - 0
+     - +13.6
+     - 0
+     - 0
+     - 78,245
+     - 12,820, taps aside
+     - 51.5%
