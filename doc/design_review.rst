@@ -259,6 +259,26 @@ The plan of the 1 GHz grade (1 GHz speed grade, in the specification) was review
      - The baseline is release 1.1's RTL unchanged at 1.000 ns, through placement, the tree and hold repair on release 1.0's floorplan. Its worst path per class chooses the changes, and the plan's table stays only as the order of the work.
      - ``make grade-baseline`` and its record (1 GHz grade: baseline): every class within the placement target, so no RTL change for timing.
 
+Findings after release 1.1
+--------------------------
+
+The review of release 1.1's records found one gap, closed with the report of the release 1.2 run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The link restart's record gave the ECO layout's setup at SS (+67.7 ps) and hold at FF (+5.7 ps) without their paths, and did not say why setup fell by about 90 ps against release 1.0.
+     - minor
+     - The record names both paths. Setup runs from the patch's ``u_in_zn.fill_mask[1]`` through its cells and two slew buffers into release 1.0's enqueue decode, which reads +228.2 ps on that endpoint in release 1.0. The ECO keeps release cells in place and at their size, so the patch's cone could not be merged into the decode or sized with it, and the block's worst path moved from the local port's input (+157.3 ps in both layouts) to this one. Hold is a scan path into a new flop of the patch on a clock leaf that the ECO added, repaired only to 5 ps.
+     - Release 1.1's sign-off report in the release 1.2 run, and an OpenROAD session with sign-off's SS parasitics on both layouts (record: link restart, Worst paths of the ECO layout).
+
 Findings during the grade's work
 --------------------------------
 

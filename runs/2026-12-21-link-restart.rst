@@ -133,3 +133,25 @@ The link restart's sign-off, from its log::
 and from its report: setup +67.7, +283.6 and +369.8 ps at SS, TT and FF, hold +21.7, +13.9 and +5.7 ps in both modes, clock slew 32.8 ps at TT, skew 63.0 ps between registers, port skew 41.0 ps at SS against 58.8, IR drop 1.71% on VDD and 2.48% on VSS, 67.8 mW, 0 DRC markers, ports, pins, pin order, outline and placement unchanged with 380 listed exceptions, 2,845 cells added and none moved or resized, and 5,456 nets routed again. Its function checks on the copy: 12 of 12 design runs, the seven restart runs in coverage and mutants, 838 of 838 lines and 323 of 324 branches (``rtl/reg_core.sv`` line 183, the saturation of ``GIVEN_UP`` at 255, is not reached), 29 of 30 mutants and 20 of 20 in control logic. The own checks on the ECO layout passed (16 chains and 19,122 flops shifted in 1,470 cycles, no unknown control output after reset on the copy's RTL, synthesized and placed netlists, 0.8% SLVT, no shape on the 1,383 reserved M7 tracks, clock wiring above the leaves on M6 and M7, skew 59.1, 43.4 and 36.0 ps at SS, TT and FF, 879 padded cells, 51.4% utilization), and the 16 views of release 1.1 were written and checked. The picture of the ECO layout is runs/final_restart.png.
 
 Not checked here: eqcheck on the ECO netlist (sign-off's ``equiv`` and ``rtl`` checks prove it against the copy's synthesized netlist and RTL).
+
+Worst paths of the ECO layout
+-----------------------------
+
+The release 1.2 run repeated the link restart's sign-off with the same figures, and its timing report gives the two worst paths. Setup at SS (+67.7 ps) starts at ``u_in_zn.fill_mask[1]``, a register of the patch that marks the channels whose cut packet is being closed, and ends at ``u_in_zn.u_queue.queued[0][3]``, a count of release 1.0's queue (lines of sign-off's ``setup.rpt`` at SS, func; fanout, capacitance in fF, slew, delay and time in ns)::
+
+     3    3.9614    0.0674    0.1167    0.4743 v u_in_zn.fill_mask[1]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_R)
+     2    9.6922    0.1524    0.0951    0.5694 ^ eco_restart_1215/Y (INVx1_ASAP7_75t_R)
+     3    4.2760    0.0336    0.0478    0.6172 ^ eco_restart_4/Y (OA21x2_ASAP7_75t_SL)
+     2    2.2563    0.0258    0.0171    0.6343 v eco_restart_1402/Y (INVx1_ASAP7_75t_SL)
+     2   10.7682    0.0276    0.0403    0.6746 v load_slew27029/Y (BUFx6f_ASAP7_75t_R)
+    46   33.3298    0.0508    0.0612    0.7358 v load_slew27031/Y (BUFx10_ASAP7_75t_R)
+     1    0.9238    0.0155    0.0427    0.7785 v _056689_/Y (AND3x1_ASAP7_75t_R)
+     1    1.4156    0.0265    0.0536    0.8321 v eco_restart_1971/Y (AO32x1_ASAP7_75t_R)
+     4    5.1798    0.0446    0.0807    0.9128 v _056691_/Y (OA211x2_ASAP7_75t_R)
+    ...
+                    0.0174    0.0000    1.3835 v u_in_zn.u_queue.queued[0][3]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_R)
+                                        0.0677   slack (MET)
+
+The patch makes a filler flit enqueue like a link flit, so its select joins the enqueue decode ahead of release 1.0's cells. The ECO places the new cells in free sites near their connections and keeps every release cell in place and at its size, so the patch's cone cannot be merged into the decode or sized with it. An INVx1 of the patch drives 9.7 fF with a slew of 152 ps, and repair added two slew buffers behind the patch's gates rather than resizing them. The same endpoint reads +228.2 ps in release 1.0 (an OpenROAD session with sign-off's SS parasitics and ``constraints/func.sdc``, from ``u_in_zn.in_vc_q``, the session reproducing +67.7 ps on the ECO layout), so the patch costs about 160 ps there. Release 1.0's worst path, from ``noc_out_ready`` into the ejection's count, reads +157.3 ps in both layouts in the same session. The block's worst setup therefore fell by 89.6 ps, from that input path to the patched enqueue path.
+
+Hold at FF (+5.7 ps) is a scan path from ``u_in_xp.u_queue.g_vc[0].u_head.tail[0]`` (QN, 0.2311 ns) straight into the scan input of ``u_in_yn.resident[1][1]``, a new flop of the patch. The new flop hangs on the leaf buffer ``eco_restart_clock_leaf_2`` that the ECO added, whose clock arrives 50 ps after the launching flop's (0.2280 against 0.1782 ns), and the ECO repairs hold only to 5 ps. The next three hold paths at FF read +6.0 to +6.5 ps, into ``u_alloc.given_up[2]``, ``u_inj.u_fifo.in_left[0]`` and ``u_ej.g_entry[3].data[32]``.
