@@ -229,3 +229,11 @@ With one strap for each bump row and column, the VSS current of a bump ran
 on VSS against 2.1% on VDD (record: release runs). On the frozen outline there
 are 22 VDD and 13 VSS bump points, since the VSS positions at y = 87.5 um fall
 outside the east arm's core. The SRAMs join the M5 straps from their M4 supply pins.
+
+1 GHz grade
+-----------
+
+The 1 GHz grade keeps this outline, the pin edges and pin order, the macro places and the supply points, so that it drops into the same place in the chip. No macro moves: the grade's baseline met the placement target on every class of path on release 1.0's floorplan, the paths to and from the SRAMs among them (record: 1 GHz grade baseline). The array's only bumps over the block that release 1.0 leaves unused are the four VSS bumps at y = 87.5 um east of the notch, at x = 187.5, 237.5, 287.5 and 337.5 um. They lie above the core's edge there (86.1 um) and beyond the ends of the M9 straps (83.1 um), so none is added.
+
+At 1.0 GHz release 1.0's grid read 2.78% of drop on VSS, highest in the rows along the south edge, which lie 25 um to 37 um from the first row of VSS bumps. The grade adds one VSS strap on M8, 1.6 um wide, in each gap between two bundles (at y = 25, 50, 75, 100, 125 and 150 um where the L reaches them), joined to the VSS straps of M9 that cross it and to the M7 straps below (``flow/grid_1g.tcl``). The M7 straps and the reserved tracks are unchanged. The drop is then 2.07% on VSS and 1.58% on VDD.
+

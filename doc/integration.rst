@@ -268,7 +268,7 @@ Link restart
 
 Release 1.1 restarts each link in-band after a core reset of either end, so a core reset of one router needs no reset of its neighbors. Every router of the torus must carry release 1.1. The protocol and the registers are in the Abacus-RTR interface document (Link restart).
 
-After a core reset, firmware writes ``NODE``, then ``CAND[D]`` and ``SEQ[D]`` for every destination in use, and then ``LINK[k] = 1`` (address ``0x0020 + k``) for each link that has a neighbor. Until then the links stay in ``restart``, so no neighbor sends transit traffic to a router that does not know its own address. Every link also stays in ``restart`` for 1,024 cycles after the core reset, whatever its bit (the restart hold). The hold covers links whose one-way delay, from one router's output pins to the other's input pins, is at most 500 ``clk_core`` cycles. For a longer link, firmware must wait for the link's round trip after the core reset before it writes ``LINK[k]``. Flits and slot pulses must have the same delay on the link, and a link whose neighbor is absent stays in ``restart``.
+After a core reset, firmware writes ``NODE``, then ``CAND[D]`` and ``SEQ[D]`` for every destination in use, and then ``LINK[k] = 1`` (address ``0x0020 + k``) for each link that has a neighbor. Until then the links stay in ``restart``, so no neighbor sends transit traffic to a router that does not know its own address. Every link also stays in ``restart`` for 1,024 cycles after the core reset, whatever its bit (the restart hold), and for 2,048 cycles in the 1 GHz grade. The hold covers links whose one-way delay, from one router's output pins to the other's input pins, is at most 500 ``clk_core`` cycles (588 ns at 850 MHz), or 1,020 cycles (1,020 ns) in the 1 GHz grade. For a longer link, firmware must wait for the link's round trip after the core reset before it writes ``LINK[k]``. Flits and slot pulses must have the same delay on the link, and a link whose neighbor is absent stays in ``restart``.
 
 Seen from the chip, a core reset of one router goes as follows. Its neighbors see restart markers on the links to it. Each neighbor closes the packets that the router was sending it, sends the packet in progress towards the router to its tail, gives up the slots that it held there, and waits in ``ready``. Its other links keep running. Once the router's bits are set and the hold has ended, each link goes to ``run`` at both ends and the counts come back to the free slots within the announcement and the link's delay. ``LINK[k]`` shows the state of each link and counts the packets closed (``CLOSED``) and the slots given up (``GIVEN_UP``).
 
@@ -641,3 +641,104 @@ The figures of release 1.1 come from the release 1.1 run, ``make signoff`` in a 
      - 50.7%
 
 The 16 chains of release 1.1 hold 19,122 flops, and every bit passed through each chain of the ECO's final netlist in 1,470 shift cycles. Each new flop of the link restart went into a chain ahead of a near flop of its own clock, up to an equal share of the new flops for each chain, so chain lengths and the chains of odd length differ from release 1.0's: the chip's scan patterns must be generated anew from the release 1.1 netlist. The largest port-register offset is at ``u_in_yp.restart_in``, a new register of the link input on a leaf chosen by its arrival.
+
+Release 1.2
+~~~~~~~~~~~
+
+The figures of the 1 GHz grade, ``abacus_rtr_1g``, come from the release 1.2 run, ``make signoff`` in a fresh clone of commit ``7327773`` (record: 1 GHz grade closure, Release 1.2 run). Its sign-off ended SIGNOFF PASS with the ``[frozen]`` check of ports, pins, pin order and outline against release 1.0's final layout among those passed, the project's own checks passed on its layout, and its 16 views were written and checked. The grade is placed and routed anew, so its footprint, pin map and the abstract's outline are release 1.0's while its timing models, SPEF, netlist, routed database and scan chains are its own.
+
+Every router of one pod runs at one core clock. The grade runs ``clk_core`` at 1.000 ns, and the SDC of its views gives that period. It also serves an 850 MHz pod, since its hold timing does not depend on the period. The port budgets are those of Port budgets above, in picoseconds, so the chip's share of each path is unchanged and the block's own share shrinks by the 176 ps of the shorter period. The crossings between the clocks are bounded by one ``clk_core`` period, 1,000 ps, as are the reset inputs. The restart hold is 2,048 cycles, 2.048 us at 1 GHz, and covers links of up to 1,020 ns one way (Link restart, above). Release 1.1's hold of 1,024 cycles is 1.204 us at 850 MHz and covers 588 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1 GHz grade (``abacus_rtr_1g``)
+     - 850 MHz grade, release 1.1 (``abacus_rtr_restart``)
+   * - ``clk_core`` period
+     - 1.000 ns
+     - 1.176 ns
+   * - setup slack, func, at SS, TT and FF
+     - +55.1, +214.1, +269.5 ps
+     - +67.7, +283.6, +369.8 ps
+   * - hold slack, func and shift, at SS, TT and FF
+     - +35.8, +24.4, +13.6 ps
+     - +21.7, +13.9, +5.7 ps
+   * - setup slack at an output port, func, at SS, TT and FF
+     - +144.0, +256.1, +317.6 ps
+     - +216.2, +368.5, +447.4 ps
+   * - hold slack at an output port, func, at SS, TT and FF
+     - +125.0, +83.3, +57.6 ps
+     - +109.5, +73.8, +52.6 ps
+   * - ``clk_core`` mean arrival at the registers (sign-off), SS, TT and FF
+     - 337.5, 246.6, 194.6 ps
+     - 328.5, 243.4, 194.1 ps
+   * - ``clk_reg`` mean arrival, SS, TT and FF
+     - 139.7, 99.7, 77.3 ps
+     - 136.4, 97.5, 75.5 ps
+   * - largest ``clk_core`` port-register offset from the mean, SS, TT and FF (at most 5% of the period)
+     - 29.5, 16.9, 12.5 ps (at most 50 ps)
+     - 41.0, 28.9, 21.9 ps (at most 58.8 ps)
+   * - ``clk_core`` spread over every register and SRAM clock pin (skew check), SS, TT and FF
+     - 54.6, 36.0, 27.7 ps
+     - 59.1, 43.4, 36.0 ps
+   * - worst clock slew at TT
+     - 28.4 ps
+     - 32.8 ps
+   * - power at TT on the ``workload`` run, estimate
+     - 76.5 mW, of which the SRAMs 50.5 mW and the clock network 5.0 mW
+     - 67.8 mW
+   * - SRAM power set up for the IR analysis
+     - 4.71 mW for each of the six queue SRAMs and 1.77 mW for the injection SRAM, 30.0 mW in all
+     - 4.0 mW and 1.5 mW, 25.5 mW in all
+   * - static IR drop, VDD and VSS
+     - 1.58% (11.1 mV), 2.07% (14.5 mV)
+     - 1.71%, 2.48%
+   * - supply points in the analysis
+     - release 1.0's 22 VDD and 13 VSS bumps
+     - the same
+   * - cells after layout, cell area
+     - 78,245, 12,820 um2
+     - 78,431, 12,772 um2
+   * - scan chains 0 to 14 (``clk_core``), chain 15 (``clk_reg``)
+     - 1,269 each; 88
+     - 1,265 in chain 0, 1,270 in chains 4, 9 and 14, 1,269 in the others; 88
+   * - utilization over the L, final placement
+     - 51.5%
+     - 51.4%
+
+The 16 chains of the grade hold 19,123 flops, and every bit passed through each chain of its final netlist in 1,469 shift cycles. Chains 0 to 14 are all of odd length and deliver the complement of their input. The chip's scan patterns for the grade are generated from the grade's netlist. The worst setup path at SS starts at ``noc_out_ready``, and the smallest hold margin, +13.6 ps at FF, lies between an xp input register and the write data of the xp queue's SRAM.
+
+The largest input setup and hold constraints and clock-to-output delays of ``clk_core`` in the func Liberty views (``scripts/liberty_figures.py``) follow. They count from the clock at the block's pin, so the insertion delay is inside them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Liberty view, func
+     - Setup (ps)
+     - Hold (ps)
+     - Clock to output (ps)
+   * - 1 GHz grade, slow
+     - 125.3 (``noc_out_ready``)
+     - 272.2 (``link_xn_in_credit[0]``)
+     - 650.9 (``link_zn_out_flit[69]``)
+   * - 1 GHz grade, typical
+     - 65.7 (``noc_out_ready``)
+     - 194.7 (``link_xn_in_credit[0]``)
+     - 458.9 (``link_zn_out_flit[69]``)
+   * - 1 GHz grade, fast
+     - 35.9 (``noc_out_ready``)
+     - 151.8 (``link_yn_in_flit[87]``)
+     - 352.2 (``link_yp_out_flit[8]``)
+   * - release 1.1, slow
+     - 212.0 (``noc_out_ready``)
+     - 263.3 (``noc_in_data[40]``)
+     - 730.3 (``link_yp_out_flit[28]``)
+   * - release 1.1, typical
+     - 115.5 (``noc_out_ready``)
+     - 199.0 (``noc_in_data[40]``)
+     - 511.3 (``link_yp_out_flit[61]``)
+   * - release 1.1, fast
+     - 68.3 (``noc_out_ready``)
+     - 162.0 (``noc_in_data[40]``)
+     - 392.3 (``link_yp_out_flit[61]``)

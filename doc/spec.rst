@@ -401,7 +401,7 @@ The outline is release 1.0's, derived from 46% utilization of the L-shaped core 
 Power grid
 ~~~~~~~~~~
 
-For IR analysis the queue SRAMs take 4.71 mW each and the injection SRAM 1.77 mW, the requirement's figures scaled to the clock. The supply points are release 1.0's 22 VDD and 13 VSS bumps. Release 1.0's grid read 2.78% of drop on VSS at 1.0 GHz, highest along the south edge, whose rows lie 25 um to 37 um from the first row of VSS bumps and drew their current through the M5 and M7 straps. The grade adds VSS straps on M8, one along the south edge and one in each gap between two bundles, each joined to the VSS bundles of M9 that cross it and to the M7 straps below. M7 and the reserved tracks are unchanged.
+For IR analysis the queue SRAMs take 4.71 mW each and the injection SRAM 1.77 mW, the requirement's figures scaled to the clock. The supply points are release 1.0's 22 VDD and 13 VSS bumps. Release 1.0's grid read 2.78% of drop on VSS at 1.0 GHz, highest along the south edge, whose rows lie 25 um to 37 um from the first row of VSS bumps and drew their current through the M5 and M7 straps. The grade adds a VSS strap on M8 in each gap between two bundles, each joined to the VSS bundles of M9 that cross it and to the M7 straps below, which takes the drop on VSS to 2.07% and on VDD to 1.58% (record: 1 GHz grade closure). A strap along the south edge was tried as well and left out, since pdngen dropped it from the grid. M7 and the reserved tracks are unchanged.
 
 Size
 ----
