@@ -5,6 +5,7 @@ PLACE_DENSITY ?= 0.60
 PYTHON ?= python3
 FUNC_SDC ?= constraints/func.sdc
 GRID_EXTRA ?=
+SPARES_TCL ?=
 .DEFAULT_GOAL := all
 
 RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"] or []))' 2>/dev/null)
@@ -19,6 +20,7 @@ include eco/eco.mk
 include eco/link_restart/bench.mk
 include flow/link_restart.mk
 include grade_1g/grade.mk
+include flow/spares.mk
 
 SYNTH_DIR = $(BUILD)/synth
 RULES_DIR = $(BUILD)/rules
@@ -28,7 +30,7 @@ stamp = $(PYTHON) scripts/content_stamp.py
 export BUILD_DIR = $(LAYOUT_DIR)
 export NETLIST = $(SYNTH_DIR)/synth.v
 export RULES_TCL = $(RULES_DIR)/rules.tcl
-export PLACE_DENSITY FUNC_SDC GRID_EXTRA
+export PLACE_DENSITY FUNC_SDC GRID_EXTRA SPARES_TCL
 
 .PHONY: all synth rules floorplan scan global-place stitch place paths paths-cts picture picture-final check-floorplan check-floorplan-cases check-flow-cases \
         equivalence early ci test unit model-test function signoff clean-layout FORCE
@@ -67,7 +69,7 @@ $(LAYOUT_DIR)/scan.stamp: $(LAYOUT_DIR)/floorplan.odb FORCE
 $(LAYOUT_DIR)/global_place.stamp: $(LAYOUT_DIR)/scan.odb FORCE
 	@$(stamp) $@ $(layout_common) flow/global_place.tcl $(LAYOUT_DIR)/scan.odb "=$(PLACE_DENSITY)"
 $(LAYOUT_DIR)/stitch.stamp: $(LAYOUT_DIR)/global_place.odb FORCE
-	@$(stamp) $@ $(layout_common) flow/stitch.tcl $(LAYOUT_DIR)/global_place.odb
+	@$(stamp) $@ $(layout_common) flow/stitch.tcl $(LAYOUT_DIR)/global_place.odb $(SPARES_TCL) "=$(SPARES_TCL)"
 $(LAYOUT_DIR)/placed.stamp: $(LAYOUT_DIR)/stitch.odb FORCE
 	@$(stamp) $@ $(layout_common) flow/detail_place.tcl flow/check_place.tcl $(LAYOUT_DIR)/stitch.odb
 

@@ -237,3 +237,92 @@ The 1 GHz grade keeps this outline, the pin edges and pin order, the macro place
 
 At 1.0 GHz release 1.0's grid read 2.78% of drop on VSS, highest in the rows along the south edge, which lie 25 um to 37 um from the first row of VSS bumps. The grade adds one VSS strap on M8, 1.6 um wide, in each gap between two bundles (at y = 25, 50, 75, 100, 125 and 150 um where the L reaches them), joined to the VSS straps of M9 that cross it and to the M7 straps below (``flow/grid_1g.tcl``). The M7 straps and the reserved tracks are unchanged. The drop is then 2.07% on VSS and 1.58% on VDD.
 
+
+Spare-cell array
+----------------
+
+The base of the metal-only ECO (``abacus_rtr_1g_spares``) carries an array of spare cells, so that a fault found after tape-out can be corrected on the metal layers alone. The array is sized for a generic late correction of control logic and was fixed before any correction was designed. It is created in the stitch stage, after global placement and ahead of the scan chains (``flow/spares.tcl``), so the detailed placement, the clock tree, the scan chains and every check of the base include it.
+
+Identical clusters sit on a square grid of 17 um over the rows of the L, with the first point half a pitch in from the core's corner. A point takes no cluster where the rows 2 um around it are incomplete (the notch and the core's edges) or where it lies within 4 um of a macro (its 2 um halo and 2 um for the cluster itself). The base has 102 clusters. Within 40 um of any point of the rows there are then about 17 clusters, about 70 spare flops and about 300 spare gates, which is the reach over which an x1 spare still drives a net in a fraction of the 1.0 ns cycle. Detailed placement legalizes each cluster about its point, so its cells keep within about 3 um of it.
+
+Each cluster holds the cells below, all RVT, the block's main flavor.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Reason
+   * - ``SDFHx1``
+     - 4
+     - the block's scan flop, for new state
+   * - ``INVx1``, ``INVx2``
+     - 3 each
+     - the largest class of the control logic
+   * - ``NAND2x1``, ``NAND2x2``
+     - 1 each
+     - AND-type functions
+   * - ``NOR2x1``, ``NOR2x2``
+     - 1 each
+     - OR-type functions
+   * - ``AOI21x1``, ``OAI21x1``
+     - 1 each
+     - AND-OR and OR-AND functions, in x1 only in the kit
+   * - ``XOR2x1``, ``XNOR2x1``
+     - 1 each
+     - sums and compares
+   * - ``MAJx2``
+     - 1
+     - the carry of an adder, with the XNOR as its sum, since the full adder's sum output is too slow to drive a long wire
+   * - ``BUFx2``, ``BUFx4``
+     - 1 each
+     - long wires and hold, since the flow's cell rule bars the kit's delay cells
+   * - ``TIEHIx1``, ``TIELOx1``
+     - 1 each
+     - ties for the cluster's spares and for cells that an ECO leaves dead
+
+The count follows the block's size. Spare flops are 2.1% of its flops (408 of the 19,123 scan flops of release 1.2) and spare gates 2.9% of its logic cells (1,734 of the 59,122 logic cells of release 1.2's final layout). The mix of the 17 gates follows the control logic of the synthesized netlist, counted by ``scripts/spare_mix.py``, which leaves out flops, clock gates, ties and the three-input AND-OR groups that synthesis uses for the 128-bit data multiplexers. Every cluster holds an XOR, an XNOR, a majority cell and two buffers whatever their share, and the other twelve gates are shared out by the mix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Cells of the grade's netlist
+     - Share
+     - Gates of a cluster
+   * - inverter
+     - 9,694
+     - 47.4%
+     - 6
+   * - NAND and AND
+     - 3,479
+     - 17.0%
+     - 2
+   * - NOR and OR
+     - 3,293
+     - 16.1%
+     - 2
+   * - AND-OR
+     - 1,922
+     - 9.4%
+     - 1
+   * - OR-AND
+     - 1,630
+     - 8.0%
+     - 1
+   * - XOR and XNOR
+     - 127
+     - 0.6%
+     - 2
+   * - adder and majority
+     - 195
+     - 1.0%
+     - 1
+   * - buffer
+     - 91
+     - 0.4%
+     - 2
+
+Drive strengths are x1 and x2 where the kit has both and the flow's cell rule allows them, since the rule bars the ``xp`` sizes. A logic spare has every input on its cluster's low tie (net ``spare_cNNN_low``) and its output open, and is marked don't-touch so that repair neither removes nor resizes it. The high tie's output is left open for the ECO. A spare flop has its data input on the low tie and scan enable on ``scan_en``, and hangs on the ``clk_core`` net like every other sink. It is not marked don't-touch, so the tree builder takes it. The stitch stage then orders the spare flops into the 15 chains of ``clk_core`` (chains 0 to 14) with the others, so a used spare flop stays scanned. Chain 15, the ``clk_reg`` chain, holds none.
+
+With the array the stitched design fills 48.1% of the L (11,470 um2 of cells), against 47.4% for the grade, within the grade's budget of 50%.

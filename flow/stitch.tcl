@@ -7,6 +7,11 @@ set db [ord::get_db]
 set chain_count 16
 set band_height 10.0
 
+# the base of a metal-only ECO gets its spare cells here, ahead of the chains
+if {[info exists ::env(SPARES_TCL)] && $::env(SPARES_TCL) ne ""} {
+    source $::env(SPARES_TCL)
+}
+
 # clock domain of a flop: its clock net traced back through buffers and clock gates to a port
 proc clock_source {iterm} {
     for {set depth 0} {$depth < 64} {incr depth} {
@@ -189,7 +194,7 @@ close $report
 
 # ties and nets left with no load
 foreach inst [$block getInsts] {
-    if {[string match TIE* [[$inst getMaster] getName]]} {
+    if {[string match TIE* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
         set loads 0
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
