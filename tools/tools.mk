@@ -65,3 +65,8 @@ comma = ,
 # four-state simulation of a bench, from unknown registers, with the kit's cell models taken without their timing
 SIMULATOR = poppy
 four_state_sim = $(SIMULATOR) sim -nospecify --seed 1 --threads 1 --top $(1)
+
+# the patch of a metal-only ECO, synthesized alone onto the spare types
+patch_synth_command = PATCH_LIBS="$(PATCH_LIBS)" PATCH_RTL="$(PATCH_RTL)" PATCH_TOP=$(PATCH_TOP) PATCH_SDC=$(PATCH_SDC) \
+    PATCH_CELLS="$(PATCH_CELLS)" PATCH_DIR=$(PATCH_DIR) \
+    taskset -c $(CPU_SET) $(SYNTHESIS) --run-record $(PATCH_DIR)/record.json tools/patch_synth.tcl
