@@ -92,6 +92,27 @@ check-utilization:
 check-padding:
 	$(check_padding) --def $(ROUTED_DEF)
 
+# spare-cell array of the release 1.3 base, placed and final, each with its list of spares
+SPARES_DEF ?= $(own_layout)/placed.def
+SPARES_FINAL_DEF ?= $(ROUTED_DEF)
+SPARE_RULE ?= scripts/spare_array.toml
+SPARES_OUT ?= $(OWN_CHECKS)/spares
+check_spares = $(PYTHON) scripts/check_spares.py --rule $(SPARE_RULE) $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEFS))
+
+.PHONY: check-spares check-spares-final check-spares-cases
+
+check-spares:
+	$(check_pin) $(check_spares) --def $(SPARES_DEF) --csv $(SPARES_OUT)/placed_spares.csv
+
+# the hand-off list of the spares, free or used, for a metal-only ECO
+check-spares-final:
+	$(check_pin) $(check_spares) --def $(SPARES_FINAL_DEF) --csv $(SPARES_OUT)/spares.csv
+
+# faults planted in a copy of the placed array must each be caught, and spares put to use must show as used
+check-spares-cases:
+	$(check_pin) $(PYTHON) tests/cases/plant_spare_faults.py --def $(SPARES_DEF) --out $(SPARES_OUT)/cases
+	$(check_pin) $(PYTHON) tests/cases/run_spare_cases.py --cases $(SPARES_OUT)/cases/cases.json -- $(check_spares)
+
 # arrival lists of a skew case, named for SS, TT and FF in turn
 skew_case = --arrivals SS=tests/cases/skew_$(1)_SS.arrivals --arrivals TT=tests/cases/skew_$(2)_TT.arrivals \
     $(if $(3),--arrivals FF=tests/cases/skew_$(3)_FF.arrivals)
