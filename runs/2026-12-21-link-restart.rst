@@ -155,3 +155,37 @@ The release 1.2 run repeated the link restart's sign-off with the same figures, 
 The patch makes a filler flit enqueue like a link flit, so its select joins the enqueue decode ahead of release 1.0's cells. The ECO places the new cells in free sites near their connections and keeps every release cell in place and at its size, so the patch's cone cannot be merged into the decode or sized with it. An INVx1 of the patch drives 9.7 fF with a slew of 152 ps, and repair added two slew buffers behind the patch's gates rather than resizing them. The same endpoint reads +228.2 ps in release 1.0 (an OpenROAD session with sign-off's SS parasitics and ``constraints/func.sdc``, from ``u_in_zn.in_vc_q``, the session reproducing +67.7 ps on the ECO layout), so the patch costs about 160 ps there. Release 1.0's worst path, from ``noc_out_ready`` into the ejection's count, reads +157.3 ps in both layouts in the same session. The block's worst setup therefore fell by 89.6 ps, from that input path to the patched enqueue path.
 
 Hold at FF (+5.7 ps) is a scan path from ``u_in_xp.u_queue.g_vc[0].u_head.tail[0]`` (QN, 0.2311 ns) straight into the scan input of ``u_in_yn.resident[1][1]``, a new flop of the patch. The new flop hangs on the leaf buffer ``eco_restart_clock_leaf_2`` that the ECO added, whose clock arrives 50 ps after the launching flop's (0.2280 against 0.1782 ns), and the ECO repairs hold only to 5 ps. The next three hold paths at FF read +6.0 to +6.5 ps, into ``u_alloc.given_up[2]``, ``u_inj.u_fifo.in_left[0]`` and ``u_ej.g_entry[3].data[32]``.
+
+Window of slot returns in the neighbor model
+--------------------------------------------
+
+Release 1.1's testbench had a fault in its neighbor model (design review, finding K2). While a neighbor model is in its own reset, the bench stopped ageing its window of recent slot returns. A return sent in the cycles before the reset then stayed recent for the whole reset, although the router had already counted it, so a legal grant at a count of 2 was flagged as a bubble-rule miss. ``restart_workload`` resets every neighbor 400 cycles into full-rate traffic and failed so on about one seed in 65. Lines from two of the failing runs (seed 1 at 1.0 ns, seed 780 at 1.176 ns)::
+
+    ERROR cycle 1490: bubble rule: packet 601 (injection, turn or phase change) sent on xn vc 0 with 1 free slot
+    ERROR cycle 1483: bubble rule: packet 576 (injection, turn or phase change) sent on zn vc 1 with 1 free slot
+
+The window now keeps ageing while the neighbor is in reset, in ``eco/link_restart/tb.patch`` itself. The grade's copy carried the same correction as ``grade_1g/credit_window.patch``, which no longer applies after the corrected series and has left the grade's series. The window is read only by the check at each head, so the stimulus and every figure stay as they were. Release 1.1's RTL and layout are unchanged, and the copy's RTL files are identical before and after.
+
+``restart_workload`` was run on release 1.1's copy over seeds 1 to 1,000 at each period, with the bench before and after the correction. The last row is the same bench after the correction, on a temporary copy whose allocator sets its two-slot flag from a count of 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Runs of ``restart_workload``
+     - Before
+     - After
+   * - 1.176 ns, seeds 1 to 1,000
+     - 19 failed (seeds 7, 112, 313, 449, 471, 542, 546, 563, 590, 652, 677, 756, 780, 782, 838, 878, 919, 924, 986)
+     - 0 failed
+   * - 1.0 ns, seeds 1 to 1,000
+     - 12 failed (seeds 1, 83, 285, 454, 508, 605, 629, 701, 840, 898, 986, 989)
+     - 0 failed
+   * - two-slot flag from a count of 1, seeds 1 to 100 at each period
+     -
+     - 200 of 200 failed (``bubble rule``, xn vc 0)
+
+Every failure before the correction was a bubble-rule miss with 1 free slot, 30 of 31 on xn channel 0. After the correction, ``make restart-bench``, ``restart-extra`` and ``restart-ring`` passed at 1.176 ns (12 design runs, 7 restart runs, 6 ring runs), and the six design and restart runs that print figures gave the same cycles and figures as before the correction. Sign-off's ``lock``, ``design`` and ``bench`` groups passed on the corrected copy (16 of 16 bench items), and its ten recorded bench figures equal release 1.1's recorded figures (``bench_cycles`` 4,956, header latency 7 cycles, busiest output 100%, starve waits 47 and 64 cycles).
+
+The grade's copy was built before and after the change (``make grade-src``), in the working checkout and from clean trees of the two commits, and ``diff -r`` of the two source folders found no difference. The grade's ``tb.patch`` and ``bench.patch`` apply unchanged, without fuzz. Three hunks of ``bench.patch`` now apply at an offset of 2 lines.
+
+Not run here: sign-off's ``coverage`` and ``mutants`` groups, which run the seven restart runs of the copy, any netlist simulation, and the grade's benches, whose copy is unchanged.
