@@ -299,7 +299,7 @@ The grade's bench runs release 1.1's testbench at 1.0 ns with a restart hold of 
      - The grade's copy sets the constant to 2,048 cycles, which also makes the check that no link leaves ``restart`` inside the hold stricter, and lengthens the ring's first drain and ``reg_reset``'s watchdog by the 1,024 cycles of each hold, so their margins stay release 1.1's (``grade_1g/tb.patch``).
      - Every design, restart and ring run on the grade's copy at 1.0 ns.
    * - K2
-     - While a neighbor model is in its own reset, the bench stops ageing its window of recent slot returns, so a return sent in the three cycles before the reset counts as recent for the whole reset. The router still counts it, as the interface states, so a legal grant at a count of 2 reads as a bubble-rule miss. ``restart_workload`` failed so at 1.0 ns (cycle 1490, xn channel 0), and in about one run in 50 over other seeds and periods, 1.176 ns among them.
+     - While a neighbor model is in its own reset, the bench stops ageing its window of recent slot returns, so a return sent in the three cycles before the reset counts as recent for the whole reset. The router still counts it, as the interface states, so a legal grant at a count of 2 reads as a bubble-rule miss. ``restart_workload`` failed so at 1.0 ns (cycle 1490, xn channel 0), and, over seeds 1 to 1,000 on release 1.1's copy, on 19 seeds at 1.176 ns and on 12 at 1.0 ns.
      - minor
-     - The window keeps ageing during the neighbor's reset (``grade_1g/credit_window.patch``). Release 1.1's copy, whose bench is locked, keeps the fault, and its sign-off's seed passes.
-     - ``restart_workload`` on the grade's copy. With the fix, the bench's free-slot count equalled the allocator's at every head over 150 seeds, and a mutant that sets the two-slot flag from a count of 1 was caught.
+     - The window keeps ageing during the neighbor's reset, in release 1.1's bench (``eco/link_restart/tb.patch``), which the grade's copy takes with release 1.1's series. The grade's copy is unchanged byte for byte.
+     - ``restart_workload`` on release 1.1's copy over seeds 1 to 1,000 at 1.176 and 1.0 ns, all passing, and failing in 200 of 200 runs (seeds 1 to 100) with the two-slot flag set from a count of 1. The design, restart and ring runs and sign-off's ``lock``, ``design`` and ``bench`` groups pass at 1.176 ns with release 1.1's figures. On the grade's copy, the bench's free-slot count equalled the allocator's at every head over 150 seeds.
