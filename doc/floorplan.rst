@@ -201,7 +201,7 @@ and M9 carry power only.
      - 0.032
      - 2.56
    * - M8
-     - horizontal straps, five a rail under each row of bumps, 3 um apart
+     - horizontal straps, three a rail under each row of bumps, 6 um apart
      - 1.6
      - 50 for each bundle
    * - M9
@@ -222,7 +222,11 @@ Power enters from the chip's bumps at a 50 um pitch for each rail, with the
 two rails offset by 25 um in both directions. VDD bumps lie at (12.5 + 50i,
 12.5 + 50j) um and VSS bumps at (37.5 + 50i, 37.5 + 50j) um, on the M9 straps
 of their rail. Each bump lands on the crossing of the middle M8 and M9 straps
-of its rail's bundles, so its current goes straight down the via stack. M8
+of its rail's bundles, so its current goes straight down the via stack. The
+script once asked for five M8 straps 3 um apart, and pdngen drew the outer
+two and the middle one, since it drops without a message a 1.6 um M8 strap
+whose edge comes within 2.0 um of a strap drawn before it. The script now
+asks for the three that it draws, and the grid is unchanged. M8
 and M9 are thin in the kit (about 0.4 ohm a square) and at most 2 um wide.
 With one strap for each bump row and column, the VSS current of a bump ran
 12.5 um along M9 to the nearest VSS M8 strap, and sign-off read 7.6% of drop

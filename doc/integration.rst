@@ -316,7 +316,7 @@ Each bump lands on the crossing of the middle M8 and M9 straps of its rail:
      - VSS bundle centres (um)
    * - M8
      - horizontal
-     - five per bundle, 3 um apart
+     - three per bundle, 6 um apart
      - 1.6
      - y = 12.5 + 50j
      - y = 37.5 + 50j

@@ -229,14 +229,15 @@ set m7_first [expr {$reserved_m7_offset + 9 * $reserved_m7_pitch + $reserved_m7_
 set m7_spacing [expr {5 * $reserved_m7_pitch - $m7_width}]
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset [expr {$m7_first - $core_low}]
 
-# top straps in bundles of five under each row and column of bumps, 50 um per rail with the rails 25 um apart,
-# so that every bump lands on a crossing of its own rail's M8 and M9
+# top straps in bundles under each row and column of bumps, 50 um per rail with the rails 25 um apart, so that
+# every bump lands on a crossing of its own rail's M8 and M9: three M8 straps 6 um apart, five M9 straps 4 um apart
 # M8 and M9 are thin (about 0.4 ohm a square) and at most 2 um wide, so a single strap would carry a bump's current
 # over tens of microns. The M8 bundles stay inside the M6 straps' reach: an M7 strap that ends on an M8 strap
-# leaves its last via without the end enclosure that a minimum-width M7 needs.
+# leaves its last via without the end enclosure that a minimum-width M7 needs. pdngen drops, without a message,
+# a 1.6 um M8 strap whose edge comes within 2.0 um of a strap drawn before it, so straps 3 um apart are never drawn.
 set bump_pitch 50.0
 set bump_offset 12.5
-foreach shift {-6.0 -3.0 0.0 3.0 6.0} {
+foreach shift {-6.0 0.0 6.0} {
     add_pdn_stripe -grid core -layer M8 -nets VDD -width 1.6 -pitch $bump_pitch -offset [expr {$bump_offset + $shift - $core_low}]
     add_pdn_stripe -grid core -layer M8 -nets VSS -width 1.6 -pitch $bump_pitch \
         -offset [expr {$bump_offset + $bump_pitch / 2 + $shift - $core_low}]
