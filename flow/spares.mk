@@ -23,14 +23,20 @@ spares-check-floorplan-cases: grade-synth
 spares-equivalence: grade-synth
 	$(spares_make) equivalence
 
+# the array's own check on the placed base, and its planted faults
+spares-check-spares: spares-place
+	$(spares_make) check-spares check-spares-cases OWN_CHECKS=$(SPARES_BUILD)/own_checks
+
 spares-early: spares-place
 	signoff run signoff/$(SPARES_TOP).toml -j $(THREADS) --early $(SPARES_BUILD)/layout/placed.def --out $(SPARES_BUILD)/early
 
-.PHONY: spares-check-floorplan spares-check-floorplan-cases spares-equivalence spares-early
+.PHONY: spares-check-floorplan spares-check-floorplan-cases spares-check-spares spares-equivalence spares-early
 
 # the project's own checks and the hand-off views on the base's layout
 spares-own-checks: grade-synth
-	$(spares_make) own-checks OWN_CHECKS=$(SPARES_BUILD)/own_checks
+	@status=0; $(spares_make) own-checks OWN_CHECKS=$(SPARES_BUILD)/own_checks || status=1; \
+	$(spares_make) check-spares-final OWN_CHECKS=$(SPARES_BUILD)/own_checks && echo "== check-spares-final pass" \
+	    || { echo "== check-spares-final FAIL"; status=1; }; exit $$status
 
 spares-views: grade-synth
 	$(spares_make) views
@@ -40,3 +46,15 @@ spares-signoff-full: spares-gds
 	    --out $(dir $(SPARES_BUILD))signoff_1g_spares_full
 
 .PHONY: spares-own-checks spares-views spares-signoff-full
+
+spares-signoff: spares-gds
+	@status=0; $(MAKE) --no-print-directory spares-signoff-full || status=1; \
+	$(MAKE) --no-print-directory spares-own-checks || status=1; \
+	$(MAKE) --no-print-directory spares-views || status=1; exit $$status
+
+# the release 1.3 chain: the base, then the metal-only ECO on its final database
+release13-signoff:
+	@status=0; echo "== release 1.3 base"; $(MAKE) --no-print-directory spares-signoff || status=1; \
+	echo "== release 1.3 metal-only ECO"; $(MAKE) --no-print-directory meco-signoff || status=1; exit $$status
+
+.PHONY: spares-signoff release13-signoff

@@ -230,18 +230,19 @@ class Checker:
         expected = {f"flop{index}" for index in range(cluster["flops"])}
         expected |= {f"gate{index:02d}" for index in range(sum(gates.values()))}
         expected |= {"tiehi", "tielo"}
-        fixed = {"tiehi": cluster["tie_high"], "tielo": cluster["tie_low"]}
-        fixed.update({f"flop{index}": cluster["flop"] for index in range(cluster["flops"])})
+        fixed = {"tiehi": [cluster["tie_high"]], "tielo": [cluster["tie_low"]]}
+        flop = cluster["flop"] if isinstance(cluster["flop"], list) else [cluster["flop"]]
+        fixed.update({f"flop{index}": flop for index in range(cluster["flops"])})
         for index, kinds in sorted(self.clusters.items()):
             prefix = f"spare_c{index:03d}"
             for kind in sorted(expected - set(kinds)):
                 self.fault("mix", f"cluster {index} lacks {prefix}_{kind}")
             for kind in sorted(set(kinds) - expected):
                 self.fault("mix", f"cluster {index} holds {kinds[kind]}, which the rule does not name")
-            for kind, master in fixed.items():
-                found = self.design.components[kinds[kind]][0] if kind in kinds else master
-                if found != master:
-                    self.fault("mix", f"{kinds[kind]} is {found}, the rule gives {master}")
+            for kind, masters in fixed.items():
+                found = self.design.components[kinds[kind]][0] if kind in kinds else masters[0]
+                if found not in masters:
+                    self.fault("mix", f"{kinds[kind]} is {found}, the rule gives {' or '.join(masters)}")
             held = Counter(self.design.components[name][0] for kind, name in kinds.items() if kind.startswith("gate"))
             for master in sorted(set(held) | set(gates)):
                 if held[master] != gates[master]:
