@@ -423,7 +423,7 @@ A restart marker that arrives in ``run`` means that the neighbor was reset. The 
 
 1. Each channel's open packet on the link input is closed. It is completed to the length in its head with filler flits, the last of them a tail, which enter the queue as if they had arrived. ``CLOSED`` counts each closed packet.
 2. The packet in progress on the link output is sent to its tail. No new packet is granted the output.
-3. Both slot counts of the output are set to 0, and ``GIVEN_UP`` adds, for each channel, 7 less the channel's count, counting every packet granted on the output until it stops taking grants.
+3. Both slot counts of the output are set to 0, and ``GIVEN_UP`` adds the slots given up (Slots given up).
 
 ``STATE`` reads ``run`` until the end enters ``ready``. A ready marker that arrives in ``run`` sets both counts of the output to 0.
 
@@ -431,6 +431,31 @@ Slot counts after a restart
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 On entering ``run``, an end announces the free slots of each channel of its link input. For channel ``v`` it sends as many pulses on ``link_<d>_out_credit[v]`` as 7 less the packets of that channel from this link still in its queue (head accepted, tail not yet left), one per cycle. Slot pulses for tails that leave the queue follow as in release 1.0, and never share a cycle with another pulse of the same channel. The neighbor's counts rise with these pulses. Every ready marker sets them to 0, and the announcement follows the sender's last ready marker, so the counts end at exactly the receiver's free slots, whatever the order in which the two ends were reset and released. After both ends enter ``run``, each count reaches the neighbor's free slots within the announcement (at most 7 pulses) and the link delay, and both counts of an idle link reach 7. With no announcement pending the slot pulses have release 1.0's timing, so the slot loop, throughput and latency do not change.
+
+Slots given up
+~~~~~~~~~~~~~~
+
+At a restart marker that arrives in ``run``, ``GIVEN_UP`` adds the slots of the packets that this end sent on the link since it last entered ``run`` and whose slots the neighbor had not returned. Every packet granted the output until it stops taking grants counts, the one granted in the marker's cycle included. A packet that was delivered but whose slot was still owed when the neighbor was reset also counts. Slots that the neighbor had not yet announced are not counted, and neither are the pulses that return packets queued at the neighbor before its announcement. The neighbor's queue is first in, first out and the announcement comes before any return, so the first seven pulses of a channel after entering ``run`` are the announcement and those returns, and every later pulse returns a packet of this end.
+
+Releases 1.1 and 1.2 (``abacus_rtr_restart``, ``abacus_rtr_1g``) add 7 less each count instead. A restart marker that arrives before the first seven pulses of a channel have been counted then also adds the slots still missing from them. A neighbor reset after 3 pulses on each channel, with no packet sent, adds 8 there and 0 in release 1.3.
+
+A restart reaches ``GIVEN_UP`` in two consecutive cycles. The first adds every slot given up except that of a packet granted in the marker's cycle, and the second adds that packet's slot (0 or 1). An event in the cycle of a clearing write of ``LINK[k]`` is counted after the clear, so the write keeps the following of a restart:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clearing write performed
+     - ``GIVEN_UP`` after the restart
+   * - before the first cycle
+     - every slot given up
+   * - in the first cycle
+     - every slot given up
+   * - in the second cycle
+     - the slot of the packet granted in the marker's cycle, 0 or 1
+   * - after the second cycle
+     - 0
+
+For a restart that gives up 7 slots, one of them granted in the marker's cycle, a write in the second cycle therefore clears 6 and keeps 1.
 
 Closed packets
 ~~~~~~~~~~~~~~

@@ -341,7 +341,9 @@ The allocator holds a link's slot counts at 0 while the link is not in ``run`` a
 
 A single counter holds every link in ``restart`` for 1,024 cycles after the core reset (the restart hold). The link model shows that an end must stay in ``restart`` for the link's round trip. Counting the output register, the pins and the marker register at each end, a hold of ``H`` cycles covers a one-way delay between the pins of up to about ``H/2 - 3`` cycles, so 1,024 cycles cover 500 cycles with margin.
 
-After both ends enter ``run``, each count reaches the neighbor's free slots within the announcement, at most 7 cycles, and the link's one-way delay. A restart adds nothing to the steady-state slot loop of 10 cycles. ``GIVEN_UP`` adds 7 less each count, so a restart that comes before the neighbor's announcement has been counted reports the slots not yet announced as given up.
+After both ends enter ``run``, each count reaches the neighbor's free slots within the announcement, at most 7 cycles, and the link's one-way delay. A restart adds nothing to the steady-state slot loop of 10 cycles.
+
+In releases 1.1 and 1.2 ``GIVEN_UP`` adds 7 less each count, so a restart that comes before the neighbor's first seven pulses have been counted also reports the slots still missing from them as given up. Release 1.3 corrects this in the allocator. Each channel of each link output keeps the slots still missing from its first seven pulses after entering ``run``. The figure is 7 while the counts are held at 0, falls by one with each pulse, and stays at 0 from the seventh pulse on. A restart marker in ``run`` then adds, for each channel, 7 less the channel's count less its missing slots. With ``p`` pulses and ``s`` packets sent on a channel, the count is ``p - s``. Below 7 pulses the missing slots are ``7 - p`` and the figure is ``s``, every packet sent. From 7 pulses on, the ``p - 7`` later pulses returned packets of this end, and the figure is ``s - (p - 7)``. The grant made in the marker's cycle is added one cycle later, as before. The figure stays within 0 to 14, so ``given_up`` keeps its 4 bits, and the saturation of ``GIVEN_UP`` at 255 and the clearing write are unchanged.
 
 The plan estimated 1,500 added cells, 2.0% of the 75,966 cells after repair and 2.9% of the 51,555 synthesized. Synthesis of the copy gives 53,107 cells against 51,562 for release 1.0 with the same settings (+1,545, +3.0%), and 300 new register bits. No register of release 1.0 is removed or renamed.
 
