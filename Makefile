@@ -21,6 +21,8 @@ include eco/link_restart/bench.mk
 include flow/link_restart.mk
 include grade_1g/grade.mk
 include flow/spares.mk
+include meco_1g/meco.mk
+include flow/meco.mk
 
 SYNTH_DIR = $(BUILD)/synth
 RULES_DIR = $(BUILD)/rules
@@ -176,13 +178,18 @@ function:
 	signoff run signoff/$(DESIGN_TOP).toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/function
 
 # the whole sign-off: every stage to the GDS, the sign-off command, the project's own checks and the hand-off views,
-# for release 1.0, then for the link restart ECO on release 1.0's final database, and beside both for the 1 GHz grade
-# The ECO's layout runs beside release 1.0's sign-off, but those two sign-off runs go one after the other, since
-# their single-threaded timing audits ran out of time side by side. The grade, built anew, runs its own chain.
-signoff: gds
-	@status=0; top=$(dir $(BUILD)); rm -f $${top}release_checks.status $${top}restart_gds.status $${top}grade_signoff.status; \
+# of all five levels in three chains
+# Release 1.0 comes first in its chain, and the link restart ECO on its final database is laid out beside its
+# sign-off and signed off after it, since two single-threaded timing audits of one layout ran out of time side by
+# side. The 1 GHz grade runs its own chain, and the release 1.3 base and its metal-only ECO a third. The grade's
+# netlist serves two chains, so it is made first.
+signoff: gds grade-synth
+	@status=0; top=$(dir $(BUILD)); rm -f $${top}release_checks.status $${top}restart_gds.status $${top}grade_signoff.status \
+	    $${top}release13_signoff.status; \
 	( $(MAKE) --no-print-directory grade-signoff > $${top}grade_signoff.log 2>&1; \
 	  echo $$? > $${top}grade_signoff.status ) & \
+	( $(MAKE) --no-print-directory release13-signoff > $${top}release13_signoff.log 2>&1; \
+	  echo $$? > $${top}release13_signoff.status ) & \
 	( $(MAKE) --no-print-directory restart-gds > $${top}restart_signoff.log 2>&1; \
 	  echo $$? > $${top}restart_gds.status ) & \
 	$(MAKE) --no-print-directory signoff-full || status=1; \
@@ -199,7 +206,10 @@ signoff: gds
 	[ "$$(cat $${top}restart_gds.status 2>/dev/null)" = 0 ] || status=1; \
 	echo "== 1 GHz grade, log in $${top}grade_signoff.log"; \
 	grep -E '^(PASS|FAIL|ERROR|N/A|SIGNOFF)|passed|failed' $${top}grade_signoff.log | tail -n 60; \
-	[ "$$(cat $${top}grade_signoff.status 2>/dev/null)" = 0 ] || status=1; exit $$status
+	[ "$$(cat $${top}grade_signoff.status 2>/dev/null)" = 0 ] || status=1; \
+	echo "== release 1.3 base and metal-only ECO, log in $${top}release13_signoff.log"; \
+	grep -E '^(PASS|FAIL|ERROR|N/A|SIGNOFF|==)|passed|failed' $${top}release13_signoff.log | tail -n 120; \
+	[ "$$(cat $${top}release13_signoff.status 2>/dev/null)" = 0 ] || status=1; exit $$status
 
 # every step of CI, run to the end, with one closing count
 # The copies' function checks and rings run beside the other steps, each copy's in a chain on cores of its own,
