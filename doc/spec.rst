@@ -345,6 +345,8 @@ After both ends enter ``run``, each count reaches the neighbor's free slots with
 
 In releases 1.1 and 1.2 ``GIVEN_UP`` adds 7 less each count, so a restart that comes before the neighbor's first seven pulses have been counted also reports the slots still missing from them as given up. Release 1.3 corrects this in the allocator. Each channel of each link output keeps the slots still missing from its first seven pulses after entering ``run``. The figure is 7 while the counts are held at 0, falls by one with each pulse, and stays at 0 from the seventh pulse on. A restart marker in ``run`` then adds, for each channel, 7 less the channel's count less its missing slots. With ``p`` pulses and ``s`` packets sent on a channel, the count is ``p - s``. Below 7 pulses the missing slots are ``7 - p`` and the figure is ``s``, every packet sent. From 7 pulses on, the ``p - 7`` later pulses returned packets of this end, and the figure is ``s - (p - 7)``. The grant made in the marker's cycle is added one cycle later, as before. The figure stays within 0 to 14, so ``given_up`` keeps its 4 bits, and the saturation of ``GIVEN_UP`` at 255 and the clearing write are unchanged.
 
+The missing slots take 36 flops, 3 per channel (``missing`` in the allocator). They are fed only from registers that release 1.2 already has: the registered slot pulses and markers of each link input (``slot_return``, ``restart_in``, ``ready_in``) and the link state (``u_state.state``, which gives ``link_down``). The subtraction sits between release 1.2's figure (``given_next``) and the ``given_up`` registers, so the logic behind those registers is unchanged and the correction can be wired on the release 1.3 base from its spare cells, in metal alone. The flops have no reset, since the counts are held at 0 throughout a core reset and that sets them to 7.
+
 The plan estimated 1,500 added cells, 2.0% of the 75,966 cells after repair and 2.9% of the 51,555 synthesized. Synthesis of the copy gives 53,107 cells against 51,562 for release 1.0 with the same settings (+1,545, +3.0%), and 300 new register bits. No register of release 1.0 is removed or renamed.
 
 1 GHz speed grade (release 1.2)
