@@ -193,3 +193,14 @@ Each row is one run of the flow. Setup slack is at SS with 5% OCV, 10% on the SR
      - 78,245
      - 12,820, taps aside
      - 51.5%
+   * - metal-only ECO routing of a dummy patch of ten reconnected inputs on the 1 GHz grade's final layout (record: metal-only ECO routing)
+     - ``8c8f692``
+     - changed nets routed alone and spliced, GDS, wiring check, the router's DRC about the changed nets, antennas and opens
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0
+     - 78,252
+     - not measured
+     - not measured
