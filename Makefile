@@ -23,6 +23,7 @@ include grade_1g/grade.mk
 include flow/spares.mk
 include meco_1g/meco.mk
 include flow/meco.mk
+include flow/meco_route.mk
 
 SYNTH_DIR = $(BUILD)/synth
 RULES_DIR = $(BUILD)/rules

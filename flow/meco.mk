@@ -27,13 +27,17 @@ $(meco_patch)/patch.v: $(meco_patch)/patch.stamp
 	@$(call synth_summary,$(meco_patch)/synth.log)
 
 # the cut at the base's registers, and the binding onto free spares near them
+# The link ends' registers feed the patch through a spare buffer beside each, and the subtraction behind
+# given_next, the only late input, is kept short.
+MECO_BUFFERED = slot_return_n restart_in_n ready_in_n state_n
+MECO_CRITICAL = given_next given_fixed
 $(meco_patch)/bind.stamp: $(meco_patch)/patch.v FORCE
 	@$(stamp) $@ scripts/meco_cut.py scripts/meco_bind.py $(GRADE_BUILD)/synth/synth.v $(meco_patch)/patch.v \
-	    $(spares_final)/final.def
+	    $(spares_final)/final.def "=$(MECO_BUFFERED) $(MECO_CRITICAL)"
 $(meco_patch)/edit.tcl: $(meco_patch)/bind.stamp
 	$(PYTHON) scripts/meco_cut.py --netlist $(GRADE_BUILD)/synth/synth.v --out $(meco_patch)/cut.txt
 	$(PYTHON) scripts/meco_bind.py --def $(spares_final)/final.def --patch $(meco_patch)/patch.v --cut $(meco_patch)/cut.txt \
-	    --out $(meco_patch) > $(meco_patch)/bind.log || (cat $(meco_patch)/bind.log && false)
+	    $(addprefix --buffer ,$(MECO_BUFFERED)) --critical $(MECO_CRITICAL) --out $(meco_patch) > $(meco_patch)/bind.log || (cat $(meco_patch)/bind.log && false)
 	@cat $(meco_patch)/bind.log
 
 meco-patch: $(meco_patch)/patch.v
@@ -52,3 +56,78 @@ $(meco_layout)/patched.def: $(meco_layout)/patched.stamp
 meco-edit: $(meco_layout)/patched.def
 
 .PHONY: meco-synth meco-patch meco-bind meco-edit
+
+# the changed nets routed with every other net's wiring held, spliced into the patched DEF
+meco_held = $(MAKE) --no-print-directory MECO_PATCHED_DEF=$(meco_layout)/patched.def \
+    MECO_CHANGED_NETS=$(meco_patch)/changed_nets.txt MECO_ROUTE_DIR=$(meco_layout)/route MECO_BASE_DEF=$(spares_final)/final.def \
+    MECO_RULES_TCL=$(SPARES_BUILD)/rules/rules.tcl FUNC_SDC=$(GRADE_SDC)
+
+meco-route: meco-edit
+	$(meco_held) held-splice
+
+# the ECO's final DEF, database, netlist and GDS
+$(meco_final)/final.stamp: FORCE
+	@mkdir -p $(meco_final)
+	@$(stamp) $@ flow/setup.tcl flow/meco_final.tcl $(meco_layout)/route/final.def
+$(meco_final)/final.odb: $(meco_final)/final.stamp
+	cp $(meco_layout)/route/final.def $(meco_final)/final.def
+	$(meco_env) FINAL_DIR=$(meco_final) MECO_FINAL_DEF=$(meco_final)/final.def \
+	    $(layout_command) flow/meco_final.tcl > $(meco_layout)/final.log 2>&1 || (tail -20 $(meco_layout)/final.log && false)
+
+meco-final: meco-route
+	$(MAKE) --no-print-directory $(meco_final)/final.odb
+
+meco-gds: meco-final
+	$(meco_held) held-gds
+	cp $(meco_layout)/route/final.gds $(meco_final)/final.gds
+
+# the ECO's own checks of its wiring: every untouched net as in the base, the router's checks about the
+# changed nets, and the planted faults of both
+meco-check-wiring: meco-gds
+	@status=0; $(meco_held) held-check-wiring || status=1; \
+	$(meco_held) held-check-route-case || status=1; \
+	$(meco_held) held-check-scratch-case || status=1; exit $$status
+
+meco-wiring-cases: meco-gds
+	$(meco_held) held-wiring-cases
+
+# worst paths through the patch at the slow and fast corners, one corner to a session
+meco_paths = $(meco_layout)/patch_paths
+meco-paths: meco-final
+	@for corner in SS FF; do \
+	    CORNER=$$corner CORNER_LIBS="$$(if [ $$corner = SS ]; then echo $(SLOW_LIBS); else echo $(FAST_LIBS); fi)" \
+	    FINAL_DIR=$(meco_final) FUNC_SDC=$(GRADE_SDC) MECO_PATHS=$(meco_paths) MECO_BINDING=$(meco_patch)/binding.csv \
+	    $(layout_command) flow/meco_paths.tcl > $(meco_paths)_$$corner.log 2>&1 || { tail -20 $(meco_paths)_$$corner.log; exit 1; }; \
+	    grep -A8 "Endpoint" $(meco_paths)_$$corner.log | head -20; \
+	done
+
+.PHONY: meco-route meco-final meco-gds meco-check-wiring meco-wiring-cases meco-paths
+
+# equivalence of the ECO's netlist with the corrected copy's RTL, with the base's synthesis hints
+meco-equivalence: meco-final
+	$(meco_make) equivalence SYNTH_DIR=$(GRADE_BUILD)/synth EQUIVALENCE_NETLIST=$(meco_final)/final.v
+
+# the project's own checks on the ECO's layout, whose placement and chains are the base's, and its views
+meco_checks = $(meco_make) SYNTH_NETLIST=$(MECO_BUILD)/synth/synth.v PLACED_NETLIST=$(meco_final)/final.v \
+    own_layout=$(SPARES_BUILD)/layout OWN_CHECKS=$(MECO_BUILD)/own_checks
+
+meco-own-checks: meco-gds meco-synth
+	@$(meco_make) rules > /dev/null
+	@status=0; $(meco_checks) own-checks || status=1; \
+	$(meco_checks) check-spares-final && echo "== check-spares-final pass" || { echo "== check-spares-final FAIL"; status=1; }; \
+	$(MAKE) --no-print-directory meco-check-wiring && echo "== meco-check-wiring pass" \
+	    || { echo "== meco-check-wiring FAIL"; status=1; }; exit $$status
+
+meco-views: meco-gds
+	$(meco_make) views
+
+meco-signoff-full: meco-gds meco-synth
+	signoff run signoff/$(MECO_TOP).toml -D build=$(MECO_BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+	    --out $(dir $(MECO_BUILD))signoff_1g_meco_full
+
+meco-signoff: meco-gds meco-synth
+	@status=0; $(MAKE) --no-print-directory meco-signoff-full || status=1; \
+	$(MAKE) --no-print-directory meco-own-checks || status=1; \
+	$(MAKE) --no-print-directory meco-views || status=1; exit $$status
+
+.PHONY: meco-equivalence meco-own-checks meco-views meco-signoff-full meco-signoff

@@ -55,23 +55,23 @@ $(MECO_ROUTE_DIR)/final.gds: $(MECO_ROUTE_DIR)/final.def
 	mv $@.tmp $@
 	@tail -3 $(MECO_ROUTE_DIR)/gds.log
 
-meco-hold: $(MECO_ROUTE_DIR)/scratch.def
-meco-route: $(MECO_ROUTE_DIR)/routed.def
-meco-splice: $(MECO_ROUTE_DIR)/final.def
-meco-gds: $(MECO_ROUTE_DIR)/final.gds
+held-scratch: $(MECO_ROUTE_DIR)/scratch.def
+held-route: $(MECO_ROUTE_DIR)/routed.def
+held-splice: $(MECO_ROUTE_DIR)/final.def
+held-gds: $(MECO_ROUTE_DIR)/final.gds
 
 # the router reads every held net of the scratch DEF with the shapes of the patched DEF
 meco_shapes = MECO_SHAPES_DEF=$(1) MECO_SHAPES_OUT=$(2) $(layout_command) flow/meco_shapes.tcl > $(2:.txt=.log) 2>&1 \
     || (tail -20 $(2:.txt=.log) && false)
 compare_held_shapes = $(meco_pin) $(PYTHON) scripts/compare_held_shapes.py --nets $(MECO_CHANGED_NETS)
 
-meco-check-hold: $(MECO_ROUTE_DIR)/scratch.def
+held-check-scratch: $(MECO_ROUTE_DIR)/scratch.def
 	$(call meco_shapes,$(MECO_PATCHED_DEF),$(MECO_ROUTE_DIR)/patched_shapes.txt)
 	$(call meco_shapes,$(MECO_ROUTE_DIR)/scratch.def,$(MECO_ROUTE_DIR)/scratch_shapes.txt)
 	$(compare_held_shapes) --patched $(MECO_ROUTE_DIR)/patched_shapes.txt --scratch $(MECO_ROUTE_DIR)/scratch_shapes.txt
 
 # a held segment moved by one track in a copy of the scratch DEF must fail it
-meco-check-hold-case: meco-check-hold
+held-check-scratch-case: held-check-scratch
 	@mkdir -p $(MECO_ROUTE_DIR)/cases
 	expected=$$($(PYTHON) tests/cases/make_hold_case.py --scratch $(MECO_ROUTE_DIR)/scratch.def \
 	    --out $(MECO_ROUTE_DIR)/cases/hold_moved.def) && \
@@ -83,14 +83,14 @@ meco-check-hold-case: meco-check-hold
 # the wiring of every net but the changed ones, between the base's and the ECO's final DEFs
 check_wiring = $(meco_pin) $(PYTHON) scripts/check_wiring.py --lef $(TECH_LEF) $(addprefix --cell-lef ,$(CELL_LEFS) $(MACRO_LEFS))
 
-meco-check-wiring: $(MECO_ROUTE_DIR)/final.def
+held-check-wiring: $(MECO_ROUTE_DIR)/final.def
 	$(check_wiring) --base $(MECO_BASE_DEF) --eco $(MECO_ROUTE_DIR)/final.def --nets $(MECO_CHANGED_NETS) --report $(MECO_ROUTE_DIR)/wiring.rpt
 
 # the router's own checks about the changed nets in the spliced DEF, and in the base at the same places
 meco_check = BUILD_DIR=$(MECO_ROUTE_DIR) RULES_TCL=$(MECO_RULES_TCL) MECO_CHANGED_NETS=$(MECO_CHANGED_NETS) MECO_CHECK_HOOK=$(MECO_CHECK_HOOK) \
     MECO_CHECK_NAME=$(1) MECO_CHECK_DEF=$(2) $(3) $(layout_command) flow/meco_check.tcl > $(MECO_ROUTE_DIR)/check_$(1).log 2>&1
 
-meco-check-route: $(MECO_ROUTE_DIR)/final.def
+held-check-route: $(MECO_ROUTE_DIR)/final.def
 	@rm -f $(MECO_ROUTE_DIR)/check_eco.txt $(MECO_ROUTE_DIR)/check_base.txt $(MECO_ROUTE_DIR)/check_eco_boxes.txt
 	@status=0; $(call meco_check,eco,$(MECO_ROUTE_DIR)/final.def) || status=1; \
 	if [ -f $(MECO_ROUTE_DIR)/check_eco_boxes.txt ]; then \
@@ -100,14 +100,14 @@ meco-check-route: $(MECO_ROUTE_DIR)/final.def
 	cat $(MECO_ROUTE_DIR)/check_eco.txt || { tail -20 $(MECO_ROUTE_DIR)/check_eco.log; status=1; }; exit $$status
 
 # the patched DEF, whose changed nets still have their old wiring, must fail those checks
-meco-check-route-case: meco-check-route
+held-check-route-case: held-check-route
 	$(expect) meco_route_unrouted_patch --fail "patched: FAIL" --log $(MECO_ROUTE_DIR)/cases/route_unrouted_patch.log -- \
 	    sh -c '$(call meco_check,patched,$(MECO_PATCHED_DEF),MECO_CHECK_BOXES=$(MECO_ROUTE_DIR)/check_eco_boxes.txt); \
 	    status=$$?; cat $(MECO_ROUTE_DIR)/check_patched.txt; exit $$status'
 
 # planted faults that the wiring check must catch, on the ECO's final DEF
-meco-wiring-cases: $(MECO_ROUTE_DIR)/final.def
+held-wiring-cases: $(MECO_ROUTE_DIR)/final.def
 	$(meco_pin) $(PYTHON) tests/cases/run_wiring_cases.py --base $(MECO_BASE_DEF) --eco $(MECO_ROUTE_DIR)/final.def --nets $(MECO_CHANGED_NETS) \
 	    --lef $(TECH_LEF) --out $(MECO_ROUTE_DIR)/cases -- $(check_wiring)
 
-.PHONY: meco-hold meco-route meco-splice meco-gds meco-check-hold meco-check-hold-case meco-check-wiring meco-check-route meco-check-route-case meco-wiring-cases
+.PHONY: held-scratch held-route held-splice held-gds held-check-scratch held-check-scratch-case held-check-wiring held-check-route held-check-route-case held-wiring-cases

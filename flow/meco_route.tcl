@@ -46,13 +46,29 @@ if {[llength $unrouted]} {
 write_def $::env(MECO_ROUTED_DEF)
 
 # the route leaves markers other than shorts without an error, so they are counted here
+# A marker between held nets and the keep-outs about the rule nets is no fault of the new wiring, since the
+# keep-outs cover the rule nets themselves and are not in the ECO's layout. The router's checks of the spliced
+# DEF and the wiring check's rule spacing judge that wiring without them.
 set markers 0
+set held_markers 0
 set report [open $build/meco_drc.rpt]
 while {[gets $report line] >= 0} {
-    incr markers [regexp {bbox = } $line]
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+        set on_changed 0
+        foreach source $sources {
+            if {[regexp {^net:(.+)$} $source -> name] && $name in $changed} {
+                set on_changed 1
+            }
+        }
+        if {$on_changed} {
+            incr markers
+        } else {
+            incr held_markers
+        }
+    }
 }
 close $report
-puts "meco: $markers router markers left"
+puts "meco: $markers router markers left on changed nets, $held_markers between held nets and keep-outs"
 if {$markers} {
-    error "the route left $markers markers, see $build/meco_drc.rpt"
+    error "the route left $markers markers on changed nets, see $build/meco_drc.rpt"
 }

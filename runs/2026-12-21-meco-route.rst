@@ -13,7 +13,7 @@ Each stage is a generic make rule of ``flow/meco_route.mk`` on a patched DEF, wh
 3. Route (``flow/meco_route.tcl``). The scratch DEF is read with the flow's libraries, manufacturability rules and constraints, and the changed nets are routed globally and in detail with the flow's routing settings (``routing_settings``) and its clean-up of shorts (``detailed_route_clean``), so signals stay on M2 to M7 and nets above the clock leaves on M6 and M7. The router never routes a special net, so the held wiring cannot move. The stage fails on a changed net left without wiring and on any marker left by the route.
 4. Splice (``scripts/splice_nets.py``). The changed nets' entries of the routed scratch DEF replace theirs in the patched DEF, and every other line stays as it was. The splice fails if the route changed a net's connections or used a via that the patched DEF and the LEF do not define. The result is the ECO's final DEF.
 5. Checks. ``scripts/check_wiring.py`` compares the ECO's final DEF with the base's and ``flow/meco_check.tcl`` runs the router's checks on both (see Checks).
-6. GDS. ``make meco-gds`` streams the ECO's final DEF with ``scripts/gds_merge.py``, the merge of the final stage, with the kit's layer map, the technology, cell and SRAM LEFs and the cell layouts, as the rule of ``final.gds`` in ``flow/backend.mk`` does for the base. The merge passes the LEF files itself, so the DEF may lie in any folder.
+6. GDS. ``make held-gds`` streams the ECO's final DEF with ``scripts/gds_merge.py``, the merge of the final stage, with the kit's layer map, the technology, cell and SRAM LEFs and the cell layouts, as the rule of ``final.gds`` in ``flow/backend.mk`` does for the base. The merge passes the LEF files itself, so the DEF may lie in any folder.
 
 Nets with a non-default rule lose it as special nets, so the route could lay new wiring at the default spacing beside them. In the grade only the four clock root nets (``clk_core``, ``clk_reg``, ``clknet_0_clk_core`` and ``clknet_0_clk_reg``) carry a rule, and the wiring check holds the changed wiring to the rule's spacing from them.
 
@@ -49,21 +49,21 @@ The sessions also take the flow's ``FUNC_SDC``, ``CPU_SET`` and ``THREADS``, and
 
    * - Target
      - Result in ``MECO_ROUTE_DIR``
-   * - ``meco-hold``
+   * - ``held-scratch``
      - ``scratch.def``
-   * - ``meco-route``
+   * - ``held-route``
      - ``routed.def``, the route's markers in ``meco_drc.rpt``
-   * - ``meco-splice``
+   * - ``held-splice``
      - ``final.def``, the ECO's final DEF
-   * - ``meco-gds``
+   * - ``held-gds``
      - ``final.gds``
-   * - ``meco-check-hold``
+   * - ``held-check-scratch``
      - the hold check
-   * - ``meco-check-wiring``
+   * - ``held-check-wiring``
      - the wiring check, report in ``wiring.rpt``
-   * - ``meco-check-route``
+   * - ``held-check-route``
      - the router's checks of the ECO and the base, in ``check_eco.txt`` and ``check_base.txt``
-   * - ``meco-check-hold-case``, ``meco-wiring-cases``, ``meco-check-route-case``
+   * - ``held-check-scratch-case``, ``held-wiring-cases``, ``held-check-route-case``
      - the planted cases of each check, logs in ``cases/``
 
 Checks
@@ -259,21 +259,21 @@ Wall times of the make targets, each on four cores (4 to 7) of a machine that ra
      - Wall time (s)
    * - dummy patch (``tests/cases/make_dummy_eco.py``)
      - 43
-   * - ``meco-hold``
+   * - ``held-scratch``
      - 35
-   * - ``meco-check-hold-case``, with ``meco-check-hold``
+   * - ``held-check-scratch-case``, with ``held-check-scratch``
      - 54
-   * - ``meco-route`` (global route 3 s, detailed route 20 s)
+   * - ``held-route`` (global route 3 s, detailed route 20 s)
      - 40
-   * - ``meco-splice``
+   * - ``held-splice``
      - 14
-   * - ``meco-check-wiring``
+   * - ``held-check-wiring``
      - 69
-   * - ``meco-check-route-case``, with ``meco-check-route``
+   * - ``held-check-route-case``, with ``held-check-route``
      - 61
-   * - ``meco-gds``
+   * - ``held-gds``
      - 38
-   * - ``meco-wiring-cases``, three checks at a time
+   * - ``held-wiring-cases``, three checks at a time
      - 340
 
 From the patched DEF to the ECO's final DEF took 88 s, and to its GDS 126 s.

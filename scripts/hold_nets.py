@@ -84,6 +84,11 @@ def main():
     specials = {name for name, _, _ in wiring.net_blocks(lines, special_span)}
     changed = read_net_list(args.nets, {name for name, _, _ in blocks})
 
+    # a special net keeps no non-default rule, so the router is kept off each such net by blockages as wide
+    # as the rule's spacing on every metal layer of its wiring
+    spacings = wiring.nondefault_rules(lines, "SPACING")
+    blockages = []
+
     held_text, changed_text = [], []
     counts = {"segments": 0, "vias": 0, "patches": 0}
     held_names = []
@@ -97,6 +102,13 @@ def main():
         if name in specials:
             raise wiring.DefError(f"net {name} is in both SPECIALNETS and NETS")
         text, segments, vias, patches = held_entry(net, technology, rules)
+        rule = spacings.get(net.attribute("NONDEFAULTRULE"), {}) if net.attribute("NONDEFAULTRULE") else {}
+        if rule:
+            wires, net_vias = wiring.regular_shapes(net, technology, rules)
+            for layer, (x1, y1, x2, y2) in wiring.all_shapes(wires, net_vias, technology):
+                if layer in rule:
+                    grow = rule[layer]
+                    blockages.append(f"    - LAYER {layer} RECT ( {x1 - grow} {y1 - grow} ) ( {x2 + grow} {y2 + grow} ) ;\n")
         held_text.append(text)
         held_names.append(name)
         counts["segments"] += segments
@@ -104,6 +116,18 @@ def main():
         counts["patches"] += patches
 
     special_count = len(specials) + len(held_text)
+    blockage_span = wiring.section_span(lines, "BLOCKAGES")
+    if blockages and blockage_span is None:
+        raise wiring.DefError("the DEF has no BLOCKAGES section for the rule nets' keep-outs")
+    if blockage_span is not None and blockage_span[0] > special_span[0]:
+        raise wiring.DefError("BLOCKAGES must come ahead of SPECIALNETS")
+    if blockages:
+        count = int(lines[blockage_span[0] - 1].split()[1])
+        lines = (lines[:blockage_span[0] - 1] + [f"BLOCKAGES {count + len(blockages)} ;\n"]
+                 + lines[blockage_span[0]:blockage_span[1]] + blockages + lines[blockage_span[1]:])
+        shift = len(blockages)
+        special_span = (special_span[0] + shift, special_span[1] + shift)
+        nets_span = (nets_span[0] + shift, nets_span[1] + shift)
     output = lines[:special_span[0] - 1]
     output.append(f"SPECIALNETS {special_count} ;\n")
     output.extend(lines[special_span[0]:special_span[1]])
@@ -116,7 +140,7 @@ def main():
         handle.writelines(output)
 
     print(f"held {len(held_names)} nets as special: {counts['segments']} segments, {counts['vias']} vias, "
-          f"{counts['patches']} patches")
+          f"{counts['patches']} patches; {len(blockages)} blockages about the non-default rule nets")
     print(f"left {len(changed_text)} changed nets to route: {' '.join(changed)}")
     return 0
 

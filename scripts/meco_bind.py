@@ -110,6 +110,10 @@ def main():
     parser.add_argument("--patch", required=True, help="the patch netlist, spare types only")
     parser.add_argument("--cut", required=True, help="port bits on base pins, and the patch's registers")
     parser.add_argument("--flop", default="SDFHx1_ASAP7_75t_R", help="master of the spare flops")
+    parser.add_argument("--buffer", action="append", default=[],
+                        help="input ports, by prefix, that reach the patch through a spare buffer beside their base pin")
+    parser.add_argument("--critical", nargs=2, metavar=("FROM", "TO"),
+                        help="port prefixes whose paths through the patch weigh most in its wire length")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -157,6 +161,19 @@ def main():
         if inst not in components:
             sys.exit(f"meco_bind: the base has no instance {inst}")
 
+    # a base register's output feeds the patch through one buffer at the nearest spare, to keep the patch's
+    # wiring off the register's own paths
+    buffered = {}
+    for port, (inst, pin) in sorted(joins.items()):
+        if ports[port] == "input" and any(port.startswith(prefix) for prefix in args.buffer):
+            inner = "buffered_" + port
+            buffered[port] = inner
+    if buffered:
+        cells = [(name, master, {pin: buffered.get(resolve(net), net) for pin, net in pins.items()})
+                 for name, master, pins in cells]
+        for port, inner in sorted(buffered.items()):
+            cells.append(("meco_buffer_" + re.sub(r"[^A-Za-z0-9_]", "_", port), "BUFx4_ASAP7_75t_R", {"A": port, "Y": inner}))
+
     # the patch's cells and registers as nodes, their nets as edges
     nodes = [(name, master, pins) for name, master, pins in cells]
     for register, data, output in registers:
@@ -165,6 +182,32 @@ def main():
     for index, (_, master, pins) in enumerate(nodes):
         for pin, net in pins.items():
             pins_of_net[resolve(net)].append((index, pin))
+
+    # nets on the paths between the critical ports weigh ten times the others
+    weight = defaultdict(lambda: 1)
+    if args.critical:
+        def reach(starts, forward):
+            seen = set(starts)
+            pending = list(starts)
+            while pending:
+                net = pending.pop()
+                for index, pin in pins_of_net[net]:
+                    _, master, pins = nodes[index]
+                    is_output = pin in ("Y", "QN", "CON", "SN")
+                    if is_output == forward:
+                        continue
+                    for other_pin, other in pins.items():
+                        other = resolve(other)
+                        if (other_pin in ("Y", "QN", "CON", "SN")) == forward and other not in seen:
+                            seen.add(other)
+                            pending.append(other)
+            return seen
+        sources = {resolve(port) for port in ports if port.startswith(args.critical[0])}
+        sinks = {resolve(port) for port in ports if port.startswith(args.critical[1])}
+        for net in reach(sources, True) & reach(sinks, False):
+            weight[net] = 10
+    for port in buffered:
+        weight[resolve(port)] = 10
 
     # fixed points: the base pins that each patch net meets
     dbu_place = {}
@@ -190,8 +233,8 @@ def main():
                     continue
                 points = []
                 for net in map(resolve, pins.values()):
-                    points.extend(dbu_place.get(net, []))
-                    points.extend(guess[other] for other, _ in pins_of_net[net] if other != index and guess[other])
+                    points.extend(dbu_place.get(net, []) * weight[net])
+                    points.extend([guess[other] for other, _ in pins_of_net[net] if other != index and guess[other]] * weight[net])
                 if points:
                     guess[index] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
         return guess
@@ -210,7 +253,11 @@ def main():
                     key=lambda index: -sum(1 for net in map(resolve, nodes[index][2].values()) if net in dbu_place))
     placed = {}
     binding = {}
+    buffer_nodes = [index for index, node in enumerate(nodes) if node[0].startswith("meco_buffer_")]
+    order = buffer_nodes + [index for index in order if index not in buffer_nodes]
     guess = relax(placed)
+    for index in buffer_nodes:
+        guess[index] = dbu_place[resolve(nodes[index][2]["A"])][0]
     for index in order:
         name, master, pins = nodes[index]
         if guess[index] is None:
@@ -223,7 +270,7 @@ def main():
         candidates.remove(best)
         binding[index] = best
         placed[index] = components[best][1:]
-        if len(placed) % 25 == 0:
+        if len(placed) % 25 == 0 and len(placed) >= len(buffer_nodes):
             guess = relax(placed)
 
     # then moves and swaps within a function while the patch's wire length falls
@@ -240,7 +287,7 @@ def main():
         nets = set()
         for index in indexes:
             nets.update(nets_of_node[index])
-        return sum(length(net) for net in nets)
+        return sum(weight[net] * length(net) for net in nets)
 
     reach = 60000
     members = defaultdict(list)
@@ -323,6 +370,13 @@ def main():
             if existing is None:
                 sys.exit(f"meco_bind: {inst}/{pin} is on no net")
             base_net[net] = existing
+    # a register's output stays on its scan chain's net, which the patch then reads
+    register_index = {node[0]: index for index, node in enumerate(nodes)}
+    for register, _, output in registers:
+        chain = net_of_pin.get((binding[register_index[register]], "QN"))
+        if chain is None:
+            sys.exit(f"meco_bind: the spare flop of {register} drives no scan chain")
+        base_net[resolve(output)] = chain
     for net in pins_of_net:
         if net in ("1'b0", "1'h0", "1'b1", "1'h1"):
             continue
@@ -331,6 +385,8 @@ def main():
         for index, pin in pins_of_net[net]:
             spare = binding[index]
             old = net_of_pin.get((spare, pin))
+            if old == name:
+                continue
             if old:
                 changed.add(old)
                 edit.append(f"[pin_of {{{spare}}} {pin}] disconnect")

@@ -9,6 +9,7 @@ patience = 3
 # the corrected copy and its layout
 [vars]
 build = "build/abacus_rtr_1g_meco"
+spares = "build/abacus_rtr_1g_spares"
 
 [files]
 synth = "$build/synth/synth.v"
@@ -109,3 +110,27 @@ sources.VSS = [
     ["M9", 87.5, 87.5], ["M9", 137.5, 87.5], ["M9", 37.5, 137.5], ["M9", 87.5, 137.5],
     ["M9", 137.5, 137.5],
 ]
+
+# the correction is wired from the base's spare cells on the signal layers alone, so the ECO keeps the base's
+# cells, clock tree and supply straps, and adds, moves, removes and resizes no cell
+[frozen]
+start = "$spares/final/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
+layers = ["M8", "M9", "V7", "V8"]
+reason = "the GIVEN_UP correction is a metal-only ECO on the base's final layout, bound to its spare cells and routed on M2 to M7 with every other net's wiring held"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
