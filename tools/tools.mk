@@ -46,12 +46,13 @@ endef
 
 # equivalence checker, run in the real build folder with its inputs one folder below
 EQUIVALENCE_DIR = $(abspath $(realpath $(BUILD)))/eqcheck
+EQUIVALENCE_NETLIST ?= $(LAYOUT_DIR)/placed.v
 define equivalence_command
 	rm -rf $(EQUIVALENCE_DIR) && mkdir -p $(EQUIVALENCE_DIR)/inputs
 	taskset -c $(CPU_SET) $(SYNTHESIS) ref --top $(DESIGN_TOP) --threads $(THREADS) $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
 	    -o $(EQUIVALENCE_DIR)/inputs/reference.v $(RTL_FILES) > $(EQUIVALENCE_DIR)/reference.log 2>&1 \
 	    || (tail -20 $(EQUIVALENCE_DIR)/reference.log && false)
-	$(PYTHON) tools/eqcheck_netlist.py --remove-port scan_out $(LAYOUT_DIR)/placed.v $(EQUIVALENCE_DIR)/inputs/placed.v
+	$(PYTHON) tools/eqcheck_netlist.py --remove-port scan_out $(EQUIVALENCE_NETLIST) $(EQUIVALENCE_DIR)/inputs/placed.v
 	cp -r $(SYNTH_DIR)/stages $(EQUIVALENCE_DIR)/inputs/stages
 	sed -e 's|@TOP@|$(DESIGN_TOP)|g' -e "s|@LIBERTY@|'$(subst $(space),'$(comma) ',$(strip $(SLOW_LIBS)))'|" \
 	    -e 's|@THREADS@|$(THREADS)|' tools/eqcheck_job.yaml > $(EQUIVALENCE_DIR)/job.yaml
