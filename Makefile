@@ -217,13 +217,14 @@ signoff: gds grade-synth
 # and are counted last. Each copy is written once before they start, since its steps would otherwise write it
 # at the same time.
 TEST_STEPS = unit model-test bench-local function place check-floorplan check-floorplan-cases check-flow-cases equivalence early \
-    grade-place grade-check-floorplan grade-check-floorplan-cases grade-equivalence grade-early
-TEST_BESIDE = restart-function,restart-ring grade-function,grade-ring
-BESIDE_CPU_SETS = 9-11 12-14
+    grade-place grade-check-floorplan grade-check-floorplan-cases grade-equivalence grade-early \
+    spares-place spares-check-floorplan spares-check-floorplan-cases spares-check-spares spares-equivalence spares-early
+TEST_BESIDE = restart-function,restart-ring grade-function,grade-ring meco-unit,meco-function,meco-ring
+BESIDE_CPU_SETS = 9-10 11-12 13-14
 test:
 	@mkdir -p $(BUILD)
 	@passed=0; failed=0; rm -f $(BUILD)/*.result; \
-	for copy in restart-src grade-src; do \
+	for copy in restart-src grade-src meco-src; do \
 	    $(MAKE) --no-print-directory $$copy > $(BUILD)/$$copy.log 2>&1 || cat $(BUILD)/$$copy.log; \
 	done; \
 	set -- $(BESIDE_CPU_SETS); \
