@@ -282,7 +282,7 @@ The review of release 1.1's records found one gap, closed with the report of the
 Findings during the grade's work
 --------------------------------
 
-The grade's bench runs release 1.1's testbench at 1.0 ns with a restart hold of 2,048 cycles. Three of its bounds and one of its models did not hold there. The project's copies of the testbench stay as locked, and the grade's patches correct its copy.
+The grade's bench runs release 1.1's testbench at 1.0 ns with a restart hold of 2,048 cycles. Three of its bounds and one of its models did not hold there. The grade's patches correct the bounds in its copy, and the model is corrected in release 1.1's own testbench since the lock no longer holds it.
 
 .. list-table::
    :header-rows: 1
@@ -303,3 +303,43 @@ The grade's bench runs release 1.1's testbench at 1.0 ns with a restart hold of 
      - minor
      - The window keeps ageing during the neighbor's reset, in release 1.1's bench (``eco/link_restart/tb.patch``), which the grade's copy takes with release 1.1's series. The grade's copy is unchanged byte for byte.
      - ``restart_workload`` on release 1.1's copy over seeds 1 to 1,000 at 1.176 and 1.0 ns, all passing, and failing in 200 of 200 runs (seeds 1 to 100) with the two-slot flag set from a count of 1. The design, restart and ring runs and sign-off's ``lock``, ``design`` and ``bench`` groups pass at 1.176 ns with release 1.1's figures. On the grade's copy, the bench's free-slot count equalled the allocator's at every head over 150 seeds.
+
+Release 1.3 review
+------------------
+
+The plan of the spare-cell base and the metal-only correction of ``GIVEN_UP`` was reviewed in the same way before the array was fixed, against the requirements, the whole plan, the release records, the sign-off command's notes on frozen checks and ECOs, and the kit's Liberty views. It found the counting rule of ``GIVEN_UP`` sound and four serious faults elsewhere. The records named in the last column are in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - A patch that rebuilt each changed register's fan-in cone from the registers behind it would need about 500 gates, some 50 of them adders, from an array of 2% of the cells in about 13 kinds. It would reach 70 um to 90 um across about 9 levels, at about 130 ps a hop for an x1 spare at SS, so 0.9 ns to 1.2 ns against 1.0 ns with no buffer that a metal-only change can add.
+     - serious
+     - The array is sized for a generic correction and fixed before the correction's RTL (Floorplan, Spare-cell array). The patch is cut at nets that the base already has: the data inputs of the ``given_up`` registers and the link ends' registers for the pulses, markers and link state.
+     - The array check (``make spares-check-spares`` in CI, 13 planted cases caught) and the ECO record (runs/2026-12-21-release13.rst, Metal-only ECO): 377 patch cells and 36 spare flops bound, farthest pin 152 um. The correction did not close timing after three attempts (worst setup through the patch -289.8 ps at SS), which the record gives with its cause.
+   * - H2
+     - An incremental detailed route moves neighbouring nets and clock trunks whatever their wire type, and ``clock_tree`` and ``base_layers`` compare cells and places only, so a rerouted trunk passes both while its delay shifts against the hold margin. The changed masks would be every signal mask.
+     - serious
+     - Only the changed nets are routed, in a scratch layout in which every other net, clock nets first, is a special net with its wiring as it stands, and their wiring is spliced into the patched DEF. ``[frozen]`` holds M8, M9, V7 and V8 as layers. An own check compares the wiring of every untouched net between the base's and the ECO's final DEFs and gives the masks that changed.
+     - ``make meco-check-wiring`` on the ECO's layout: 82,664 held nets unchanged (1,304 clock nets among them), masks V1 to V6 and M2 to M7 changed, and ten planted faults caught, a moved wire and an extra via on a clock net among them (record: Metal-only ECO routing). The ECO's ``frozen`` check in sign-off.
+   * - H3
+     - Spares created after the stages that CI runs leave CI's floorplan, scan, equivalence and early checks on the base identical to the grade's, so an unstitched spare flop or utilization over 50% would pass CI and fail hours later.
+     - serious
+     - The spares are created and stitched in the stitch stage, after global placement and before detailed placement. The base takes the grade's synthesized netlist. CI runs the base's placement with the floorplan check, the array check and its planted cases, equivalence and the early sign-off, and the corrected copy's unit benches, function checks and ring in a side chain of their own.
+     - ``make test`` steps ``spares-place`` to ``spares-early`` and the side chain ``meco-unit``, ``meco-function``, ``meco-ring``, with CI's time in the README.
+   * - H4
+     - The ECO's sign-off can start only after the base's, and the grade's alone took about 95 minutes, so five levels in series would take about 6.5 hours.
+     - serious
+     - The base and the ECO form a third chain of ``make signoff`` beside release 1.0's and the grade's, with three times the time-outs. A record from two clean runs of one commit is allowed.
+     - Not yet covered: the release 1.3 run of all five levels was not made (README, Release 1.3). The base's own sign-off took 141 minutes at four jobs.
+   * - H5
+     - A restart reaches ``GIVEN_UP`` in two cycles, the figure and then the grant made in the marker's cycle, so a clearing write in the second keeps only the late grant (6 slots cleared, 1 kept). The bench's oracle computed 7 less each count, as the RTL does, so it could not see slots counted that were never announced, and a packet delivered but still owed at the neighbor's reset must count as given up. The flow bars the kit's hold buffers, and chain 15 is the ``clk_reg`` chain.
+     - minor
+     - The interface document gives the definition and what a clearing write keeps in each cycle of a restart. The bench counts ``GIVEN_UP`` per packet, as the slots of the router's own packets sent since the link entered ``run`` and not returned. The array's buffers serve for hold, and the spare flops join chains 0 to 14 only.
+     - Bench run ``announce_reset`` on release 1.3's copy: the neighbor resets in each cycle of its announcement, from before the first pulse to after the last, with no packet of the router outstanding, with packets whose slots are held or returned, and with neighbors that announce 4 and 6 or 5 and 2 slots after a core reset of the router, and 20 restarts of 14 slots take ``GIVEN_UP`` to 255, where it stays. It fails on release 1.2's copy (14 read for 0 at the first case) and passes on the corrected one. The register block's unit bench puts a clearing write one cycle before a restart of 6 and 1 slots, in its first and second cycles and one cycle after it (7, 7, 1 and 0 kept). The array check's planted cases include a flop on ``clk_reg`` and a flop in chain 15.

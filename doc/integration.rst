@@ -742,3 +742,12 @@ The largest input setup and hold constraints and clock-to-output delays of ``clk
      - 68.3 (``noc_out_ready``)
      - 162.0 (``noc_in_data[40]``)
      - 392.3 (``link_yp_out_flit[61]``)
+
+Release 1.3
+~~~~~~~~~~~
+
+Release 1.3 adds two databases of the 1 GHz grade on the same footprint, pin map and outline. ``abacus_rtr_1g_spares`` is the grade's netlist laid out anew with an array of spare cells, and ``abacus_rtr_1g_meco`` is that layout with the correction of ``GIVEN_UP`` wired from the spares on the signal layers alone. The corrected database is meant to serve a 1 GHz and an 850 MHz pod, but its setup is 289.8 ps short at SS through the correction, so it serves neither yet (record: Release 1.3, Timing). Until it closes, ``abacus_rtr_1g`` (release 1.2) serves a 1 GHz pod and either grade an 850 MHz pod, as in release 1.2. The base ``abacus_rtr_1g_spares`` passed every check of its own sign-off run except the record, which needs the release run, and its timing, power and IR figures are within the grade's limits (README, Release 1.3 targets). Its views were not written.
+
+For firmware, ``GIVEN_UP`` of ``LINK[k]`` counts, at each restart marker that arrives in ``run``, the slots of the packets that this end sent on the link since it entered ``run`` and that the neighbor had not returned, a packet delivered but still owed at the neighbor's reset included (interface, Slots given up). Releases 1.1 and 1.2 also count the slots that the neighbor had not yet announced when its reset came. A restart reaches the register in two cycles, and a clearing write in the second keeps the slot of a packet granted in the marker's cycle.
+
+The spare array serves later ECOs of the base. It holds 102 clusters on a 17 um grid over the rows of the L, each with four ``SDFHx1`` (four of them ``SDFHx2`` after repair) on the ``clk_core`` tree in chains 0 to 14, three ``INVx1``, three ``INVx2``, ``NAND2x1``, ``NAND2x2``, ``NOR2x1``, ``NOR2x2``, ``AOI21x1``, ``OAI21x1``, ``XOR2x1``, ``XNOR2x1``, ``MAJx2``, ``BUFx2``, ``BUFx4`` and one tie of each level, all RVT. Free spares have their inputs on the cluster's low tie (``spare_cNNN_low``) and their outputs open. The hand-off list of the spares, with name, type, place and whether used or free, is written by ``make check-spares-final`` for the base and by ``make meco-picture`` for the ECO (``spares.csv`` in each level's own checks). On the ECO's layout 377 spares are used, 36 of them flops, and 1,969 are free. An ECO of the adder-class functions near the allocator meets the limit described in the record.

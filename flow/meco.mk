@@ -131,3 +131,11 @@ meco-signoff: meco-gds meco-synth
 	$(MAKE) --no-print-directory meco-views || status=1; exit $$status
 
 .PHONY: meco-equivalence meco-own-checks meco-views meco-signoff-full meco-signoff
+
+# the spare array over the outline, used spares marked, from the array check's list of the ECO's layout
+meco-picture: meco-gds
+	$(meco_checks) check-spares-final
+	$(or $(PYTHON_EXE),python3) scripts/spares_picture.py --def $(meco_final)/final.def --spares $(MECO_BUILD)/own_checks/spares/spares.csv \
+	    $(addprefix --lef ,$(MACRO_LEFS)) --out $(meco_final)/spares.png
+
+.PHONY: meco-picture
