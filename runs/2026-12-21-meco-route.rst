@@ -15,7 +15,7 @@ Each stage is a generic make rule of ``flow/meco_route.mk`` on a patched DEF, wh
 5. Checks. ``scripts/check_wiring.py`` compares the ECO's final DEF with the base's and ``flow/meco_check.tcl`` runs the router's checks on both (see Checks).
 6. GDS. ``make held-gds`` streams the ECO's final DEF with ``scripts/gds_merge.py``, the merge of the final stage, with the kit's layer map, the technology, cell and SRAM LEFs and the cell layouts, as the rule of ``final.gds`` in ``flow/backend.mk`` does for the base. The merge passes the LEF files itself, so the DEF may lie in any folder.
 
-Nets with a non-default rule lose it as special nets, so the route could lay new wiring at the default spacing beside them. In the grade only the four clock root nets (``clk_core``, ``clk_reg``, ``clknet_0_clk_core`` and ``clknet_0_clk_reg``) carry a rule, and the wiring check holds the changed wiring to the rule's spacing from them.
+Nets with a non-default rule lose it as special nets, so the route could lay new wiring at the default spacing beside them. In the grade only the four clock root nets (``clk_core``, ``clk_reg``, ``clknet_0_clk_core`` and ``clknet_0_clk_reg``) carry a rule, and the wiring check holds the changed wiring to the rule's spacing from them. On the real patch of release 1.3 the first route laid a changed wire within that spacing of ``clknet_0_clk_reg`` on M6, which the wiring check caught, so the scratch DEF now carries a blockage as wide as the rule's spacing about every shape of such a net. The blockages cover the held nets themselves and are not in the ECO's layout, so the route counts only the markers on changed nets (record: Release 1.3).
 
 Make targets and variables
 --------------------------
