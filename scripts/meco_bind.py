@@ -114,6 +114,9 @@ def main():
                         help="input ports, by prefix, that reach the patch through a spare buffer beside their base pin")
     parser.add_argument("--critical", nargs=2, metavar=("FROM", "TO"),
                         help="port prefixes whose paths through the patch weigh most in its wire length")
+    parser.add_argument("--arrival", action="append", default=[], metavar="PREFIX=PS",
+                        help="arrival of input ports at their base pins, for the timing-driven refinement")
+    parser.add_argument("--required", type=float, help="required time at the registers' data pins, in ps")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -332,6 +335,149 @@ def main():
             moved += 1
         if not moved:
             break
+
+    # timing-driven refinement: a spare cell costs a fixed delay and its output wire a delay per um to its
+    # farthest sink, and cells on the worst paths move or swap while the worst slack, then the total, improves
+    if args.required is not None:
+        arrivals = {}
+        for item in args.arrival:
+            prefix, value = item.split("=")
+            if prefix == "register":
+                arrivals["register"] = float(value)
+            for port in ports:
+                if port.startswith(prefix):
+                    arrivals[resolve(port)] = float(value)
+        intrinsic = {"INV": 25.0, "BUF": 35.0, "NAND2": 30.0, "NOR2": 35.0, "AOI21": 40.0, "OAI21": 40.0,
+                     "XOR2": 45.0, "XNOR2": 45.0, "MAJ": 50.0}
+        # ps per um of output wire, by the drive of the spare that takes the cell
+        def per_um(index):
+            master = components[binding[index]][0]
+            if index in register_nodes:
+                return 2.5
+            return 1.6 if re.search(r"x[2-9]", master.split("_")[0]) else 3.0
+        outputs_of = []
+        driver_of = {}
+        for index, (_, master, pins) in enumerate(nodes):
+            outs = [resolve(net) for pin, net in pins.items() if pin in ("Y", "QN")]
+            outputs_of.append(outs)
+            for net in outs:
+                driver_of[net] = index
+        register_names = {register for register, _, _ in registers}
+        register_nodes = {index for index, node in enumerate(nodes) if node[0] in register_names}
+        endpoints = []
+        for port, (inst, pin) in joins.items():
+            if ports[port] == "output":
+                endpoints.append((resolve(port), dbu_place[resolve(port)][0]))
+        order_topo = []
+        state = {}
+
+        def visit(index):
+            if state.get(index) == 2:
+                return
+            if state.get(index) == 1:
+                sys.exit(f"meco_bind: a loop through {nodes[index][0]}")
+            state[index] = 1
+            if index not in register_nodes:
+                for pin, net in nodes[index][2].items():
+                    if pin not in ("Y", "QN") and resolve(net) in driver_of:
+                        visit(driver_of[resolve(net)])
+            state[index] = 2
+            order_topo.append(index)
+
+        for index in range(len(nodes)):
+            visit(index)
+
+        def timing():
+            arrival = {}
+            for index in order_topo:
+                name, master, pins = nodes[index]
+                if index in register_nodes:
+                    start = arrivals.get("register", 560.0)
+                else:
+                    start = 0.0
+                    for pin, net in pins.items():
+                        if pin in ("Y", "QN"):
+                            continue
+                        net = resolve(net)
+                        if net in driver_of:
+                            start = max(start, arrival.get(net, 0.0))
+                        elif net in arrivals:
+                            start = max(start, arrivals[net])
+                for net in outputs_of[index]:
+                    x, y = placed[index]
+                    reach_um = max([abs(px - x) + abs(py - y) for px, py in place_of_net(net, placed)] + [0]) / 1000.0
+                    delay = (intrinsic.get(group(master).split("_")[0], 40.0) if index not in register_nodes else 0.0)
+                    arrival[net] = start + delay + per_um(index) * reach_um
+            slacks = []
+            for net, _ in endpoints:
+                slacks.append(args.required - arrival.get(net, 0.0))
+            for register, data, _ in registers:
+                slacks.append(args.required - arrival.get(resolve(data), 0.0))
+            worst = min(slacks)
+            total = sum(slack for slack in slacks if slack < 0)
+            return worst, total, arrival
+
+        def critical_cells(arrival, limit):
+            cells = set()
+            worst_nets = sorted([net for net, _ in endpoints] + [resolve(data) for _, data, _ in registers],
+                                key=lambda net: -arrival.get(net, 0.0))[:limit]
+            for net in worst_nets:
+                while net in driver_of:
+                    index = driver_of[net]
+                    cells.add(index)
+                    if index in register_nodes:
+                        break
+                    inputs = [resolve(n) for p, n in nodes[index][2].items() if p not in ("Y", "QN")]
+                    inputs = [n for n in inputs if n in driver_of or n in arrivals]
+                    if not inputs:
+                        break
+                    net = max(inputs, key=lambda n: arrival.get(n, arrivals.get(n, 0.0)))
+            return cells
+
+        worst, total, arrival = timing()
+        print(f"meco_bind: estimated worst slack {worst:.0f} ps, total {total:.0f} ps before timing moves")
+        for _ in range(40):
+            improved = 0
+            for index in sorted(critical_cells(arrival, 24)):
+                kind = group(nodes[index][1])
+                here = placed[index]
+                best = (worst, total, None)
+                points = []
+                for net in nets_of_node[index]:
+                    points.extend(point for point in place_of_net(net, placed) if point != here)
+                ideal = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points)) if points else here
+                candidates = sorted(pools[kind], key=lambda spare: abs(components[spare][1] - ideal[0])
+                                    + abs(components[spare][2] - ideal[1]))[:40]
+                for spare in candidates:
+                    placed[index] = components[spare][1:]
+                    trial = timing()
+                    placed[index] = here
+                    if (trial[0], trial[1]) > best[:2]:
+                        best = (trial[0], trial[1], ("move", spare))
+                for other in members[kind]:
+                    if other == index:
+                        continue
+                    placed[index], placed[other] = placed[other], placed[index]
+                    trial = timing()
+                    placed[index], placed[other] = placed[other], placed[index]
+                    if (trial[0], trial[1]) > best[:2]:
+                        best = (trial[0], trial[1], ("swap", other))
+                if best[2] is None:
+                    continue
+                action, target = best[2]
+                if action == "move":
+                    pools[kind].remove(target)
+                    pools[kind].append(binding[index])
+                    binding[index] = target
+                    placed[index] = components[target][1:]
+                else:
+                    binding[index], binding[target] = binding[target], binding[index]
+                    placed[index], placed[target] = placed[target], placed[index]
+                worst, total, arrival = timing()
+                improved += 1
+            if not improved:
+                break
+        print(f"meco_bind: estimated worst slack {worst:.0f} ps, total {total:.0f} ps after timing moves")
 
     # distance of each bound spare from the pins it joins, in um
     dbu = 1000.0
