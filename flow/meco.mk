@@ -31,18 +31,13 @@ $(meco_patch)/patch.v: $(meco_patch)/patch.stamp
 # given_next, the only late input, is kept short.
 MECO_BUFFERED = slot_return_n restart_in_n ready_in_n state_n
 MECO_CRITICAL = given_next given_fixed
-# arrivals at SS from the base's routed paths (register outputs 560 ps after the launching edge at the source,
-# given_next about 1,030 ps), and the registers' required time, for the binding's timing estimate
-MECO_ARRIVALS = given_next=1030 slot_return_n=560 restart_in_n=560 ready_in_n=560 state_n=560 register=560
-MECO_REQUIRED_PS = 1300
 $(meco_patch)/bind.stamp: $(meco_patch)/patch.v FORCE
 	@$(stamp) $@ scripts/meco_cut.py scripts/meco_bind.py $(GRADE_BUILD)/synth/synth.v $(meco_patch)/patch.v \
-	    $(spares_final)/final.def "=$(MECO_BUFFERED) $(MECO_CRITICAL) $(MECO_ARRIVALS) $(MECO_REQUIRED_PS)"
+	    $(spares_final)/final.def "=$(MECO_BUFFERED) $(MECO_CRITICAL)"
 $(meco_patch)/edit.tcl: $(meco_patch)/bind.stamp
 	$(PYTHON) scripts/meco_cut.py --netlist $(GRADE_BUILD)/synth/synth.v --out $(meco_patch)/cut.txt
 	$(PYTHON) scripts/meco_bind.py --def $(spares_final)/final.def --patch $(meco_patch)/patch.v --cut $(meco_patch)/cut.txt \
-	    $(addprefix --buffer ,$(MECO_BUFFERED)) --critical $(MECO_CRITICAL) $(addprefix --arrival ,$(MECO_ARRIVALS)) \
-	    --required $(MECO_REQUIRED_PS) --out $(meco_patch) > $(meco_patch)/bind.log || (cat $(meco_patch)/bind.log && false)
+	    $(addprefix --buffer ,$(MECO_BUFFERED)) --critical $(MECO_CRITICAL) --out $(meco_patch) > $(meco_patch)/bind.log || (cat $(meco_patch)/bind.log && false)
 	@cat $(meco_patch)/bind.log
 
 meco-patch: $(meco_patch)/patch.v

@@ -34,7 +34,7 @@ spares-early: spares-place
 
 # the project's own checks and the hand-off views on the base's layout
 spares-own-checks: grade-synth
-	@status=0; $(spares_make) own-checks OWN_CHECKS=$(SPARES_BUILD)/own_checks || status=1; \
+	@status=0; $(spares_make) own-checks OWN_CHECKS=$(SPARES_BUILD)/own_checks SYNTH_NETLIST=$(GRADE_BUILD)/synth/synth.v || status=1; \
 	$(spares_make) check-spares-final OWN_CHECKS=$(SPARES_BUILD)/own_checks && echo "== check-spares-final pass" \
 	    || { echo "== check-spares-final FAIL"; status=1; }; exit $$status
 
