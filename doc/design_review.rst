@@ -322,7 +322,7 @@ The plan of the spare-cell base and the metal-only correction of ``GIVEN_UP`` wa
      - A patch that rebuilt each changed register's fan-in cone from the registers behind it would need about 500 gates, some 50 of them adders, from an array of 2% of the cells in about 13 kinds. It would reach 70 um to 90 um across about 9 levels, at about 130 ps a hop for an x1 spare at SS, so 0.9 ns to 1.2 ns against 1.0 ns with no buffer that a metal-only change can add.
      - serious
      - The array is sized for a generic correction and fixed before the correction's RTL (Floorplan, Spare-cell array). The patch is cut at nets that the base already has: the data inputs of the ``given_up`` registers and the link ends' registers for the pulses, markers and link state.
-     - The array check (``make spares-check-spares`` in CI, 13 planted cases caught) and the ECO record (runs/2026-12-21-release13.rst, Metal-only ECO): 377 patch cells and 36 spare flops bound, farthest pin 152 um. The correction did not close timing after three attempts (worst setup through the patch -289.8 ps at SS), which the record gives with its cause.
+     - The array check (``make spares-check-spares`` in CI, 13 planted cases caught) and the ECO record (runs/2026-12-21-release13.rst, Metal-only ECO): 377 spares bound, 36 of them flops, farthest pin 152 um. The correction did not close timing after four attempts (worst setup through the patch -289.8 ps at SS), which the record gives with its cause.
    * - H2
      - An incremental detailed route moves neighbouring nets and clock trunks whatever their wire type, and ``clock_tree`` and ``base_layers`` compare cells and places only, so a rerouted trunk passes both while its delay shifts against the hold margin. The changed masks would be every signal mask.
      - serious

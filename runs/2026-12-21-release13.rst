@@ -50,7 +50,7 @@ The base takes the grade's synthesized netlist (53,969 cells) and release 1.0's 
      - 29 of 30, 20 of 20; lines 100%, branches 99.7%
      - the same
 
-The array check passed on the placed and on the final DEF (``make spares-check-spares``, ``check-spares-final``): shares of 2.13% of the flops and 2.93% of the logic cells, a fitted pitch of 16.994 um, centres within 1.36 um of their grid points, every row point within 35.0 um of a cluster, and the spare flops in chains 1 to 4 and 6 to 14. Its 13 planted cases were each caught. The base's own checks and views were not run in this session.
+The array check passed on the placed and on the final DEF (``make spares-check-spares``, ``check-spares-final``): shares of 2.13% of the flops and 2.93% of the logic cells, a fitted pitch of 16.994 um, centres within 1.36 um of their grid points, every row point within 35.0 um of a cluster, and the spare flops in chains 1 to 4 and 6 to 14. Its 13 planted cases were each caught. ``make spares-own-checks`` passed scan shift through the 16 chains with the spare flops in them, four-state reset, SLVT, the reserved M7 tracks, clock layers, skew at each corner, padding and utilization, and ``make spares-views`` wrote and checked the 16 views. The four-state reset check first failed for want of the base's own synthesized netlist, and now takes the grade's. With the flow of the later commits, make rebuilt none of the base's stages, so the base is the same at the commit of this record.
 
 Metal-only ECO
 --------------
@@ -78,7 +78,7 @@ Two faults of the first binding were mended on the way. A spare flop's QN was mo
 Timing
 ------
 
-The correction could not be wired from the array within the 1.0 ns cycle. Three attempts, each from a different cause seen in the paths, were run through the held route and read at SS with extracted wires (``make meco-paths``):
+The correction could not be wired from the array within the 1.0 ns cycle. Three attempts, each from a different cause seen in the paths, were run through the held route and read at SS with extracted wires (``make meco-paths``), and a fourth is described after the table:
 
 .. list-table::
    :header-rows: 1
@@ -100,7 +100,7 @@ The correction could not be wired from the array within the 1.0 ns cycle. Three 
      - 430
      - -548.1 ps: more cells for the same spares, spread further
 
-The ECO's layout is attempt 2, the best. Its worst hold path through the patch at FF is +23.3 ps (``u_in_xn.u_queue.tail_bits[1][37]`` through a spare buffer's net).
+A fourth attempt refined the binding against a timing estimate, in which each spare costs a fixed delay and its output wire a delay per um to its farthest sink, moving and swapping the cells of the worst paths (commit ``53b414f``). With 1.2 ps per um the estimate fell from -277 ps to -68 ps, but the routed layout read -291.3 ps, because the x1 spares' long wires cost 3 ps to 4 ps per um and the refined path still hopped 34 um to 116 um between clusters. With a delay per um by drive the refinement did not end within 25 minutes and was stopped. The ECO's layout is attempt 2, the best. Its worst hold path through the patch at FF is +23.3 ps (``u_in_xn.u_queue.tail_bits[1][37]`` through a spare buffer's net).
 
 What limits it is the array's mix near the allocator. The 24 ``given_up`` registers lie within 23 um of (112.6, 120.1) um, and every path of the correction ends there. The patch needs 50 XNOR2, 45 AOI21 and 63 NAND2 cells, while the array holds 15, 14 and 29 of them within 40 um of that point and 37, 36 and 73 within 60 um. The adder-class cells therefore come from 60 um to 150 um away, and the path from a pulse register through the decrement, the sum of the two channels' missing slots and the subtraction runs about 11 cells deep. Each hop between clusters costs about 155 ps at SS, against about 45 ps within one. The array is not enlarged for the correction, as the plan requires. The miss stands in signoff/pending.
 
@@ -108,5 +108,5 @@ Not run
 -------
 
 - The release 1.3 run: a clean ``make signoff`` of all five levels, or two clean runs of one commit, was not made in this session, so runs/signoff.csv has no row for either new level and the README's figures for them come from the single-level runs named here.
-- The ECO's own checks, views and a whole sign-off. ``signoff run signoff/abacus_rtr_1g_meco.toml --only frozen,goals,placement,routing,grid,lvs,slack,equiv`` is recorded below.
-- The base's own checks and views.
+- A whole sign-off of the ECO. A sign-off run limited to frozen, goals, placement, grid, LVS, equivalence, RTL, slack, electrical and routing is recorded below.
+- The project's equivalence proof of the ECO's final netlist with the corrected copy's RTL (``make meco-equivalence``) ran out of its 30-minute budget twice, once on the first binding and once on the second, with the registers free to pair, so it is undecided.
