@@ -104,9 +104,37 @@ A fourth attempt refined the binding against a timing estimate, in which each sp
 
 What limits it is the array's mix near the allocator. The 24 ``given_up`` registers lie within 23 um of (112.6, 120.1) um, and every path of the correction ends there. The patch needs 50 XNOR2, 45 AOI21 and 63 NAND2 cells, while the array holds 15, 14 and 29 of them within 40 um of that point and 37, 36 and 73 within 60 um. The adder-class cells therefore come from 60 um to 150 um away, and the path from a pulse register through the decrement, the sum of the two channels' missing slots and the subtraction runs about 11 cells deep. Each hop between clusters costs about 155 ps at SS, against about 45 ps within one. The array is not enlarged for the correction, as the plan requires. The miss stands in signoff/pending.
 
+Sign-off of the ECO
+-------------------
+
+``signoff run signoff/abacus_rtr_1g_meco.toml -j 6 --only frozen,goals,placement,grid,lvs,equiv,rtl,slack,electrical,routing`` on the ECO's layout of commit ``93e4e4d`` (29 minutes):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - frozen
+     - PASS, 10 items: ports, pins, pin order, outline, base layers (every cell, fill included, in its place), clock tree, and M8, M9, V7 and V8 against the base's final DEF
+   * - goals
+     - the four cell goals pass (0 added, moved, removed and resized); the locked bench goals have no figure in a run without the bench
+   * - placement, grid, LVS, routing
+     - PASS
+   * - slack
+     - setup -274.8 ps at SS, ``u_in_xp.slot_return[0]`` to ``u_alloc.given_up[2]``, 16 of 40,451 endpoints missing by 2.83 ns in all; hold +6.5 ps at FF; open on the pending row
+   * - electrical
+     - FAIL: slew up to 0.479 ns at 33 inputs of bound spares against 0.32 ns at SS, on the patch's long nets driven by x1 spares
+   * - equiv, rtl
+     - FAIL: the 24 ``given_up`` registers' next states differ from the corrected copy's synthesized netlist and from its RTL
+
+Equivalence
+-----------
+
+The correction's logic in the base's terms (``flow/meco/given_up_patch.sv``) is the RTL's with inverted register outputs, and synthesis proved its netlist equal to it. The ECO's 36 registers of missing counts are spare flops, which keep their names (``spare_c082_flop2`` holds ``u_alloc.missing[1][0][1]``, for example), since a renamed cell would count as removed and added against the base. Sign-off's equiv and rtl checks paired no register of the corrected netlist with them, left them free on each side, and found the 24 ``given_up`` registers that read them different. The project's own proof (``make meco-equivalence``), with registers free to pair from a reset, ran out of its 30-minute budget twice. The ECO's netlist is therefore not proved equal to the corrected RTL. Sign-off's gate-level simulation of the benches on it is recorded below if it ended.
+
 Not run
 -------
 
 - The release 1.3 run: a clean ``make signoff`` of all five levels, or two clean runs of one commit, was not made in this session, so runs/signoff.csv has no row for either new level and the README's figures for them come from the single-level runs named here.
-- A whole sign-off of the ECO. A sign-off run limited to frozen, goals, placement, grid, LVS, equivalence, RTL, slack, electrical and routing is recorded below.
+- A whole sign-off of the ECO. The limited run is recorded above.
 - The project's equivalence proof of the ECO's final netlist with the corrected copy's RTL (``make meco-equivalence``) ran out of its 30-minute budget twice, once on the first binding and once on the second, with the registers free to pair, so it is undecided.
