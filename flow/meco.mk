@@ -8,6 +8,9 @@ spares_final = $(SPARES_BUILD)/final
 meco_make = $(MAKE) --no-print-directory BUILD=$(MECO_BUILD) RTL_FILES="$$(cat $(MECO_BUILD)/rtl_files.txt)" \
     FUNC_SDC=$(GRADE_SDC) GRID_EXTRA=$(SPARES_GRID)
 
+# the ECO's final files, made by its own stages, as the release stages' rules see them
+meco_made = -o $(MECO_BUILD)/final/final.odb -o $(MECO_BUILD)/final/final.gds
+
 meco-synth: meco-src
 	$(meco_make) synth
 
@@ -66,16 +69,19 @@ meco-route: meco-edit
 	$(meco_held) held-splice
 
 # the ECO's final DEF, database, netlist and GDS
-$(meco_final)/final.stamp: FORCE
+# Their rules are named apart from the release stages' own, since make runs the level's checks and views with
+# BUILD set to the ECO's folder, and there those stages' rules would rebuild the layout from synthesis.
+$(meco_layout)/final.stamp: FORCE
 	@mkdir -p $(meco_final)
 	@$(stamp) $@ flow/setup.tcl flow/meco_final.tcl $(meco_layout)/route/final.def
-$(meco_final)/final.odb: $(meco_final)/final.stamp
+$(meco_layout)/final.done: $(meco_layout)/final.stamp
 	cp $(meco_layout)/route/final.def $(meco_final)/final.def
 	$(meco_env) FINAL_DIR=$(meco_final) MECO_FINAL_DEF=$(meco_final)/final.def \
 	    $(layout_command) flow/meco_final.tcl > $(meco_layout)/final.log 2>&1 || (tail -20 $(meco_layout)/final.log && false)
+	touch $@
 
 meco-final: meco-route
-	$(MAKE) --no-print-directory $(meco_final)/final.odb
+	$(MAKE) --no-print-directory $(meco_layout)/final.done
 
 meco-gds: meco-final
 	$(meco_held) held-gds
@@ -108,7 +114,7 @@ meco-equivalence: meco-final
 	$(meco_make) equivalence SYNTH_DIR=$(GRADE_BUILD)/synth EQUIVALENCE_NETLIST=$(meco_final)/final.v
 
 # the project's own checks on the ECO's layout, whose placement and chains are the base's, and its views
-meco_checks = $(meco_make) SYNTH_NETLIST=$(MECO_BUILD)/synth/synth.v PLACED_NETLIST=$(meco_final)/final.v \
+meco_checks = $(meco_make) $(meco_made) SYNTH_NETLIST=$(MECO_BUILD)/synth/synth.v PLACED_NETLIST=$(meco_final)/final.v \
     own_layout=$(SPARES_BUILD)/layout OWN_CHECKS=$(MECO_BUILD)/own_checks
 
 meco-own-checks: meco-gds meco-synth
@@ -119,7 +125,7 @@ meco-own-checks: meco-gds meco-synth
 	    || { echo "== meco-check-wiring FAIL"; status=1; }; exit $$status
 
 meco-views: meco-gds
-	$(meco_make) views
+	$(meco_make) $(meco_made) views
 
 meco-signoff-full: meco-gds meco-synth
 	signoff run signoff/$(MECO_TOP).toml -D build=$(MECO_BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \

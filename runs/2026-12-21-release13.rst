@@ -130,11 +130,11 @@ Sign-off of the ECO
 Equivalence
 -----------
 
-The correction's logic in the base's terms (``flow/meco/given_up_patch.sv``) is the RTL's with inverted register outputs, and synthesis proved its netlist equal to it. The ECO's 36 registers of missing counts are spare flops, which keep their names (``spare_c082_flop2`` holds ``u_alloc.missing[1][0][1]``, for example), since a renamed cell would count as removed and added against the base. Sign-off's equiv and rtl checks paired no register of the corrected netlist with them, left them free on each side, and found the 24 ``given_up`` registers that read them different. The project's own proof (``make meco-equivalence``), with registers free to pair from a reset, ran out of its 30-minute budget twice. The ECO's netlist is therefore not proved equal to the corrected RTL. Sign-off's gate-level simulation of the benches on it is recorded below if it ended.
+The correction's logic in the base's terms (``flow/meco/given_up_patch.sv``) is the RTL's with inverted register outputs, and synthesis proved its netlist equal to it. The ECO's 36 registers of missing counts are spare flops, which keep their names (``spare_c082_flop2`` holds ``u_alloc.missing[1][0][1]``, for example), since a renamed cell would count as removed and added against the base. Sign-off's equiv and rtl checks paired no register of the corrected netlist with them, left them free on each side, and found the 24 ``given_up`` registers that read them different. The project's own proof (``make meco-equivalence``), with registers free to pair from a reset, ran out of its 30-minute budget twice. The ECO's netlist is therefore not proved equal to the corrected RTL. As the smallest stand-in, the correction's own runs were simulated on the ECO's final netlist with the gate-level bench that sign-off's gatesim check builds (``--only gatesim``, which passed its 24 items, the 12 design runs on the synthesized and the final netlist): ``announce_reset``, ``neighbor_reset`` and ``restart_workload`` each passed from random starts with seeds 1 and 3. This shows the netlist counting ``GIVEN_UP`` as the corrected RTL does on those runs, and proves nothing beyond them.
 
 Not run
 -------
 
 - The release 1.3 run: a clean ``make signoff`` of all five levels, or two clean runs of one commit, was not made in this session, so runs/signoff.csv has no row for either new level and the README's figures for them come from the single-level runs named here.
-- A whole sign-off of the ECO. The limited run is recorded above.
+- A whole sign-off of the ECO. The limited run and the gatesim run are recorded above. ``make meco-own-checks`` passed every own check on the ECO's layout (scan shift through the 16 chains with the used spare flops, four-state reset on the corrected RTL, its synthesized netlist and the ECO's netlist, SLVT, M7 tracks, clock layers, skew at each corner, padding, utilization, the array check and the wiring check with its planted cases).
 - The project's equivalence proof of the ECO's final netlist with the corrected copy's RTL (``make meco-equivalence``) ran out of its 30-minute budget twice, once on the first binding and once on the second, with the registers free to pair, so it is undecided.
