@@ -136,5 +136,5 @@ Not run
 -------
 
 - The release 1.3 run: a clean ``make signoff`` of all five levels, or two clean runs of one commit, was not made in this session, so runs/signoff.csv has no row for either new level and the README's figures for them come from the single-level runs named here.
-- A whole sign-off of the ECO. The limited run and the gatesim run are recorded above. ``make meco-own-checks`` passed every own check on the ECO's layout (scan shift through the 16 chains with the used spare flops, four-state reset on the corrected RTL, its synthesized netlist and the ECO's netlist, SLVT, M7 tracks, clock layers, skew at each corner, padding, utilization, the array check and the wiring check with its planted cases).
+- A whole sign-off of the ECO. The limited run and the gatesim run are recorded above. ``make meco-views`` wrote and checked the 16 views, and ``make meco-own-checks`` passed every own check on the ECO's layout (scan shift through the 16 chains with the used spare flops, four-state reset on the corrected RTL, its synthesized netlist and the ECO's netlist, SLVT, M7 tracks, clock layers, skew at each corner, padding, utilization, the array check and the wiring check with its planted cases).
 - The project's equivalence proof of the ECO's final netlist with the corrected copy's RTL (``make meco-equivalence``) ran out of its 30-minute budget twice, once on the first binding and once on the second, with the registers free to pair, so it is undecided.
