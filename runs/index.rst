@@ -204,3 +204,58 @@ Each row is one run of the flow. Setup slack is at SS with 5% OCV, 10% on the SR
      - 78,252
      - not measured
      - not measured
+   * - release 1.3 base with the spare array (record: Release 1.3)
+     - ``7cdb21b``
+     - GDS, sign-off at four jobs (29 checks passed, record left to the release run), own checks, views
+     - +84.5
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 81,855
+     - 13,310
+     - 48.1% stitched
+   * - metal-only ECO, first binding by wire length (record: Release 1.3)
+     - ``a5c8e37``
+     - held route, splice, wiring check, patch paths
+     - -381.7
+     - not kept
+     - not kept
+     - 0
+     - 0
+     - 81,855
+     - 13,310
+     - unchanged
+   * - metal-only ECO, buffered inputs and weighted subtraction, the ECO's layout (record: Release 1.3)
+     - ``93e4e4d``
+     - held route, splice, GDS, wiring and router checks, own checks, views, sign-off limited to ten checks
+     - -274.8 in sign-off (-289.8 in the patch paths)
+     - -2,834 in sign-off
+     - +6.5
+     - 0
+     - 0
+     - 81,855
+     - 13,310
+     - unchanged
+   * - metal-only ECO, synthesis against the arrivals with wires (record: Release 1.3)
+     - uncommitted settings of ``f06f113``
+     - held route, splice, patch paths
+     - -548.1
+     - not kept
+     - not kept
+     - 0
+     - 0
+     - 81,855
+     - 13,310
+     - unchanged
+   * - metal-only ECO, timing-driven binding (record: Release 1.3)
+     - ``53b414f``
+     - held route, splice, patch paths
+     - -291.3
+     - not kept
+     - not kept
+     - 0
+     - 0
+     - 81,855
+     - 13,310
+     - unchanged
