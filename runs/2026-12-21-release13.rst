@@ -100,7 +100,7 @@ The correction could not be wired from the array within the 1.0 ns cycle. Three 
      - 430
      - -548.1 ps: more cells for the same spares, spread further
 
-A fourth attempt refined the binding against a timing estimate, in which each spare costs a fixed delay and its output wire a delay per um to its farthest sink, moving and swapping the cells of the worst paths (commit ``53b414f``). With 1.2 ps per um the estimate fell from -277 ps to -68 ps, but the routed layout read -291.3 ps, because the x1 spares' long wires cost 3 ps to 4 ps per um and the refined path still hopped 34 um to 116 um between clusters. With a delay per um by drive the refinement did not end within 25 minutes and was stopped. The ECO's layout is attempt 2, the best. Its worst hold path through the patch at FF is +23.3 ps (``u_in_xn.u_queue.tail_bits[1][37]`` through a spare buffer's net).
+A fourth attempt refined the binding against a timing estimate, in which each spare costs a fixed delay and its output wire a delay per um to its farthest sink, moving and swapping the cells of the worst paths (commit ``53b414f``). With 1.2 ps per um the estimate fell from -277 ps to -68 ps, but the routed layout read -291.3 ps, because the x1 spares' long wires cost 3 ps to 4 ps per um and the refined path still hopped 34 um to 116 um between clusters. With a delay per um by drive the refinement did not end within 25 minutes and was stopped. Attempt 1 ran with the binding of ``a5c8e37`` and the route of ``f06f113``, attempt 2 is ``f06f113``, and attempt 3's constraints and weights were run and not committed. The ECO's layout is attempt 2, the best. Its worst hold path through the patch at FF is +23.3 ps (``u_in_xn.u_queue.tail_bits[1][37]`` through a spare buffer's net).
 
 What limits it is the array's mix near the allocator. The 24 ``given_up`` registers lie within 23 um of (112.6, 120.1) um, and every path of the correction ends there. The patch needs 50 XNOR2, 45 AOI21 and 63 NAND2 cells, while the array holds 15, 14 and 29 of them within 40 um of that point and 37, 36 and 73 within 60 um. The adder-class cells therefore come from 60 um to 150 um away, and the path from a pulse register through the decrement, the sum of the two channels' missing slots and the subtraction runs about 11 cells deep. Each hop between clusters costs about 155 ps at SS, against about 45 ps within one. The array is not enlarged for the correction, as the plan requires. The miss stands in signoff/pending.
 

@@ -216,7 +216,7 @@ Each row is one run of the flow. Setup slack is at SS with 5% OCV, 10% on the SR
      - 13,310
      - 48.1% stitched
    * - metal-only ECO, first binding by wire length (record: Release 1.3)
-     - ``a5c8e37``
+     - binding of ``a5c8e37``, route of ``f06f113``
      - held route, splice, wiring check, patch paths
      - -381.7
      - not kept
