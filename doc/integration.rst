@@ -224,13 +224,13 @@ The SDC bounds each crossing by one ``clk_core`` period (1,176 ps in ``func``, 1
 Resets and bring-up
 -------------------
 
-Each domain has its own active-low reset, ``rst_core_n`` and ``rst_reg_n``. The pin asserts two flops with an asynchronous clear (``rtl/reset_sync.sv``), which release on the second edge of the domain's clock, and one distribution register follows them. The logic takes the distributed reset synchronously, because the kit's scan flops have no asynchronous reset, so a domain's clock must run while its reset is low. The logic is reset at edge ``F2``, the second rising edge after the pin falls, and runs from edge ``R4`` after it rises. The reset pins need no timing relation to either clock at the chip.
+Each domain has its own active-low reset, ``rst_core_n`` and ``rst_reg_n``. The pin asserts two flops with an asynchronous clear (``rtl/reset_sync.sv``), which release on the second edge of the domain's clock, and one distribution register follows them. The logic takes the distributed reset synchronously, because the kit's scan flops have no asynchronous reset, so a domain's clock must run while its reset is low. The logic is reset at edge ``F2``, the second rising edge after the pin falls, and runs from edge ``R4`` after it rises. The reset pins need no setup or hold relation to either clock at the chip.
 
 Bring-up
 ~~~~~~~~
 
 1. Start both clocks and pull both resets low. Hold each low through at least edge ``F2`` of its clock. From ``F2`` on, the core drives ``link_<d>_out_valid``, ``link_<d>_out_credit``, ``noc_out_valid`` and ``noc_in_ready`` low and ignores its inputs.
-2. Release the two resets, in either order. A register access that arrives while the core is in reset waits, and is performed after the core reset ends.
+2. Release the two resets. ``rst_core_n`` must be released only after edge ``F2`` of ``clk_reg``, because until that edge the register side can hold a request left from power-up, which a core already out of reset can perform as a write with undefined address and data. In this and every later core reset, ``rst_core_n`` must stay low for at least three ``clk_reg`` cycles (30 ns), or a read that the reset meets can return unsettled bits. ``rst_reg_n`` may be released before or after ``rst_core_n``. A register access that arrives while the core is in reset waits, and is performed after the core reset ends.
 3. Write ``NODE`` before any traffic reaches the router. The links have no ready, so the chip's link layer must keep the neighbors' traffic off until then.
 4. Write ``CAND[D]`` and ``SEQ[D]`` for every destination ``D`` before the first packet for ``D`` enters ``noc_in``. The injection SRAM that holds them is undefined at power-up and is not changed by reset (Design review, Second review, S1). Writing all 256 destinations before the first packet covers this.
 5. Start traffic on the links and on ``noc_in``.
@@ -249,7 +249,7 @@ Bring-up
      - at edge ``R5`` (``noc_in_ready`` is first high in the cycle that ends there)
    * - ``rst_core_n``
      - register port
-     - an access that waited during the reset is performed after it ends, and one that the reset cut in the core is performed again from the start, so a write may be performed twice with the same data
+     - an access that waited during the reset is performed after it ends. One that the reset cut in the core is performed again from the start, and a write may then be performed twice with the same data. One whose answer had already reached the register side is acknowledged and not performed again
    * - ``rst_reg_n``
      - register port
      - ``reg_req`` first sampled at ``R4`` of ``clk_reg``, and a new request waits for any abandoned access that the core is still finishing

@@ -20,10 +20,10 @@ Clocks and resets
      - Register port clock, 100 MHz, asynchronous to ``clk_core``.
    * - ``rst_core_n``
      - in
-     - Core reset, active low, asynchronous assertion.
+     - Core reset, active low, asynchronous assertion. Every assertion must last at least three ``clk_reg`` cycles (30 ns). At power-up the pin must be released only after edge ``F2`` of ``clk_reg`` (Resets).
    * - ``rst_reg_n``
      - in
-     - Register-domain reset, active low, asynchronous assertion.
+     - Register-domain reset, active low, asynchronous assertion. Must be asserted at power-up, and may be released before or after ``rst_core_n``.
    * - ``scan_en``
      - in
      - Scan shift enable. Held low in functional operation.
@@ -149,7 +149,7 @@ Flow control is virtual cut-through, counted in packet slots. Each virtual chann
 
 The sender keeps a count of free slots for each link output and virtual channel. The count is 7 after reset. It falls by one when a packet is granted the output, and rises by one for each cycle in which the matching ``link_<d>_in_credit`` bit is high. A slot returned in the same cycle as a grant is counted in that cycle, and can be used by a grant in the next cycle. A head leaves on the output pins two cycles after its grant, and a credit bit that is high at the pins in cycle ``c`` reaches the count in time for a head that leaves in cycle ``c+4``.
 
-The receiver sends one pulse, one cycle long, on ``link_<d>_out_credit[v]`` for each packet of virtual channel ``v`` whose tail leaves its queue. Pulses for two packets of one channel are sent in separate cycles.
+The receiver sends one pulse, one cycle long, on ``link_<d>_out_credit[v]`` for each packet of virtual channel ``v``, in the cycle after the packet's tail crosses to its output. For a packet that leaves on a link, that is the cycle in which its tail is on the output pins. Pulses for two packets of one channel are sent in separate cycles.
 
 A neighbor must never send a packet without a free slot, and must never return more slots than it was sent packets.
 
@@ -179,7 +179,7 @@ A packet that needs two slots is not starved by packets that need one. A request
 Ordering on links
 ~~~~~~~~~~~~~~~~~
 
-Packets are never interleaved on a link output. Once a head flit has been sent, the flits that follow on that output until its tail belong to the same packet, though ``valid`` may be low for some cycles in between. Flits of one virtual channel leave in the order in which they arrived, and packets of one input and channel that leave on one output keep their order.
+Packets are never interleaved on a link output. Once a head flit has been sent, the flits that follow on that output until its tail belong to the same packet, though ``valid`` may be low for some cycles in between. Flits of one input and channel leave in the order in which they arrived, whatever their outputs. The order between flits of different inputs, or of the two channels of one input, is free.
 
 Malformed input
 ~~~~~~~~~~~~~~~
@@ -231,7 +231,7 @@ The injection FIFO holds 8 flits (``INJ_FIFO_DEPTH``).
 Ejection
 ~~~~~~~~
 
-Packets for this node leave on ``noc_out`` whole and in order of grant, with no interleaving. The header arrives as the source router wrote it. ``noc_out`` carries one flit per cycle while ``noc_out_ready`` is high and flits are waiting.
+Packets for this node leave on ``noc_out`` whole and in order of grant, with no interleaving. The header arrives as the source router wrote it. ``noc_out`` carries one flit per cycle while ``noc_out_ready`` is high and flits are waiting in the ejection buffer. A later flit of the packet can still be on its way from its input queue, so ``noc_out_valid`` can be low between two flits of one packet while ``noc_out_ready`` is high.
 
 Register port
 -------------
@@ -261,7 +261,9 @@ Register port
      - out
      - Read data, valid while ``reg_ack`` is high after a read
 
-Every signal of the register port is sampled and driven on ``clk_reg``. The handshake has four phases. The requester raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable, and holds them until ``reg_ack`` is high. The router performs the access in the core domain and raises ``reg_ack``. The requester then lowers ``reg_req``, and the router lowers ``reg_ack``. A new request may be raised once ``reg_ack`` is low. ``reg_ack`` rises 4 to 5 ``clk_reg`` cycles after ``reg_req``, and the four phases take at most 7 cycles, plus a few core cycles of wait for the injection SRAM port.
+Every signal of the register port is sampled and driven on ``clk_reg``. The handshake has four phases. The requester raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable, and holds them until ``reg_ack`` is high. The router performs the access in the core domain and raises ``reg_ack``. The requester then lowers ``reg_req``, and the router lowers ``reg_ack``. A new request may be raised once ``reg_ack`` is low.
+
+Counted from the ``clk_reg`` edge after which ``reg_req`` is high, ``reg_ack`` is high after the fourth edge. An access to ``CAND[D]`` or ``SEQ[D]`` spends four more ``clk_core`` cycles on the injection SRAM, which can move ``reg_ack`` to the fifth edge. A requester that answers each change of ``reg_ack`` at the next edge therefore completes one access every 7 ``clk_reg`` cycles, or 8 when ``reg_ack`` comes after the fifth edge.
 
 Registers
 ~~~~~~~~~
@@ -297,7 +299,7 @@ Every register lives in the core domain. An access to an address that is not lis
      - none
      - ``[15:0]`` next sequence number for destination ``D``. Bits ``[31:16]`` read 0 and are ignored on write.
 
-``NODE`` must be written before any traffic reaches the router. ``CAND[D]`` and ``SEQ[D]`` live in the injection SRAM, whose contents are undefined after power-up and are not changed by reset. Firmware writes both for every destination before it injects a packet for it. Firmware computes candidates off-line so that they avoid failed links.
+``NODE`` must hold the router's address before any traffic reaches the router. Its reset value serves node 0. A router at any other node must be offered no traffic after a core reset until ``NODE`` has been written. ``CAND[D]`` and ``SEQ[D]`` live in the injection SRAM, whose contents are undefined after power-up and are not changed by reset. Firmware writes both for every destination before it injects a packet for it. Firmware computes candidates off-line so that they avoid failed links.
 
 A core reset loses the packets waiting in the injection FIFO, whose sequence numbers were already taken, and can lose the last increment of ``SEQ[D]``. A write whose acknowledge was already on its way when the core reset came can also be lost. Firmware therefore writes ``CAND[D]`` and ``SEQ[D]`` again after a core reset for every destination in use, as part of the link reset that the core reset belongs to.
 
@@ -334,6 +336,8 @@ The edges below count rising edges of the domain's clock. After a reset pin rise
 
    * - Event
      - Behavior
+   * - Power-up
+     - Until edge ``F2`` of ``clk_reg`` after ``rst_reg_n`` falls, the register side can hold a request left from power-up, with an undefined write flag, address and data. A core that leaves reset before that edge can perform it and write any register (for example ``LINK[k]`` with ``ENABLE`` set). ``rst_core_n`` must therefore be released only after that edge.
    * - ``rst_core_n`` low
      - From edge ``F2`` on, and for as long as the pin is low, every ``link_<d>_out_valid``, ``link_<d>_out_credit``, ``noc_out_valid`` and ``noc_in_ready`` is low, and the link inputs and ``noc_out_ready`` are ignored.
    * - ``rst_core_n`` released
@@ -345,7 +349,7 @@ The edges below count rising edges of the domain's clock. After a reset pin rise
    * - A register access while ``rst_core_n`` is low
      - Waits, as above.
    * - ``rst_core_n`` falls while an access is in the core
-     - The access is abandoned in the core and performed again from the start after the core reset ends, since ``reg_req`` is still high. ``reg_ack`` rises after that. A write can therefore be performed twice with the same data.
+     - If the core's answer had already reached the register side, ``reg_ack`` rises with it and the access is not performed again. A read then returns the value from before the reset. Otherwise the access is abandoned in the core and performed again from the start after the core reset ends, since ``reg_req`` is still high, and ``reg_ack`` rises after that. A write can therefore be performed twice with the same data. These outcomes hold with the pin low for at least three ``clk_reg`` cycles. After a shorter pulse the core can reload the read data while the register side loads it, and the read can return unsettled bits.
 
 A core reset is a link reset. The links have no reset wire of their own, so the chip's link layer drains or resets both ends of every link together with the router, and resets the network-on-chip port with the core. After a core reset the router may receive body flits of packets whose heads it never saw. It discards and counts them.
 
@@ -421,7 +425,7 @@ In ``restart`` and ``ready`` the link input discards every flit and ignores its 
 
 A restart marker that arrives in ``run`` means that the neighbor was reset. The end then does the following, and goes to ``ready`` when the first two are done:
 
-1. Each channel's open packet on the link input is closed. It is completed to the length in its head with filler flits, the last of them a tail, which enter the queue as if they had arrived. ``CLOSED`` counts each closed packet.
+1. Each channel's open packet on the link input is closed. It is completed to the length in its head with filler flits, the last of them a tail, which enter the queue as if they had arrived, one per cycle, channel 0's first. ``CLOSED`` counts each closed packet in the cycle after its filler tail enters the queue.
 2. The packet in progress on the link output is sent to its tail. No new packet is granted the output.
 3. Both slot counts of the output are set to 0, and ``GIVEN_UP`` adds the slots given up (Slots given up).
 
@@ -435,7 +439,7 @@ On entering ``run``, an end announces the free slots of each channel of its link
 Slots given up
 ~~~~~~~~~~~~~~
 
-At a restart marker that arrives in ``run``, ``GIVEN_UP`` adds the slots of the packets that this end sent on the link since it last entered ``run`` and whose slots the neighbor had not returned. Every packet granted the output until it stops taking grants counts, the one granted in the marker's cycle included. A packet that was delivered but whose slot was still owed when the neighbor was reset also counts. Slots that the neighbor had not yet announced are not counted, and neither are the pulses that return packets queued at the neighbor before its announcement. The neighbor's queue is first in, first out and the announcement comes before any return, so the first seven pulses of a channel after entering ``run`` are the announcement and those returns, and every later pulse returns a packet of this end.
+At a restart marker that arrives in ``run``, ``GIVEN_UP`` adds the slots of the packets that this end sent on the link since it last entered ``run`` and whose slots the neighbor had not returned. Every packet granted the output until it stops taking grants counts, the one granted in the marker's cycle included. The marker's cycle is the cycle after the marker is at the input pins. A packet granted in it has its head on the output pins 3 cycles after the marker. A packet that was delivered but whose slot was still owed when the neighbor was reset also counts. Slots that the neighbor had not yet announced are not counted, and neither are the pulses that return packets queued at the neighbor before its announcement. The neighbor's queue is first in, first out and the announcement comes before any return, so the first seven pulses of a channel after entering ``run`` are the announcement and those returns, and every later pulse returns a packet of this end.
 
 Releases 1.1 and 1.2 (``abacus_rtr_restart``, ``abacus_rtr_1g``) add 7 less each count instead. A restart marker that arrives before the first seven pulses of a channel have been counted then also adds the slots still missing from them. A neighbor reset after 3 pulses on each channel, with no packet sent, adds 8 there and 0 in release 1.3.
 

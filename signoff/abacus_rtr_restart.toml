@@ -70,12 +70,12 @@ reason = "busy and answer from clk_core, taken into clk_reg through two-stage sy
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.u_port.hold_write", "u_regs.u_port.hold_addr", "u_regs.u_port.hold_wdata"]
-reason = "request fields held on clk_reg while the request is high, copied on clk_core once the synchronized request is seen"
+reason = "request fields held on clk_reg while the request is high, copied on clk_core once the synchronized request is seen. At power-up this holds only while the core leaves reset after edge F2 of clk_reg, because until that edge the request flop keeps its power-up value and the fields are not yet held"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.u_core.answer_rdata"]
-reason = "read data held on clk_core while the answer is high, loaded on clk_reg once the synchronized answer is seen"
+reason = "read data held on clk_core while the answer is high, loaded on clk_reg once the synchronized answer is seen. This holds only while a core reset lasts at least three clk_reg cycles, because a shorter one during a read can let the core reload the data while the register side loads it"
 
 [[crossing]]
 scheme = "reset"
