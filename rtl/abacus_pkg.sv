@@ -10,6 +10,7 @@ package abacus_pkg;
   // allocator reservations, in cycles
   localparam int WAIT_LIMIT = 32;
   localparam int HOLD_LIMIT = 64;
+  localparam int HOLD_DOUBLINGS = 6;
 
   // port numbers, inputs and outputs alike
   localparam int PORT_XP = 0;

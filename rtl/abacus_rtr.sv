@@ -122,6 +122,9 @@ module abacus_rtr
   logic [NUM_PORTS-1:0]                req_valid;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0] req_port;
   logic [NUM_PORTS-1:0]                req_vc;
+  logic [NUM_PORTS-1:0]                req_src;
+  logic [NUM_PORTS-1:0][1:0]           hold_valid;
+  logic [NUM_PORTS-1:0][1:0][3:0]      hold_target;
   logic [NUM_PORTS-1:0]                req_two;
   logic [NUM_PORTS-1:0][3:0]           req_len;
   logic [NUM_PORTS-1:0]                last;
@@ -150,10 +153,13 @@ module abacus_rtr
     .req_valid   (req_valid[PORT_XP]),
     .req_port    (req_port[PORT_XP]),
     .req_vc      (req_vc[PORT_XP]),
+    .req_src     (req_src[PORT_XP]),
     .req_two     (req_two[PORT_XP]),
     .req_len     (req_len[PORT_XP]),
     .last        (last[PORT_XP]),
     .grant       (grant[PORT_XP]),
+    .hold_valid  (hold_valid[PORT_XP]),
+    .hold_target (hold_target[PORT_XP]),
     .xb_flit     (xb_flit[PORT_XP]),
     .xb_valid    (xb_valid[PORT_XP]),
     .xb_type     (xb_type[PORT_XP]),
@@ -178,10 +184,13 @@ module abacus_rtr
     .req_valid   (req_valid[PORT_XN]),
     .req_port    (req_port[PORT_XN]),
     .req_vc      (req_vc[PORT_XN]),
+    .req_src     (req_src[PORT_XN]),
     .req_two     (req_two[PORT_XN]),
     .req_len     (req_len[PORT_XN]),
     .last        (last[PORT_XN]),
     .grant       (grant[PORT_XN]),
+    .hold_valid  (hold_valid[PORT_XN]),
+    .hold_target (hold_target[PORT_XN]),
     .xb_flit     (xb_flit[PORT_XN]),
     .xb_valid    (xb_valid[PORT_XN]),
     .xb_type     (xb_type[PORT_XN]),
@@ -206,10 +215,13 @@ module abacus_rtr
     .req_valid   (req_valid[PORT_YP]),
     .req_port    (req_port[PORT_YP]),
     .req_vc      (req_vc[PORT_YP]),
+    .req_src     (req_src[PORT_YP]),
     .req_two     (req_two[PORT_YP]),
     .req_len     (req_len[PORT_YP]),
     .last        (last[PORT_YP]),
     .grant       (grant[PORT_YP]),
+    .hold_valid  (hold_valid[PORT_YP]),
+    .hold_target (hold_target[PORT_YP]),
     .xb_flit     (xb_flit[PORT_YP]),
     .xb_valid    (xb_valid[PORT_YP]),
     .xb_type     (xb_type[PORT_YP]),
@@ -234,10 +246,13 @@ module abacus_rtr
     .req_valid   (req_valid[PORT_YN]),
     .req_port    (req_port[PORT_YN]),
     .req_vc      (req_vc[PORT_YN]),
+    .req_src     (req_src[PORT_YN]),
     .req_two     (req_two[PORT_YN]),
     .req_len     (req_len[PORT_YN]),
     .last        (last[PORT_YN]),
     .grant       (grant[PORT_YN]),
+    .hold_valid  (hold_valid[PORT_YN]),
+    .hold_target (hold_target[PORT_YN]),
     .xb_flit     (xb_flit[PORT_YN]),
     .xb_valid    (xb_valid[PORT_YN]),
     .xb_type     (xb_type[PORT_YN]),
@@ -262,10 +277,13 @@ module abacus_rtr
     .req_valid   (req_valid[PORT_ZP]),
     .req_port    (req_port[PORT_ZP]),
     .req_vc      (req_vc[PORT_ZP]),
+    .req_src     (req_src[PORT_ZP]),
     .req_two     (req_two[PORT_ZP]),
     .req_len     (req_len[PORT_ZP]),
     .last        (last[PORT_ZP]),
     .grant       (grant[PORT_ZP]),
+    .hold_valid  (hold_valid[PORT_ZP]),
+    .hold_target (hold_target[PORT_ZP]),
     .xb_flit     (xb_flit[PORT_ZP]),
     .xb_valid    (xb_valid[PORT_ZP]),
     .xb_type     (xb_type[PORT_ZP]),
@@ -290,10 +308,13 @@ module abacus_rtr
     .req_valid   (req_valid[PORT_ZN]),
     .req_port    (req_port[PORT_ZN]),
     .req_vc      (req_vc[PORT_ZN]),
+    .req_src     (req_src[PORT_ZN]),
     .req_two     (req_two[PORT_ZN]),
     .req_len     (req_len[PORT_ZN]),
     .last        (last[PORT_ZN]),
     .grant       (grant[PORT_ZN]),
+    .hold_valid  (hold_valid[PORT_ZN]),
+    .hold_target (hold_target[PORT_ZN]),
     .xb_flit     (xb_flit[PORT_ZN]),
     .xb_valid    (xb_valid[PORT_ZN]),
     .xb_type     (xb_type[PORT_ZN]),
@@ -340,6 +361,9 @@ module abacus_rtr
     .fw_rdata     (fw_rdata)
   );
 
+  // the injection unit has one queue
+  assign req_src[PORT_LOCAL] = 1'b0;
+
   // allocation
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0] sel;
   logic                                ej_free;
@@ -352,13 +376,16 @@ module abacus_rtr
     .req_valid   (req_valid),
     .req_port    (req_port),
     .req_vc      (req_vc),
+    .req_src     (req_src),
     .req_two     (req_two),
     .req_len     (req_len),
     .last        (last),
     .slot_return (slot_return),
     .ej_free     (ej_free),
     .grant       (grant),
-    .sel         (sel)
+    .sel         (sel),
+    .hold_valid  (hold_valid),
+    .hold_target (hold_target)
   );
 
   // crossbar and output registers

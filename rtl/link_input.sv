@@ -15,10 +15,13 @@ module link_input #(
   output logic         req_valid,
   output logic [6:0]   req_port,
   output logic         req_vc,
+  output logic         req_src,
   output logic         req_two,
   output logic [3:0]   req_len,
   output logic         last,
   input  logic         grant,
+  input  logic [1:0]   hold_valid,
+  input  logic [1:0][3:0] hold_target,
   output logic [127:0] xb_flit,
   output logic         xb_valid,
   output logic [1:0]   xb_type,
@@ -129,7 +132,8 @@ module link_input #(
   logic [7:0] cand [2];
   logic       pick;
   logic [7:0] pick_desc;
-  logic       req_src;
+  logic [1:0] barred;
+  logic [1:0] cand_open;
 
   assign sending = grant || holding;
   assign consume = sending && xb_valid;
@@ -145,9 +149,27 @@ module link_input #(
     end
   end
 
+  // A channel keeps off the output and channel that the other channel holds reserved. Both
+  // possible heads are matched from registers, so the late grant only selects the answer.
+  logic [1:0][1:0] on_target;
+  logic [1:0][3:0] other_target;
+
+  always_comb begin
+    for (int v = 0; v < 2; v++) begin
+      other_target[v] = hold_target[1 - v];
+      for (int k = 0; k < 2; k++) begin
+        on_target[v][k] = (desc_q[v][desc_rd[v] + 3'(k)][7:5] == other_target[v][3:1])
+                        && ((other_target[v][3:1] == 3'(abacus_pkg::PORT_LOCAL))
+                            || (desc_q[v][desc_rd[v] + 3'(k)][4] == other_target[v][0]));
+      end
+      barred[v] = hold_valid[1 - v] && on_target[v][popped[v]];
+      cand_open[v] = cand_valid[v] && !barred[v];
+    end
+  end
+
   // offer the other channel after a grant or a refusal
   assign prefer_next = (grant || refused) ? !send_vc : prefer;
-  assign pick = (cand_valid == 2'b11) ? prefer_next : cand_valid[1];
+  assign pick = (cand_open == 2'b11) ? prefer_next : cand_open[1];
   assign pick_desc = cand[pick];
   assign send_vc_next = hold_send ? send_vc : req_src;
 
@@ -169,7 +191,7 @@ module link_input #(
       if (grant) begin
         desc_rd[send_vc] <= desc_rd[send_vc] + 3'd1;
       end
-      req_valid <= cand_valid != 2'b00;
+      req_valid <= cand_open != 2'b00;
       holding <= hold_send;
       considered <= req_valid && !hold_send;
       prefer <= prefer_next;

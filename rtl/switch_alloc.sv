@@ -8,13 +8,16 @@ module switch_alloc
   input  logic [NUM_PORTS-1:0]                req_valid,
   input  logic [NUM_PORTS-1:0][NUM_PORTS-1:0] req_port,
   input  logic [NUM_PORTS-1:0]                req_vc,
+  input  logic [NUM_PORTS-1:0]                req_src,
   input  logic [NUM_PORTS-1:0]                req_two,
   input  logic [NUM_PORTS-1:0][3:0]           req_len,
   input  logic [NUM_PORTS-1:0]                last,
   input  logic [NUM_LINKS-1:0][1:0]           slot_return,
   input  logic                                ej_free,
   output logic [NUM_PORTS-1:0]                grant,
-  output logic [NUM_PORTS-1:0][NUM_PORTS-1:0] sel
+  output logic [NUM_PORTS-1:0][NUM_PORTS-1:0] sel,
+  output logic [NUM_PORTS-1:0][1:0]           hold_valid,
+  output logic [NUM_PORTS-1:0][1:0][3:0]      hold_target
 );
 
   localparam int ROOM_W = $clog2(EJ_DEPTH + 1);
@@ -32,13 +35,12 @@ module switch_alloc
   logic [MAX_LEN:2]   room_fits;
   logic [3:0]         room_take;
 
-  // reservation targets, 2 * output + channel for the links, then the ejection output
-  localparam int TARGETS = 2 * NUM_LINKS + 1;
-  localparam int TARGET_EJECT = 2 * NUM_LINKS;
+  // reservations are made per output, for the output channel of the owner's request
   localparam int COUNT_W = $clog2(WAIT_LIMIT);
-  localparam int HOLD_W = $clog2(HOLD_LIMIT);
+  localparam int LEVEL_W = $clog2(HOLD_DOUBLINGS + 1);
+  localparam int HOLD_W = $clog2(HOLD_LIMIT) + HOLD_DOUBLINGS;
 
-  logic [TARGETS-1:0][NUM_PORTS-1:0] barred;
+  logic [NUM_PORTS-1:0][NUM_PORTS-1:0] barred;
 
   // release of held inputs and outputs
   logic [NUM_PORTS-1:0] in_free;
@@ -68,14 +70,14 @@ module switch_alloc
     for (int i = 0; i < NUM_PORTS; i++) begin
       for (int o = 0; o < NUM_LINKS; o++) begin
         for (int v = 0; v < 2; v++) begin
-          open_one[i][o][v] = has_one[o][v] & ~barred[2 * o + v][i];
-          open_two[i][o][v] = has_two[o][v] & ~barred[2 * o + v][i];
+          open_one[i][o][v] = has_one[o][v] & ~barred[o][i];
+          open_two[i][o][v] = has_two[o][v] & ~barred[o][i];
         end
         candidate[i][o] = req_valid[i] & in_free[i] & req_port[i][o]
                         & (req_two[i] ? open_two[i][o][req_vc[i]] : open_one[i][o][req_vc[i]]);
       end
       candidate[i][PORT_LOCAL] = req_valid[i] & in_free[i] & req_port[i][PORT_LOCAL]
-                               & fits_length[req_len[i]] & ~barred[TARGET_EJECT][i];
+                               & fits_length[req_len[i]] & ~barred[PORT_LOCAL][i];
     end
   end
 
@@ -164,161 +166,268 @@ module switch_alloc
 
   // reservations
   // This logic starts from registers only, the registered grant included, to add no load behind
-  // the wavefront. A reservation therefore ends in the cycle after its owner wins, and one taken
-  // in the cycle that its owner wins stands for that cycle only.
-  logic [NUM_PORTS-1:0][COUNT_W-1:0]   wait_count;
-  logic [NUM_PORTS-1:0]                at_limit;
-  logic [NUM_PORTS-1:0]                seen_waiting;
-  logic [NUM_PORTS-1:0][NUM_PORTS-1:0] seen_port;
-  logic [NUM_PORTS-1:0]                seen_vc;
-  logic [TARGETS-1:0]                  reserved;
-  logic [TARGETS-1:0][HOLD_W-1:0]      hold_time;
-  logic [TARGETS-1:0]                  cooling;
-  logic [NUM_PORTS-1:0]                waiting;
-  logic [NUM_PORTS-1:0]                ready_to_claim;
-  logic [NUM_PORTS-1:0][TARGETS-1:0]   seen_target;
-  logic [TARGETS-1:0][NUM_PORTS-1:0]   holder;
-  logic [NUM_PORTS-1:0]                holding;
-  logic [NUM_PORTS-1:0]                holding_end;
-  logic [NUM_PORTS-1:0]                took;
-  logic [TARGETS-1:0]                  released;
-  logic [TARGETS-1:0]                  time_up;
-  logic [TARGETS-1:0]                  expired;
-  logic [TARGETS-1:0]                  cooled;
-  logic [TARGETS-1:0]                  open_target;
-  logic [TARGETS-1:0][NUM_PORTS-1:0]   claim;
-  logic [TARGETS-1:0][NUM_PORTS-1:0]   taker;
-  logic [TARGETS-1:0]                  taken;
-  logic [NUM_PORTS-1:0][1:0]           expired_request;
-  logic [NUM_PORTS-1:0]                wait_restart;
+  // the wavefront. A reservation therefore ends in the cycle after its owner's grant, and one taken
+  // in the cycle of that grant stands for that cycle only.
+  // Each input channel keeps its own wait count, hold level and reservation, so the other channel's
+  // grants neither clear them nor end the reservation, and a reservation that waits on a silent
+  // output does not keep the other channel from reserving. A reservation bars the whole output, both
+  // channels, so that packets of its other channel cannot keep the output busy whenever the owner is
+  // offered.
+  logic [NUM_PORTS-1:0][1:0][COUNT_W-1:0] wait_count;
+  logic [NUM_PORTS-1:0][1:0]              at_limit;
+  logic [NUM_PORTS-1:0][1:0][LEVEL_W-1:0] level;
+  logic [NUM_PORTS-1:0][1:0]              shown;
+  logic [NUM_PORTS-1:0][1:0]              granted;
+  logic [NUM_PORTS-1:0][1:0]              seen_shown;
+  logic [NUM_PORTS-1:0][1:0][3:0]         wait_target;
+  logic [NUM_PORTS-1:0][3:0]              seen_code;
+  logic [NUM_PORTS-1:0]                   waiting;
+  logic [NUM_PORTS-1:0][NUM_PORTS-1:0]    seen_port;
+  logic [NUM_PORTS-1:0]                   seen_vc;
+  logic [NUM_PORTS-1:0]                   seen_src;
+  logic [NUM_PORTS-1:0]                   reserved;
+  logic [NUM_PORTS-1:0]                   owner_vc;
+  logic [NUM_PORTS-1:0]                   owner_src;
+  logic [NUM_PORTS-1:0][NUM_PORTS-1:0]    last_owner;
+  logic [NUM_PORTS-1:0][HOLD_W-1:0]       hold_time;
+  logic [NUM_PORTS-1:0][HOLD_W-1:0]       hold_mask;
+  logic [NUM_PORTS-1:0][LEVEL_W-1:0]      hold_level;
+  logic [NUM_PORTS-1:0]                   cooling;
+  logic [NUM_PORTS-1:0]                   returned;
+  logic [NUM_PORTS-1:0][NUM_PORTS-1:0]    holder;
+  logic [NUM_PORTS-1:0]                   released;
+  logic [NUM_PORTS-1:0]                   time_up;
+  logic [NUM_PORTS-1:0]                   expired;
+  logic [NUM_PORTS-1:0]                   cooled;
+  logic [NUM_PORTS-1:0]                   open_output;
+  logic [NUM_PORTS-1:0][1:0]              holding;
+  logic [NUM_PORTS-1:0][1:0]              owner_granted;
+  logic [NUM_PORTS-1:0][1:0]              timed_out;
+  logic [NUM_PORTS-1:0][1:0]              ready_to_claim;
+  logic [NUM_PORTS-1:0][NUM_PORTS-1:0][1:0] channel_claim;
+  logic [NUM_PORTS-1:0][NUM_PORTS-1:0]    claim;
+  logic [NUM_PORTS-1:0][NUM_PORTS-1:0]    claim_src;
+  logic [NUM_PORTS-1:0][NUM_PORTS-1:0]    taker;
+  logic [NUM_PORTS-1:0]                   taken;
+  logic [NUM_PORTS-1:0]                   taken_src;
+  logic [NUM_PORTS-1:0]                   taken_vc;
+  logic [NUM_PORTS-1:0][LEVEL_W-1:0]      taken_level;
+  logic [NUM_PORTS-1:0][1:0]              took;
+  logic [NUM_PORTS-1:0][1:0][3:0]         took_target;
 
-  assign waiting = req_valid & ~in_busy;
+  // A request counts in every cycle in which the allocator takes it and does not grant it, the
+  // cycle in which the input's previous tail crosses included.
+  assign waiting = req_valid & in_free;
 
-  // Claims read a registered copy of the request, so that req_port and req_vc drive one more load
-  // each. An input therefore reserves the target of the request that brought it to the limit.
+  always_comb begin
+    for (int i = 0; i < NUM_PORTS; i++) begin
+      for (int c = 0; c < 2; c++) begin
+        shown[i][c] = waiting[i] & (req_src[i] == 1'(c));
+        granted[i][c] = grant[i] & (seen_src[i] == 1'(c));
+      end
+    end
+  end
+
+  // Claims read each channel's target as last offered, kept from a registered copy of the request
+  // so that req_port and req_vc drive one more load each. A channel at the limit can therefore claim
+  // in any cycle, not only in those in which its input offers it. The target code is 2 * output +
+  // channel, the ejection output 12.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      seen_waiting <= '0;
+      seen_shown <= '0;
     end else begin
-      seen_waiting <= waiting;
+      seen_shown <= shown;
     end
   end
 
   always_ff @(posedge clk) begin
     seen_port <= req_port;
     seen_vc <= req_vc;
+    seen_src <= req_src;
   end
 
   always_comb begin
     for (int i = 0; i < NUM_PORTS; i++) begin
-      for (int o = 0; o < NUM_LINKS; o++) begin
-        seen_target[i][2 * o] = seen_port[i][o] & ~seen_vc[i];
-        seen_target[i][2 * o + 1] = seen_port[i][o] & seen_vc[i];
+      seen_code[i] = '0;
+      for (int o = 0; o < NUM_PORTS; o++) begin
+        seen_code[i] = seen_code[i] | ({4{seen_port[i][o]}} & 4'(2 * o + ((o < NUM_LINKS) ? int'(seen_vc[i]) : 0)));
       end
-      seen_target[i][TARGET_EJECT] = seen_port[i][PORT_LOCAL];
     end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < NUM_PORTS; i++) begin
+      for (int c = 0; c < 2; c++) begin
+        if (seen_shown[i][c]) begin
+          wait_target[i][c] <= seen_code[i];
+        end
+      end
+    end
+  end
+
+  // returned slots of the owner's channel, and places of the ejection buffer
+  always_comb begin
+    for (int o = 0; o < NUM_LINKS; o++) begin
+      returned[o] = slot_return[o][owner_vc[o]];
+    end
+    returned[PORT_LOCAL] = ej_free;
   end
 
   // owners, and the end by grant or by time
-  // A target whose reservation ran out stays closed for WAIT_LIMIT cycles (cooling). Restarting
-  // the waiting inputs alone leaves out one that was showing its other channel in that cycle.
+  // The hold counts the cycles since the owner's output channel last returned a slot (the ejection
+  // buffer a place), so a reservation runs out only where nothing comes back. Its limit is
+  // HOLD_LIMIT shifted left by the owner channel's level, which rises at each of its run-outs and
+  // falls to 0 at its grant, because a neighbor that returns slots further apart than the hold would
+  // otherwise lose every slot to continuing packets after each run-out. A run-out closes the output
+  // to new reservations for WAIT_LIMIT cycles (cooling), so continuing packets can move.
   always_comb begin
-    for (int t = 0; t < TARGETS; t++) begin
-      holder[t] = ~barred[t] & {NUM_PORTS{reserved[t]}};
-      released[t] = |(holder[t] & grant);
-      time_up[t] = reserved[t] & (hold_time[t] == HOLD_W'(HOLD_LIMIT - 1));
-      expired[t] = time_up[t] & ~released[t];
-      cooled[t] = cooling[t] & (hold_time[t] == HOLD_W'(WAIT_LIMIT - 1));
-      open_target[t] = (~reserved[t] & ~cooling[t]) | released[t];
+    owner_granted = holding & granted;
+    for (int o = 0; o < NUM_PORTS; o++) begin
+      hold_mask[o] = HOLD_W'((HOLD_LIMIT << hold_level[o]) - 1);
+      holder[o] = ~barred[o] & {NUM_PORTS{reserved[o]}};
+      released[o] = 1'b0;
+      for (int i = 0; i < NUM_PORTS; i++) begin
+        released[o] = released[o] | (holder[o][i] & owner_granted[i][owner_src[o]]);
+      end
+      time_up[o] = reserved[o] & ((hold_time[o] & hold_mask[o]) == hold_mask[o]) & ~returned[o];
+      expired[o] = time_up[o] & ~released[o];
+      cooled[o] = cooling[o] & (hold_time[o] == HOLD_W'(WAIT_LIMIT - 1));
+      open_output[o] = (~reserved[o] & ~cooling[o]) | released[o];
     end
   end
 
-  // new owners, lowest input first, one reservation per input
-  assign ready_to_claim = seen_waiting & ~in_busy & at_limit & ~holding;
-
+  // new owners in rotating order, starting after the output's previous owner, one reservation per
+  // input channel
+  // Where both channels of one input claim one output, the one that did not hold it last goes first.
   always_comb begin
-    for (int t = 0; t < TARGETS; t++) begin
+    ready_to_claim = at_limit & ~holding & ~granted;
+    for (int o = 0; o < NUM_PORTS; o++) begin
       for (int i = 0; i < NUM_PORTS; i++) begin
-        claim[t][i] = ready_to_claim[i] & seen_target[i][t] & open_target[t];
+        for (int c = 0; c < 2; c++) begin
+          channel_claim[o][i][c] = ready_to_claim[i][c] & (wait_target[i][c][3:1] == 3'(o)) & open_output[o];
+        end
+        claim[o][i] = |channel_claim[o][i];
+        claim_src[o][i] = (channel_claim[o][i] == 2'b11) ? ~owner_src[o] : channel_claim[o][i][1];
       end
       for (int i = 0; i < NUM_PORTS; i++) begin
-        taker[t][i] = claim[t][i];
-        for (int j = 0; j < i; j++) begin
-          taker[t][i] = taker[t][i] & ~claim[t][j];
+        taker[o][i] = claim[o][i];
+        for (int j = 0; j < NUM_PORTS; j++) begin
+          for (int l = 0; l < NUM_PORTS; l++) begin
+            if (j != i && (j + NUM_PORTS - l - 1) % NUM_PORTS < (i + NUM_PORTS - l - 1) % NUM_PORTS) begin
+              taker[o][i] = taker[o][i] & ~(claim[o][j] & last_owner[o][l]);
+            end
+          end
         end
       end
-      taken[t] = |claim[t];
+      taken[o] = |claim[o];
+      taken_src[o] = |(taker[o] & claim_src[o]);
+      taken_vc[o] = 1'b0;
+      taken_level[o] = '0;
+      for (int i = 0; i < NUM_PORTS; i++) begin
+        if (taker[o][i]) begin
+          taken_vc[o] = wait_target[i][claim_src[o][i]][0];
+          taken_level[o] = level[i][claim_src[o][i]];
+        end
+      end
     end
   end
 
   always_comb begin
     took = '0;
-    holding_end = grant;
-    for (int t = 0; t < TARGETS; t++) begin
-      took = took | taker[t];
-      holding_end = holding_end | (holder[t] & {NUM_PORTS{time_up[t]}});
-    end
-  end
-
-  // an end by time restarts its owner and every input now requesting that target
-  // Both channels are matched first and req_vc picks one at the end, as one more load. The
-  // owner's restart ignores its grant, which clears the count anyway.
-  always_comb begin
-    for (int i = 0; i < NUM_PORTS; i++) begin
-      expired_request[i][0] = req_port[i][PORT_LOCAL] & expired[TARGET_EJECT];
-      expired_request[i][1] = req_port[i][PORT_LOCAL] & expired[TARGET_EJECT];
-      for (int o = 0; o < NUM_LINKS; o++) begin
-        expired_request[i][0] = expired_request[i][0] | (req_port[i][o] & expired[2 * o]);
-        expired_request[i][1] = expired_request[i][1] | (req_port[i][o] & expired[2 * o + 1]);
+    took_target = '0;
+    timed_out = '0;
+    for (int o = 0; o < NUM_PORTS; o++) begin
+      for (int i = 0; i < NUM_PORTS; i++) begin
+        for (int c = 0; c < 2; c++) begin
+          if (taker[o][i] && claim_src[o][i] == 1'(c)) begin
+            took[i][c] = 1'b1;
+            took_target[i][c] = wait_target[i][c];
+          end
+        end
+        timed_out[i][owner_src[o]] = timed_out[i][owner_src[o]] | (holder[o][i] & expired[o]);
       end
-      wait_restart[i] = (waiting[i] & expired_request[i][req_vc[i]]) | holding_end[i];
     end
   end
 
+  // wait counts and hold levels of each input channel
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wait_count <= '0;
       at_limit <= '0;
+      level <= '0;
     end else begin
       for (int i = 0; i < NUM_PORTS; i++) begin
-        if (grant[i] || wait_restart[i]) begin
-          wait_count[i] <= '0;
-          at_limit[i] <= 1'b0;
-        end else if (waiting[i] && !at_limit[i]) begin
-          wait_count[i] <= wait_count[i] + COUNT_W'(1);
-          at_limit[i] <= wait_count[i] == COUNT_W'(WAIT_LIMIT - 1);
+        for (int c = 0; c < 2; c++) begin
+          if (granted[i][c]) begin
+            wait_count[i][c] <= '0;
+            at_limit[i][c] <= 1'b0;
+          end else if (shown[i][c] && !at_limit[i][c]) begin
+            wait_count[i][c] <= wait_count[i][c] + COUNT_W'(1);
+            at_limit[i][c] <= wait_count[i][c] == COUNT_W'(WAIT_LIMIT - 1);
+          end
+          if (granted[i][c]) begin
+            level[i][c] <= '0;
+          end else if (timed_out[i][c] && level[i][c] != LEVEL_W'(HOLD_DOUBLINGS)) begin
+            level[i][c] <= level[i][c] + LEVEL_W'(1);
+          end
         end
       end
     end
   end
 
+  // each channel's reservation, also shown to the input so that its other channel keeps off the
+  // output channel whose slots build up for the owner
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       holding <= '0;
     end else begin
-      holding <= took | (holding & ~holding_end);
+      holding <= took | (holding & ~owner_granted & ~timed_out);
     end
   end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < NUM_PORTS; i++) begin
+      for (int c = 0; c < 2; c++) begin
+        if (took[i][c]) begin
+          hold_target[i][c] <= took_target[i][c];
+        end
+      end
+    end
+  end
+
+  assign hold_valid = holding;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       barred <= '0;
       reserved <= '0;
+      owner_vc <= '0;
+      owner_src <= '0;
       hold_time <= '0;
+      hold_level <= '0;
       cooling <= '0;
+      for (int o = 0; o < NUM_PORTS; o++) begin
+        last_owner[o] <= NUM_PORTS'(1) << (NUM_PORTS - 1);
+      end
     end else begin
-      for (int t = 0; t < TARGETS; t++) begin
-        if (taken[t]) begin
-          barred[t] <= ~taker[t];
-          reserved[t] <= 1'b1;
-          hold_time[t] <= '0;
-        end else if (released[t] || expired[t] || cooled[t]) begin
-          barred[t] <= '0;
-          reserved[t] <= 1'b0;
-          hold_time[t] <= '0;
-          cooling[t] <= expired[t];
-        end else if (reserved[t] || cooling[t]) begin
-          hold_time[t] <= hold_time[t] + HOLD_W'(1);
+      for (int o = 0; o < NUM_PORTS; o++) begin
+        if (taken[o]) begin
+          barred[o] <= ~taker[o];
+          reserved[o] <= 1'b1;
+          owner_vc[o] <= taken_vc[o];
+          owner_src[o] <= taken_src[o];
+          hold_level[o] <= taken_level[o];
+          hold_time[o] <= '0;
+          last_owner[o] <= taker[o];
+        end else if (released[o] || expired[o] || cooled[o]) begin
+          barred[o] <= '0;
+          reserved[o] <= 1'b0;
+          hold_time[o] <= '0;
+          cooling[o] <= expired[o];
+        end else if (reserved[o] && returned[o]) begin
+          hold_time[o] <= '0;
+        end else if (reserved[o] || cooling[o]) begin
+          hold_time[o] <= hold_time[o] + HOLD_W'(1);
         end
       end
     end

@@ -1,6 +1,17 @@
+diff -ruN a/design.json b/design.json
+--- a/design.json	2026-12-22 04:38:58.469317513 +0000
++++ b/design.json	2026-12-22 04:38:58.471403831 +0000
+@@ -13,6 +13,7 @@
+   "rtl/injection.sv",
+   "rtl/lfsr.sv",
+   "rtl/link_input.sv",
++  "rtl/link_state.sv",
+   "rtl/queue_ram.sv",
+   "rtl/reg_block.sv",
+   "rtl/reg_core.sv",
 diff -ruN a/rtl/abacus_pkg.sv b/rtl/abacus_pkg.sv
---- a/rtl/abacus_pkg.sv	2026-12-20 21:51:48.226520198 +0000
-+++ b/rtl/abacus_pkg.sv	2026-12-20 21:51:52.884800954 +0000
+--- a/rtl/abacus_pkg.sv	2026-12-22 04:38:58.387438432 +0000
++++ b/rtl/abacus_pkg.sv	2026-12-22 04:38:58.389542843 +0000
 @@ -7,6 +7,9 @@
    localparam int SLOTS = 7;
    localparam int MAX_LEN = 9;
@@ -11,7 +22,7 @@ diff -ruN a/rtl/abacus_pkg.sv b/rtl/abacus_pkg.sv
    // allocator reservations, in cycles
    localparam int WAIT_LIMIT = 32;
    localparam int HOLD_LIMIT = 64;
-@@ -24,6 +27,7 @@
+@@ -25,6 +28,7 @@
    localparam logic [1:0] TYPE_BODY = 2'b00;
    localparam logic [1:0] TYPE_HEAD = 2'b01;
    localparam logic [1:0] TYPE_TAIL = 2'b10;
@@ -20,8 +31,8 @@ diff -ruN a/rtl/abacus_pkg.sv b/rtl/abacus_pkg.sv
    // head flit fields
    localparam int DEST_LSB = 0;
 diff -ruN a/rtl/abacus_rtr.sv b/rtl/abacus_rtr.sv
---- a/rtl/abacus_rtr.sv	2026-12-20 21:51:48.226633910 +0000
-+++ b/rtl/abacus_rtr.sv	2026-12-20 21:51:52.885540860 +0000
+--- a/rtl/abacus_rtr.sv	2026-12-22 04:38:58.396809721 +0000
++++ b/rtl/abacus_rtr.sv	2026-12-22 04:38:58.398850072 +0000
 @@ -114,6 +114,22 @@
      reg_rst_n <= reg_rst_sync_n;
    end
@@ -45,7 +56,7 @@ diff -ruN a/rtl/abacus_rtr.sv b/rtl/abacus_rtr.sv
    // scan chains are stitched after placement
    assign scan_out = '0;
  
-@@ -132,6 +148,19 @@
+@@ -135,6 +151,19 @@
    logic [NUM_PORTS-1:0]                xb_vc;
    logic [NUM_LINKS-1:0][1:0]           slot_return;
    logic [NUM_LINKS-1:0]                drop;
@@ -65,7 +76,7 @@ diff -ruN a/rtl/abacus_rtr.sv b/rtl/abacus_rtr.sv
  
    link_input #(
      .PORT (PORT_XP)
-@@ -158,7 +187,16 @@
+@@ -164,7 +193,16 @@
      .xb_valid    (xb_valid[PORT_XP]),
      .xb_type     (xb_type[PORT_XP]),
      .xb_vc       (xb_vc[PORT_XP]),
@@ -83,7 +94,7 @@ diff -ruN a/rtl/abacus_rtr.sv b/rtl/abacus_rtr.sv
    );
  
    link_input #(
-@@ -186,7 +224,16 @@
+@@ -195,7 +233,16 @@
      .xb_valid    (xb_valid[PORT_XN]),
      .xb_type     (xb_type[PORT_XN]),
      .xb_vc       (xb_vc[PORT_XN]),
@@ -101,7 +112,7 @@ diff -ruN a/rtl/abacus_rtr.sv b/rtl/abacus_rtr.sv
    );
  
    link_input #(
-@@ -214,7 +261,16 @@
+@@ -226,7 +273,16 @@
      .xb_valid    (xb_valid[PORT_YP]),
      .xb_type     (xb_type[PORT_YP]),
      .xb_vc       (xb_vc[PORT_YP]),
@@ -119,7 +130,7 @@ diff -ruN a/rtl/abacus_rtr.sv b/rtl/abacus_rtr.sv
    );
  
    link_input #(
-@@ -242,7 +298,16 @@
+@@ -257,7 +313,16 @@
      .xb_valid    (xb_valid[PORT_YN]),
      .xb_type     (xb_type[PORT_YN]),
      .xb_vc       (xb_vc[PORT_YN]),
@@ -137,7 +148,7 @@ diff -ruN a/rtl/abacus_rtr.sv b/rtl/abacus_rtr.sv
    );
  
    link_input #(
-@@ -270,7 +335,16 @@
+@@ -288,7 +353,16 @@
      .xb_valid    (xb_valid[PORT_ZP]),
      .xb_type     (xb_type[PORT_ZP]),
      .xb_vc       (xb_vc[PORT_ZP]),
@@ -155,7 +166,7 @@ diff -ruN a/rtl/abacus_rtr.sv b/rtl/abacus_rtr.sv
    );
  
    link_input #(
-@@ -298,7 +372,16 @@
+@@ -319,7 +393,16 @@
      .xb_valid    (xb_valid[PORT_ZN]),
      .xb_type     (xb_type[PORT_ZN]),
      .xb_vc       (xb_vc[PORT_ZN]),
@@ -173,7 +184,7 @@ diff -ruN a/rtl/abacus_rtr.sv b/rtl/abacus_rtr.sv
    );
  
    // injection
-@@ -357,8 +440,13 @@
+@@ -382,8 +465,13 @@
      .last        (last),
      .slot_return (slot_return),
      .ej_free     (ej_free),
@@ -181,14 +192,13 @@ diff -ruN a/rtl/abacus_rtr.sv b/rtl/abacus_rtr.sv
 +    .restart_in  (restart_in),
 +    .ready_in    (ready_in),
      .grant       (grant),
--    .sel         (sel)
-+    .sel         (sel),
+     .sel         (sel),
 +    .link_busy   (link_busy),
-+    .given_up    (given_up)
++    .given_up    (given_up),
+     .hold_valid  (hold_valid),
+     .hold_target (hold_target)
    );
- 
-   // crossbar and output registers
-@@ -376,6 +464,8 @@
+@@ -403,6 +491,8 @@
      .in_valid  (xb_valid),
      .in_type   (xb_type),
      .in_vc     (xb_vc),
@@ -197,7 +207,7 @@ diff -ruN a/rtl/abacus_rtr.sv b/rtl/abacus_rtr.sv
      .out_flit  (out_flit),
      .out_valid (out_valid),
      .out_type  (out_type),
-@@ -429,26 +519,30 @@
+@@ -456,26 +546,30 @@
  
    // registers
    reg_block u_regs (
@@ -249,8 +259,8 @@ diff -ruN a/rtl/abacus_rtr.sv b/rtl/abacus_rtr.sv
  
  endmodule
 diff -ruN a/rtl/crossbar.sv b/rtl/crossbar.sv
---- a/rtl/crossbar.sv	2026-12-20 21:51:48.226746018 +0000
-+++ b/rtl/crossbar.sv	2026-12-20 21:51:48.213782962 +0000
+--- a/rtl/crossbar.sv	2026-12-22 04:38:58.405979774 +0000
++++ b/rtl/crossbar.sv	2026-12-22 04:38:58.407982604 +0000
 @@ -9,6 +9,8 @@
    input  logic [NUM_PORTS-1:0]                in_valid,
    input  logic [NUM_PORTS-1:0][1:0]           in_type,
@@ -314,8 +324,8 @@ diff -ruN a/rtl/crossbar.sv b/rtl/crossbar.sv
  
    end
 diff -ruN a/rtl/files.f b/rtl/files.f
---- a/rtl/files.f	2026-12-20 21:51:48.226871995 +0000
-+++ b/rtl/files.f	2026-12-20 21:51:48.214445524 +0000
+--- a/rtl/files.f	2026-12-22 04:38:58.414989035 +0000
++++ b/rtl/files.f	2026-12-22 04:38:58.417204924 +0000
 @@ -6,6 +6,7 @@
  rtl/queue_ram.sv
  rtl/head_buffer.sv
@@ -325,9 +335,9 @@ diff -ruN a/rtl/files.f b/rtl/files.f
  rtl/lfsr.sv
  rtl/inject_ram.sv
 diff -ruN a/rtl/link_input.sv b/rtl/link_input.sv
---- a/rtl/link_input.sv	2026-12-20 21:51:48.227182246 +0000
-+++ b/rtl/link_input.sv	2026-12-20 21:51:48.214188538 +0000
-@@ -23,11 +23,21 @@
+--- a/rtl/link_input.sv	2026-12-22 04:38:58.424411941 +0000
++++ b/rtl/link_input.sv	2026-12-22 04:38:58.426438456 +0000
+@@ -26,11 +26,21 @@
    output logic         xb_valid,
    output logic [1:0]   xb_type,
    output logic         xb_vc,
@@ -350,7 +360,7 @@ diff -ruN a/rtl/link_input.sv b/rtl/link_input.sv
  
    // port register
    logic [127:0] in_flit_q;
-@@ -51,26 +61,95 @@
+@@ -54,26 +64,95 @@
      end
    end
  
@@ -449,7 +459,7 @@ diff -ruN a/rtl/link_input.sv b/rtl/link_input.sv
      end
    end
  
-@@ -188,19 +267,26 @@
+@@ -210,19 +289,26 @@
      end
    end
  
@@ -480,7 +490,7 @@ diff -ruN a/rtl/link_input.sv b/rtl/link_input.sv
      .pop        ({consume && send_vc, consume && !send_vc}),
      .urgent_vc  (send_vc),
      .head_flit  (head_flit),
-@@ -213,6 +299,42 @@
+@@ -235,6 +321,42 @@
    // the grant cycle. The crossbar only takes it once the output is held.
    assign xb_flit = head_flit[send_vc];
  
@@ -523,7 +533,7 @@ diff -ruN a/rtl/link_input.sv b/rtl/link_input.sv
    always_ff @(posedge clk) begin
      if (!rst_n) begin
        xb_valid <= 1'b0;
-@@ -221,7 +343,7 @@
+@@ -243,7 +365,7 @@
      end else begin
        xb_valid <= next_valid[send_vc_next];
        last <= next_valid[send_vc_next] && (next_type[send_vc_next] == TYPE_TAIL);
@@ -534,7 +544,7 @@ diff -ruN a/rtl/link_input.sv b/rtl/link_input.sv
  
 diff -ruN a/rtl/link_state.sv b/rtl/link_state.sv
 --- a/rtl/link_state.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/link_state.sv	2026-12-20 21:51:48.214490535 +0000
++++ b/rtl/link_state.sv	2026-12-22 04:38:58.434003372 +0000
 @@ -0,0 +1,85 @@
 +module link_state (
 +  input  logic       clk,
@@ -622,8 +632,8 @@ diff -ruN a/rtl/link_state.sv b/rtl/link_state.sv
 +
 +endmodule
 diff -ruN a/rtl/reg_block.sv b/rtl/reg_block.sv
---- a/rtl/reg_block.sv	2026-12-20 21:51:48.227436824 +0000
-+++ b/rtl/reg_block.sv	2026-12-20 21:51:48.214928220 +0000
+--- a/rtl/reg_block.sv	2026-12-22 04:38:58.441291069 +0000
++++ b/rtl/reg_block.sv	2026-12-22 04:38:58.443340137 +0000
 @@ -14,6 +14,10 @@
    // core registers
    output logic [7:0]  node,
@@ -647,8 +657,8 @@ diff -ruN a/rtl/reg_block.sv b/rtl/reg_block.sv
      .fw_write     (fw_write),
      .fw_seq       (fw_seq),
 diff -ruN a/rtl/reg_core.sv b/rtl/reg_core.sv
---- a/rtl/reg_core.sv	2026-12-20 21:51:48.227480391 +0000
-+++ b/rtl/reg_core.sv	2026-12-20 21:51:48.214296729 +0000
+--- a/rtl/reg_core.sv	2026-12-22 04:38:58.450789627 +0000
++++ b/rtl/reg_core.sv	2026-12-22 04:38:58.452776558 +0000
 @@ -13,6 +13,10 @@
    // registers
    output logic [7:0]  node,
@@ -722,9 +732,9 @@ diff -ruN a/rtl/reg_core.sv b/rtl/reg_core.sv
    end
  
 diff -ruN a/rtl/switch_alloc.sv b/rtl/switch_alloc.sv
---- a/rtl/switch_alloc.sv	2026-12-20 21:51:48.227760950 +0000
-+++ b/rtl/switch_alloc.sv	2026-12-20 21:51:48.214076033 +0000
-@@ -13,8 +13,13 @@
+--- a/rtl/switch_alloc.sv	2026-12-22 04:38:58.459839484 +0000
++++ b/rtl/switch_alloc.sv	2026-12-22 04:38:58.461885646 +0000
+@@ -14,8 +14,13 @@
    input  logic [NUM_PORTS-1:0]                last,
    input  logic [NUM_LINKS-1:0][1:0]           slot_return,
    input  logic                                ej_free,
@@ -732,14 +742,13 @@ diff -ruN a/rtl/switch_alloc.sv b/rtl/switch_alloc.sv
 +  input  logic [NUM_LINKS-1:0]                restart_in,
 +  input  logic [NUM_LINKS-1:0]                ready_in,
    output logic [NUM_PORTS-1:0]                grant,
--  output logic [NUM_PORTS-1:0][NUM_PORTS-1:0] sel
-+  output logic [NUM_PORTS-1:0][NUM_PORTS-1:0] sel,
+   output logic [NUM_PORTS-1:0][NUM_PORTS-1:0] sel,
 +  output logic [NUM_LINKS-1:0]                link_busy,
-+  output logic [NUM_LINKS-1:0][3:0]           given_up
++  output logic [NUM_LINKS-1:0][3:0]           given_up,
+   output logic [NUM_PORTS-1:0][1:0]           hold_valid,
+   output logic [NUM_PORTS-1:0][1:0][3:0]      hold_target
  );
- 
-   localparam int ROOM_W = $clog2(EJ_DEPTH + 1);
-@@ -162,6 +167,15 @@
+@@ -164,6 +169,15 @@
      end
    end
  
@@ -754,8 +763,8 @@ diff -ruN a/rtl/switch_alloc.sv b/rtl/switch_alloc.sv
 +
    // reservations
    // This logic starts from registers only, the registered grant included, to add no load behind
-   // the wavefront. A reservation therefore ends in the cycle after its owner wins, and one taken
-@@ -337,13 +351,37 @@
+   // the wavefront. A reservation therefore ends in the cycle after its owner's grant, and one taken
+@@ -446,13 +460,37 @@
      end
    end
  
@@ -794,7 +803,7 @@ diff -ruN a/rtl/switch_alloc.sv b/rtl/switch_alloc.sv
      end
    end
  
-@@ -351,9 +389,9 @@
+@@ -460,9 +498,9 @@
      if (!rst_n) begin
        for (int o = 0; o < NUM_LINKS; o++) begin
          for (int v = 0; v < 2; v++) begin
@@ -807,13 +816,3 @@ diff -ruN a/rtl/switch_alloc.sv b/rtl/switch_alloc.sv
          end
        end
      end else begin
---- a/design.json	2026-12-20 21:51:48.238152440 +0000
-+++ b/design.json	2026-12-20 21:51:48.214973272 +0000
-@@ -13,6 +13,7 @@
-   "rtl/injection.sv",
-   "rtl/lfsr.sv",
-   "rtl/link_input.sv",
-+  "rtl/link_state.sv",
-   "rtl/queue_ram.sv",
-   "rtl/reg_block.sv",
-   "rtl/reg_core.sv",
