@@ -24,6 +24,12 @@ MECO_RING = $(MECO_BUILD)/ring
 define MECO_EXTRA_RUNS
 $(GRADE_EXTRA_RUNS)
 +test=announce_reset
++test=starve_same_input
++test=starve_same_input_free
++test=starve_blocked_channel
++test=reserve_rotation
++test=eject_slow
++test=starve_slow_return
 endef
 export MECO_EXTRA_RUNS
 

@@ -103,6 +103,9 @@ package abacus_bench_pkg;
     // one channel for the generator (-1 for both), and a flit index at which open packets stop
     int up_channel [6];
     int up_cut_at [6];
+    // generator packets waiting in the router at most (0 for no limit), and phase changes only
+    int up_waiting_limit [6];
+    bit up_change [6];
     // rings instead of arrays of queues, which Verilator 5.046 corrupts
     int link_script [6][64];
     int link_script_first [6];
@@ -120,6 +123,9 @@ package abacus_bench_pkg;
     int dn_hold_rate = 0;
     // fewest cycles between two slot returns on one output and channel
     int dn_gap [6];
+    // slot returns only in cycles pace_origin + n * dn_period while the neighbor holds a packet (0 for off)
+    int dn_period [6];
+    longint pace_origin = 0;
     longint dn_last_return [6][2];
     longint dn_due [6][2][16];
     int dn_due_first [6][2];
@@ -137,6 +143,10 @@ package abacus_bench_pkg;
     int inject_id = 0;
     int inject_index = 0;
     int noc_out_ready_rate = 1000;
+    // noc_out_ready only in cycles pace_origin + n * noc_out_period (0 for off)
+    int noc_out_period = 0;
+    // injected packets waiting in the router at most (0 for no limit)
+    int inject_waiting_limit = 0;
     int len_mode = LEN_MIXED;
     int fixed_code = 0;
     int hot_port = -1;
@@ -624,7 +634,7 @@ package abacus_bench_pkg;
       if (up_mode[in_port] == GEN_PERMUTATION) begin
         out_port = up_target[in_port];
         if (vc == 1 && !consistent(in_port, out_port)) return -1;
-        id = create_link_packet(in_port, vc, out_port, 1'b0, length_code());
+        id = create_link_packet(in_port, vc, out_port, up_change[in_port], length_code());
       end else if (up_mode[in_port] == GEN_RANDOM) begin
         for (int tries = 0; tries < 8 && id < 0; tries++) begin
           out_port = (hot_port >= 0 && chance(400)) ? hot_port : urange(0, 6);
@@ -638,8 +648,32 @@ package abacus_bench_pkg;
       if (up_open[i][v] || up_slots[i][v] < 1) return 1'b0;
       if (link_script_count[i] > 0) return int'(packets[link_script[i][link_script_first[i]]].in_vc) == v;
       if (up_channel[i] >= 0 && v != up_channel[i]) return 1'b0;
+      if (up_waiting_limit[i] > 0 && waiting_from(i, v) >= up_waiting_limit[i]) return 1'b0;
       if (up_mode[i] == GEN_PERMUTATION) return v == 0 || consistent(i, up_target[i]);
       return up_mode[i] != GEN_OFF;
+    endfunction
+
+    // packets of one input channel inside the router and not yet sent on
+    function int waiting_from(input int i, input int v);
+      int count;
+      int id;
+      count = 0;
+      for (int k = 1; k <= 16 && k <= up_sent[i][v]; k++) begin
+        id = up_sent_id[i][v][(up_sent[i][v] - k) % 16];
+        count += int'(!packets[id].head_seen && !packets[id].flushed);
+      end
+      return count;
+    endfunction
+
+    function int injected_waiting();
+      int count;
+      int id;
+      count = 0;
+      for (int k = injected_order.size() - 1; k >= 0 && k >= injected_order.size() - 16; k--) begin
+        id = injected_order[k];
+        if (id >= 0) count += int'(!packets[id].head_seen && !packets[id].flushed);
+      end
+      return count;
     endfunction
 
     // one link input for the next cycle
@@ -742,6 +776,15 @@ package abacus_bench_pkg;
       in_vc[i] = 1'(v);
     endfunction
 
+    // a paced neighbor holds its slots and releases one in each period
+    function void pace_returns(input int port);
+      if (dn_period[port] == 0) return;
+      for (int v = 0; v < 2; v++) begin
+        dn_hold[port][v] = 1'b1;
+        dn_release[port][v] = int'(cycle + 1 > pace_origin && (cycle + 1 - pace_origin) % dn_period[port] == 0);
+      end
+    endfunction
+
     // slot returns of one link output for the next cycle
     function void drive_credits(input int port);
       logic [1:0] bits;
@@ -772,6 +815,7 @@ package abacus_bench_pkg;
       if (!(rst_core_n && core_rise_edge >= 4)) return;
       if (inject_open && noc_in_gaps && chance(300)) return;
       if (!inject_open) begin
+        if (inject_waiting_limit > 0 && injected_waiting() >= inject_waiting_limit) return;
         if (!chance(inject_rate)) return;
         id = -1;
         if (inject_script.size() > 0) begin
@@ -826,6 +870,7 @@ package abacus_bench_pkg;
       if (rst_core_n && core_rise_edge >= 3) begin
         for (int i = 0; i < 6; i++) begin
           drive_link(i);
+          pace_returns(i);
           drive_credits(i);
         end
         drive_noc_in();
@@ -839,6 +884,8 @@ package abacus_bench_pkg;
         $error("watchdog");
         $finish;
       end
+      if (noc_out_period > 0)
+        noc_out_ready = cycle + 1 > pace_origin && (cycle + 1 - pace_origin) % noc_out_period == 0;
     endfunction
 
     // one register clock edge
@@ -1068,12 +1115,15 @@ package abacus_bench_pkg;
     function void release_all();
       stop_traffic();
       dn_hold_rate = 0;
-      for (int i = 0; i < 6; i++)
+      for (int i = 0; i < 6; i++) begin
+        dn_period[i] = 0;
         for (int v = 0; v < 2; v++) begin
           dn_hold[i][v] = 1'b0;
           dn_release[i][v] = 0;
         end
+      end
       noc_out_ready_rate = 1000;
+      noc_out_period = 0;
     endfunction
 
     function void check_drained(input int limit);
@@ -1164,6 +1214,9 @@ package abacus_bench_pkg;
         dn_delay_min[i] = NEIGHBOR_SLOT_DELAY;
         dn_delay_max[i] = NEIGHBOR_SLOT_DELAY;
         drop_expect[i] = 0;
+        up_waiting_limit[i] = 0;
+        up_change[i] = 1'b0;
+        dn_period[i] = 0;
         link_script_first[i] = 0;
         link_script_count[i] = 0;
         headless_first[i] = 0;

@@ -1141,6 +1141,15 @@ module abacus_rtr_tb;
   // rest covers the pipeline, a packet already on the output and the slot loop.
   localparam int STARVE_BOUND = WAIT_LIMIT + 2 * HOLD_LIMIT + 40;
 
+  // the interface document's bound on a wait (Bubble rule), for an output that returns a slot or frees
+  // a place at least every gap cycles and a packet that needs the given number of them
+  function automatic int serve_bound(input int gap, input int need);
+    int doublings;
+    doublings = 0;
+    while ((HOLD_LIMIT << doublings) < gap) doublings++;
+    return 320 + (7 * doublings + 8) * (need * gap + 32);
+  endfunction
+
   // heads at the pins from this many cycles after a waiting head arrived were granted while it held
   // its reservation (request in cycle 3 or 4, grant to pins in 2, and 4 to spare)
   localparam int RESERVED_FROM = WAIT_LIMIT + 10;
@@ -1442,6 +1451,252 @@ module abacus_rtr_tb;
     check_seq_quiet(dest);
   endtask
 
+  // cases in which other packets keep taking the output that one packet waits for
+
+  // cycle 0 of a case is the first cycle that the generators started here can drive
+  task automatic start_case();
+    b.len_mode = LEN_SHORT;
+    b.pace_origin = b.cycle + 2;
+  endtask
+
+  // a scripted packet whose head reaches the pins in the given cycle of the case, or the cycle after
+  // when the link is inside another packet then
+  task automatic script_at(input int i, input int id, input int at);
+    while (b.cycle < b.pace_origin + at - 2) wait_cycles(1);
+    b.script_link(i, id);
+  endtask
+
+  // 2-flit packets back to back from one input and channel to one output
+  task automatic stream(input int in_port, input int out_port, input int vc, input bit change, input int waiting);
+    b.up_mode[in_port] = GEN_PERMUTATION;
+    b.up_target[in_port] = out_port;
+    b.up_channel[in_port] = vc;
+    b.up_change[in_port] = change;
+    b.up_waiting_limit[in_port] = waiting;
+    b.up_rate[in_port] = 1000;
+  endtask
+
+  // a neighbor that keeps its packets and returns one slot in cycles period, 2 * period and so on
+  task automatic pace_output(input int out_port, input int period);
+    b.dn_period[out_port] = period;
+    b.dn_delay_min[out_port] = 0;
+    b.dn_delay_max[out_port] = 0;
+  endtask
+
+  task automatic end_case();
+    drain(3000);
+    for (int i = 0; i < 6; i++) begin
+      b.up_channel[i] = -1;
+      b.up_change[i] = 1'b0;
+      b.up_waiting_limit[i] = 0;
+      b.dn_delay_min[i] = NEIGHBOR_SLOT_DELAY;
+      b.dn_delay_max[i] = NEIGHBOR_SLOT_DELAY;
+    end
+    b.inject_waiting_limit = 0;
+    b.clear_inject_dests();
+  endtask
+
+  task automatic wait_served(input int id, input string what, input int bound, inout int worst);
+    longint arrived;
+    int waited;
+    wait_arrived(id);
+    arrived = b.packets[id].in_cycle;
+    while (!b.packets[id].head_seen && b.cycle < arrived + bound) wait_cycles(1);
+    if (!b.packets[id].head_seen) begin
+      b.fail($sformatf("%s: packet %0d, arrived in cycle %0d of the case, not sent within %0d cycles", what, id,
+                       arrived - b.pace_origin, bound));
+      worst = -1;
+      return;
+    end
+    waited = int'(b.packets[id].out_cycle - arrived);
+    $display("%s: packet %0d sent %0d cycles after it arrived in cycle %0d of the case", what, id, waited,
+             arrived - b.pace_origin);
+    if (worst >= 0 && waited > worst) worst = waited;
+  endtask
+
+  // A phase change into xn vc 1 arrives in cycle 300, while continuing packets from xp take every slot
+  // that xn returns. With side_out set, the phase change comes from entering_in, whose vc 1 streams to
+  // side_out meanwhile.
+  task automatic same_input_case(input int entering_in, input int side_out, input int period, inout int worst);
+    int id;
+    stream(PORT_XP, PORT_XN, 1, 1'b0, 0);
+    if (side_out >= 0) stream(entering_in, side_out, 1, 1'b0, 0);
+    pace_output(PORT_XN, period);
+    start_case();
+    id = b.create_link_packet(entering_in, 0, PORT_XN, 1'b1, 0);
+    script_at(entering_in, id, 300);
+    wait_served(id, $sformatf("%s, one slot back every %0d cycles", entering_name(id), period),
+                serve_bound(period, 2), worst);
+    end_case();
+  endtask
+
+  task automatic run_starve_same_input();
+    int periods [3];
+    int worst;
+    write_node(8'h6b);
+    b.watchdog_cycles = b.cycle + 3 * (300 + serve_bound(12, 2) + 3000);
+    periods = '{5, 7, 12};
+    worst = 0;
+    foreach (periods[k]) same_input_case(PORT_XP, -1, periods[k], worst);
+    if (worst >= 0) $display("FIGURE same_input_wait_cycles %0d", worst);
+  endtask
+
+  task automatic run_starve_same_input_free();
+    int periods [2];
+    int worst;
+    write_node(8'h6b);
+    b.watchdog_cycles = b.cycle + 2 * (300 + serve_bound(12, 2) + 3000);
+    periods = '{4, 12};
+    worst = 0;
+    foreach (periods[k]) same_input_case(PORT_YP, PORT_ZP, periods[k], worst);
+    if (worst >= 0) $display("FIGURE same_input_free_wait_cycles %0d", worst);
+  endtask
+
+  // Nine packets from yn for yp vc 1 fill yp, whose neighbor then returns nothing, so two stay in
+  // yn. Continuing packets from xn and phase changes from zn share xp vc 1, which gets one slot back
+  // every 7 cycles, and a phase change into xp vc 1 arrives on yn vc 0 in cycle 200 + offset.
+  task automatic blocked_channel_case(input int offset, inout int worst);
+    int id;
+    b.dn_hold[PORT_YP][1] = 1'b1;
+    for (int n = 0; n < 9; n++) b.script_link(PORT_YN, b.create_link_packet(PORT_YN, 1, PORT_YP, 1'b0, 0));
+    stream(PORT_XN, PORT_XP, 1, 1'b0, 0);
+    stream(PORT_ZN, PORT_XP, 0, 1'b1, 2);
+    pace_output(PORT_XP, 7);
+    start_case();
+    id = b.create_link_packet(PORT_YN, 0, PORT_XP, 1'b1, 0);
+    script_at(PORT_YN, id, 200 + offset);
+    wait_served(id, $sformatf("%s, its vc 1 blocked on yp", entering_name(id)), serve_bound(7, 2), worst);
+    end_case();
+  endtask
+
+  task automatic run_starve_blocked_channel();
+    int offsets [4];
+    int worst;
+    write_node(8'h6b);
+    b.watchdog_cycles = b.cycle + 4 * (200 + serve_bound(7, 2) + 3000);
+    offsets = '{0, 3, 7, 12};
+    worst = 0;
+    foreach (offsets[k]) blocked_channel_case(offsets[k], worst);
+    if (worst >= 0) $display("FIGURE blocked_channel_wait_cycles %0d", worst);
+  endtask
+
+  // Every input sends packets that need two slots of yn vc 1, at most two waiting each, and every
+  // input must send one in each window of the bound once the first 500 cycles have passed.
+  task automatic rotation_case(input logic [7:0] dest, input int period, inout int worst);
+    longint first;
+    longint last;
+    longint previous [7];
+    int longest [7];
+    int sent [7];
+    int port;
+    int bound;
+    bound = serve_bound(period, 2);
+    for (int i = PORT_XP; i <= PORT_XN; i++) stream(i, PORT_YN, 1, 1'b0, 2);
+    for (int i = PORT_YP; i <= PORT_ZN; i++) stream(i, PORT_YN, 0, 1'b1, 2);
+    b.add_inject_dest(dest);
+    b.inject_mode = GEN_RANDOM;
+    b.inject_rate = 1000;
+    b.inject_waiting_limit = 2;
+    pace_output(PORT_YN, period);
+    start_case();
+    first = b.pace_origin + 500;
+    last = first + 3 * bound / 2;
+    while (b.cycle < last) wait_cycles(1);
+
+    // gaps between the heads of each input, counting the ends of the window
+    for (int i = 0; i < 7; i++) begin
+      previous[i] = first - 1;
+      longest[i] = 0;
+      sent[i] = 0;
+    end
+    for (int id = b.flush_from; id < b.packet_count; id++)
+      if (b.packets[id].head_seen && int'(b.packets[id].out_port) == PORT_YN && b.packets[id].out_cycle >= first
+          && b.packets[id].out_cycle < last) begin
+        port = int'(b.packets[id].in_port);
+        if (b.packets[id].out_cycle - previous[port] > longest[port])
+          longest[port] = int'(b.packets[id].out_cycle - previous[port]);
+        previous[port] = b.packets[id].out_cycle;
+        sent[port]++;
+      end
+    $display("yn vc 1 one slot back every %0d cycles, heads in cycles 500 to %0d: xp %0d xn %0d yp %0d yn %0d zp %0d zn %0d local %0d",
+             period, last - b.pace_origin, sent[0], sent[1], sent[2], sent[3], sent[4], sent[5], sent[6]);
+    for (int i = 0; i < 7; i++) begin
+      if (last - previous[i] > longest[i]) longest[i] = int'(last - previous[i]);
+      if (longest[i] > bound) begin
+        b.fail($sformatf("%s into yn vc 1, one slot back every %0d cycles: no packet sent for %0d cycles, %0d in cycles 500 to %0d of the case",
+                         i == PORT_LOCAL ? "injection" : port_name(i), period, longest[i], sent[i], last - b.pace_origin));
+        worst = -1;
+      end else if (worst >= 0 && longest[i] > worst) begin
+        worst = longest[i];
+      end
+    end
+    end_case();
+  endtask
+
+  task automatic run_reserve_rotation();
+    logic [7:0] dest;
+    int periods [3];
+    int worst;
+    write_node(8'h6b);
+    dest = target_for(b.node_model, PORT_YN, b.rand32());
+    setup_dest(dest, {4{b.node_model}});
+    b.watchdog_cycles = b.cycle + 3 * (500 + 3 * serve_bound(23, 2) / 2 + 3000);
+    periods = '{16, 20, 23};
+    worst = 0;
+    foreach (periods[k]) rotation_case(dest, periods[k], worst);
+    if (worst >= 0) $display("FIGURE rotation_longest_gap_cycles %0d", worst);
+  endtask
+
+  // a 9-flit packet from yn for this node in cycle 400, behind 2-flit packets from zp, while noc_out
+  // takes a flit in one cycle of every period
+  task automatic eject_slow_case(input int period, inout int worst);
+    int id;
+    stream(PORT_ZP, PORT_LOCAL, 1, 1'b0, 0);
+    b.noc_out_period = period;
+    start_case();
+    id = b.create_link_packet(PORT_YN, 1, PORT_LOCAL, 1'b0, 7);
+    script_at(PORT_YN, id, 400);
+    wait_served(id, $sformatf("9-flit packet from yn for noc_out, ready in one cycle of %0d", period),
+                serve_bound(period, 9), worst);
+    end_case();
+  endtask
+
+  task automatic run_eject_slow();
+    int periods [3];
+    int worst;
+    write_node(8'h6b);
+    b.watchdog_cycles = b.cycle + 3 * (400 + serve_bound(21, 9) + 3000);
+    periods = '{10, 12, 21};
+    worst = 0;
+    foreach (periods[k]) eject_slow_case(periods[k], worst);
+    if (worst >= 0) $display("FIGURE eject_slow_wait_cycles %0d", worst);
+  endtask
+
+  // a phase change from xn into zp vc 1 in cycle 600, behind continuing packets from zn, while zp
+  // returns one slot every period cycles
+  task automatic slow_return_case(input int period, inout int worst);
+    int id;
+    stream(PORT_ZN, PORT_ZP, 1, 1'b0, 0);
+    pace_output(PORT_ZP, period);
+    start_case();
+    id = b.create_link_packet(PORT_XN, 0, PORT_ZP, 1'b1, 0);
+    script_at(PORT_XN, id, 600);
+    wait_served(id, $sformatf("%s, one slot back every %0d cycles", entering_name(id), period),
+                serve_bound(period, 2), worst);
+    end_case();
+  endtask
+
+  task automatic run_starve_slow_return();
+    int periods [2];
+    int worst;
+    write_node(8'h6b);
+    b.watchdog_cycles = b.cycle + 2 * (600 + serve_bound(100, 2) + 3000);
+    periods = '{70, 100};
+    worst = 0;
+    foreach (periods[k]) slow_return_case(periods[k], worst);
+    if (worst >= 0) $display("FIGURE slow_return_wait_cycles %0d", worst);
+  endtask
+
   // resets asserted across a whole clock period: the register domain's during a write, the core's in traffic
   task automatic run_reset_edges();
     logic [7:0] spare;
@@ -1573,6 +1828,12 @@ module abacus_rtr_tb;
       "cut_upstream": run_cut_upstream();
       "reset_edges": run_reset_edges();
       "eject_starve": run_eject_starve();
+      "starve_same_input": run_starve_same_input();
+      "starve_same_input_free": run_starve_same_input_free();
+      "starve_blocked_channel": run_starve_blocked_channel();
+      "reserve_rotation": run_reserve_rotation();
+      "eject_slow": run_eject_slow();
+      "starve_slow_return": run_starve_slow_return();
       default: b.fail($sformatf("unknown test %s", b.test_name));
     endcase
     b.finish_run();

@@ -23,6 +23,12 @@ define BENCH_RUNS
 +test=eject
 +test=saturation
 +test=starve
++test=starve_same_input
++test=starve_same_input_free
++test=starve_blocked_channel
++test=reserve_rotation
++test=eject_slow
++test=starve_slow_return
 endef
 export BENCH_RUNS
 

@@ -21,6 +21,12 @@ define RESTART_RUNS
 +test=eject
 +test=saturation
 +test=starve
++test=starve_same_input
++test=starve_same_input_free
++test=starve_blocked_channel
++test=reserve_rotation
++test=eject_slow
++test=starve_slow_return
 endef
 export RESTART_RUNS
 
