@@ -189,6 +189,7 @@ module switch_alloc
   logic [NUM_PORTS-1:0]                   owner_vc;
   logic [NUM_PORTS-1:0]                   owner_src;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]    last_owner;
+  logic [NUM_PORTS-1:0][NUM_PORTS-1:0]    last_src;
   logic [NUM_PORTS-1:0][HOLD_W-1:0]       hold_time;
   logic [NUM_PORTS-1:0][HOLD_W-1:0]       hold_mask;
   logic [NUM_PORTS-1:0][LEVEL_W-1:0]      hold_level;
@@ -298,7 +299,8 @@ module switch_alloc
 
   // new owners in rotating order, starting after the output's previous owner, one reservation per
   // input channel
-  // Where both channels of one input claim one output, the one that did not hold it last goes first.
+  // Where both channels of one input claim one output, the one that did not hold it last for that
+  // input goes first.
   always_comb begin
     ready_to_claim = at_limit & ~holding & ~granted;
     for (int o = 0; o < NUM_PORTS; o++) begin
@@ -307,7 +309,7 @@ module switch_alloc
           channel_claim[o][i][c] = ready_to_claim[i][c] & (wait_target[i][c][3:1] == 3'(o)) & open_output[o];
         end
         claim[o][i] = |channel_claim[o][i];
-        claim_src[o][i] = (channel_claim[o][i] == 2'b11) ? ~owner_src[o] : channel_claim[o][i][1];
+        claim_src[o][i] = (channel_claim[o][i] == 2'b11) ? ~last_src[o][i] : channel_claim[o][i][1];
       end
       for (int i = 0; i < NUM_PORTS; i++) begin
         taker[o][i] = claim[o][i];
@@ -406,6 +408,7 @@ module switch_alloc
       hold_time <= '0;
       hold_level <= '0;
       cooling <= '0;
+      last_src <= '0;
       for (int o = 0; o < NUM_PORTS; o++) begin
         last_owner[o] <= NUM_PORTS'(1) << (NUM_PORTS - 1);
       end
@@ -419,6 +422,11 @@ module switch_alloc
           hold_level[o] <= taken_level[o];
           hold_time[o] <= '0;
           last_owner[o] <= taker[o];
+          for (int i = 0; i < NUM_PORTS; i++) begin
+            if (taker[o][i]) begin
+              last_src[o][i] <= claim_src[o][i];
+            end
+          end
         end else if (released[o] || expired[o] || cooled[o]) begin
           barred[o] <= '0;
           reserved[o] <= 1'b0;

@@ -1,6 +1,6 @@
 diff -ruN a/design.json b/design.json
---- a/design.json	2026-12-22 04:38:58.469317513 +0000
-+++ b/design.json	2026-12-22 04:38:58.471403831 +0000
+--- a/design.json	2026-12-22 05:01:44.161203289 +0000
++++ b/design.json	2026-12-22 05:01:44.167110657 +0000
 @@ -13,6 +13,7 @@
    "rtl/injection.sv",
    "rtl/lfsr.sv",
@@ -10,8 +10,8 @@ diff -ruN a/design.json b/design.json
    "rtl/reg_block.sv",
    "rtl/reg_core.sv",
 diff -ruN a/rtl/abacus_pkg.sv b/rtl/abacus_pkg.sv
---- a/rtl/abacus_pkg.sv	2026-12-22 04:38:58.387438432 +0000
-+++ b/rtl/abacus_pkg.sv	2026-12-22 04:38:58.389542843 +0000
+--- a/rtl/abacus_pkg.sv	2026-12-22 05:01:44.088236282 +0000
++++ b/rtl/abacus_pkg.sv	2026-12-22 05:01:44.089922800 +0000
 @@ -7,6 +7,9 @@
    localparam int SLOTS = 7;
    localparam int MAX_LEN = 9;
@@ -31,8 +31,8 @@ diff -ruN a/rtl/abacus_pkg.sv b/rtl/abacus_pkg.sv
    // head flit fields
    localparam int DEST_LSB = 0;
 diff -ruN a/rtl/abacus_rtr.sv b/rtl/abacus_rtr.sv
---- a/rtl/abacus_rtr.sv	2026-12-22 04:38:58.396809721 +0000
-+++ b/rtl/abacus_rtr.sv	2026-12-22 04:38:58.398850072 +0000
+--- a/rtl/abacus_rtr.sv	2026-12-22 05:01:44.095929488 +0000
++++ b/rtl/abacus_rtr.sv	2026-12-22 05:01:44.097583967 +0000
 @@ -114,6 +114,22 @@
      reg_rst_n <= reg_rst_sync_n;
    end
@@ -259,8 +259,8 @@ diff -ruN a/rtl/abacus_rtr.sv b/rtl/abacus_rtr.sv
  
  endmodule
 diff -ruN a/rtl/crossbar.sv b/rtl/crossbar.sv
---- a/rtl/crossbar.sv	2026-12-22 04:38:58.405979774 +0000
-+++ b/rtl/crossbar.sv	2026-12-22 04:38:58.407982604 +0000
+--- a/rtl/crossbar.sv	2026-12-22 05:01:44.103339755 +0000
++++ b/rtl/crossbar.sv	2026-12-22 05:01:44.104969157 +0000
 @@ -9,6 +9,8 @@
    input  logic [NUM_PORTS-1:0]                in_valid,
    input  logic [NUM_PORTS-1:0][1:0]           in_type,
@@ -324,8 +324,8 @@ diff -ruN a/rtl/crossbar.sv b/rtl/crossbar.sv
  
    end
 diff -ruN a/rtl/files.f b/rtl/files.f
---- a/rtl/files.f	2026-12-22 04:38:58.414989035 +0000
-+++ b/rtl/files.f	2026-12-22 04:38:58.417204924 +0000
+--- a/rtl/files.f	2026-12-22 05:01:44.110646178 +0000
++++ b/rtl/files.f	2026-12-22 05:01:44.112295607 +0000
 @@ -6,6 +6,7 @@
  rtl/queue_ram.sv
  rtl/head_buffer.sv
@@ -335,8 +335,8 @@ diff -ruN a/rtl/files.f b/rtl/files.f
  rtl/lfsr.sv
  rtl/inject_ram.sv
 diff -ruN a/rtl/link_input.sv b/rtl/link_input.sv
---- a/rtl/link_input.sv	2026-12-22 04:38:58.424411941 +0000
-+++ b/rtl/link_input.sv	2026-12-22 04:38:58.426438456 +0000
+--- a/rtl/link_input.sv	2026-12-22 05:01:44.118307374 +0000
++++ b/rtl/link_input.sv	2026-12-22 05:01:44.120311077 +0000
 @@ -26,11 +26,21 @@
    output logic         xb_valid,
    output logic [1:0]   xb_type,
@@ -544,7 +544,7 @@ diff -ruN a/rtl/link_input.sv b/rtl/link_input.sv
  
 diff -ruN a/rtl/link_state.sv b/rtl/link_state.sv
 --- a/rtl/link_state.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/link_state.sv	2026-12-22 04:38:58.434003372 +0000
++++ b/rtl/link_state.sv	2026-12-22 05:01:44.127384062 +0000
 @@ -0,0 +1,85 @@
 +module link_state (
 +  input  logic       clk,
@@ -632,8 +632,8 @@ diff -ruN a/rtl/link_state.sv b/rtl/link_state.sv
 +
 +endmodule
 diff -ruN a/rtl/reg_block.sv b/rtl/reg_block.sv
---- a/rtl/reg_block.sv	2026-12-22 04:38:58.441291069 +0000
-+++ b/rtl/reg_block.sv	2026-12-22 04:38:58.443340137 +0000
+--- a/rtl/reg_block.sv	2026-12-22 05:01:44.134347021 +0000
++++ b/rtl/reg_block.sv	2026-12-22 05:01:44.136403372 +0000
 @@ -14,6 +14,10 @@
    // core registers
    output logic [7:0]  node,
@@ -657,8 +657,8 @@ diff -ruN a/rtl/reg_block.sv b/rtl/reg_block.sv
      .fw_write     (fw_write),
      .fw_seq       (fw_seq),
 diff -ruN a/rtl/reg_core.sv b/rtl/reg_core.sv
---- a/rtl/reg_core.sv	2026-12-22 04:38:58.450789627 +0000
-+++ b/rtl/reg_core.sv	2026-12-22 04:38:58.452776558 +0000
+--- a/rtl/reg_core.sv	2026-12-22 05:01:44.144917967 +0000
++++ b/rtl/reg_core.sv	2026-12-22 05:01:44.147012469 +0000
 @@ -13,6 +13,10 @@
    // registers
    output logic [7:0]  node,
@@ -732,8 +732,8 @@ diff -ruN a/rtl/reg_core.sv b/rtl/reg_core.sv
    end
  
 diff -ruN a/rtl/switch_alloc.sv b/rtl/switch_alloc.sv
---- a/rtl/switch_alloc.sv	2026-12-22 04:38:58.459839484 +0000
-+++ b/rtl/switch_alloc.sv	2026-12-22 04:38:58.461885646 +0000
+--- a/rtl/switch_alloc.sv	2026-12-22 05:01:44.154653338 +0000
++++ b/rtl/switch_alloc.sv	2026-12-22 05:01:44.157046650 +0000
 @@ -14,8 +14,13 @@
    input  logic [NUM_PORTS-1:0]                last,
    input  logic [NUM_LINKS-1:0][1:0]           slot_return,
@@ -764,7 +764,7 @@ diff -ruN a/rtl/switch_alloc.sv b/rtl/switch_alloc.sv
    // reservations
    // This logic starts from registers only, the registered grant included, to add no load behind
    // the wavefront. A reservation therefore ends in the cycle after its owner's grant, and one taken
-@@ -446,13 +460,37 @@
+@@ -454,13 +468,37 @@
      end
    end
  
@@ -803,7 +803,7 @@ diff -ruN a/rtl/switch_alloc.sv b/rtl/switch_alloc.sv
      end
    end
  
-@@ -460,9 +498,9 @@
+@@ -468,9 +506,9 @@
      if (!rst_n) begin
        for (int o = 0; o < NUM_LINKS; o++) begin
          for (int v = 0; v < 2; v++) begin
