@@ -174,7 +174,15 @@ A packet is granted a link output only with enough free slots on the virtual cha
 
 The rule applies to link outputs only. A packet is granted the ejection output when the ejection buffer has room for the whole packet, whatever its class.
 
-A packet that needs two slots is not starved by packets that need one. A request that has waited 32 cycles without a grant reserves its output and channel for up to 64 cycles, and in that time no other input is granted them. The reservation ends at the owner's next grant on any output. A reservation that runs out is followed by at least 32 cycles without one on that output and channel. The ejection output is reserved in the same way for a packet that waits for room.
+A packet that needs two slots is not starved by packets that need one, and a long packet is not starved at the ejection output by short ones. Each channel of an input (each queue of a link input, and the injection FIFO) counts the cycles in which the allocator takes its request and does not grant it. After 32 such cycles the channel reserves the output of its request, for the output channel that the request uses. While the reservation stands, no other input is granted that output, on either channel, and the owner's other channel is not offered for the reserved output channel, so returned slots or room build up for the owner. Each channel holds at most one reservation, and each output has at most one. Channels that wait for one output take its reservation in turn, starting with the input after the previous owner, and where both channels of one input wait, the one that did not hold it last goes first.
+
+A reservation ends when its owner is granted. It also ends, and is said to run out, when the reserved output channel returns no slot (the ejection output frees no place) for the hold time, counted from the start of the reservation or the last return. The hold time is 64 cycles for a channel that has not yet run out, and doubles at each run-out of that channel's reservations, up to 4,096 cycles. It is 64 cycles again once the channel's request is granted. A return in the last cycle of the hold time keeps the reservation. No reservation is taken on an output in the 32 cycles after one runs out there, so that packets that continue in their ring can move. A reservation never lets a packet take a slot that the bubble rule forbids.
+
+The wait of a request is bounded from its first refusal. Let G be the longest interval, in cycles, between two slots returned on its output channel (for the ejection output, between two places freed in the 13-flit ejection buffer), and K the number of doublings that take the hold time to G or more (0 for G of at most 64 cycles, and at most 6). With G at most 4,096 cycles, the request is granted within
+
+   320 + (7 × K + 8) × (N × G + 32) cycles,
+
+with N = 2 at a link output and N = 9 at the ejection output. The first term covers the 32 counted cycles, with the other channel's offer and at most 9 cycles of its packet between two of them. Each other term is one reservation of the output, which ends in a grant or runs out within N × G + 32 cycles: the owner needs at most N returns, then at most 9 cycles of the packet on the output, 9 of a packet of the owner's other channel and 2 of offers, or else runs out within N hold times no longer than G and is followed by 32 cycles of cooling. There are at most 8 reservations before the channel's own ends in a grant (the one that stands when the channel reaches its limit, one for each of the six other inputs, and its own), and at most 7 more for each of its own K run-outs, after which it is last in turn. An output whose returns stop for more than 4,096 cycles has no bound, and a packet that waits for it can wait for ever, as it would without reservations.
 
 Ordering on links
 ~~~~~~~~~~~~~~~~~
@@ -322,7 +330,9 @@ Requests that meet on one resource
    * - A slot returned in the cycle of a grant
      - Both count. The returned slot is available to grants from the next cycle on.
    * - An input that holds two packets, one on each channel
-     - The input offers one channel at a time. The choice is free, and a blocked channel does not hold the other back forever.
+     - The input offers one channel at a time, in turn while both wait. Each channel counts its own wait and holds its own reservation (Bubble rule), so a blocked channel does not hold the other back, and the grants of one channel do not delay the other's reservation. A channel is not offered for the output channel that the input's other channel holds reserved.
+   * - Several channels wait for one output
+     - They take its reservation in turn, starting with the input after the previous owner. Where both channels of one input wait, the one that did not hold it last goes first. Every waiting request is granted within the bound of the Bubble rule.
    * - A register access during a core reset
      - The access waits. It is performed, and ``reg_ack`` rises, after the core reset ends.
 

@@ -106,9 +106,43 @@ Switch allocator
 
 Every input presents at most one request per cycle from registers: the output, the output channel, the slot class and the length. The allocator takes a request when the input holds no grant or its tail is crossing in this cycle. An output is free when it holds no grant or its owner's tail is crossing. A request is eligible when its output is free and, for a link output, the output channel has one free slot (continuing packet) or two (entering packet), or, for the ejection output, the ejection buffer has room for the whole packet.
 
-Eligibility alone does not bound a wait. A packet that needs two slots can wait as long as continuing packets take every returned slot one at a time, and a long packet can wait at the ejection output as long as shorter ones take the room as it comes back. The rotating priority cannot help, because it only chooses among eligible requests. Each input therefore counts the cycles in which it presents a request, holds no grant and is not granted. The count starts again from zero at each grant of the input. When it reaches ``WAIT_LIMIT`` (32), the input reserves the output and channel of its request (the ejection output as a whole). While the reservation stands, no other input is granted that output and channel, so returned slots or room build up until the waiting packet is eligible. The reservation ends when its input is granted, on any output, or after ``HOLD_LIMIT`` (64) cycles. Each output and channel has at most one reservation, and each input holds at most one. Another input that reaches the limit in the meantime keeps its count at the limit and takes the reservation when it is free, and where several reach for one in the same cycle the lowest-numbered input takes it. A link input offers its two channels in turn while both wait, so it reserves the output and channel that it requested in the cycle in which its count reached the limit. The mask is built from registers, so that nothing is added behind the wavefront: a reservation stands from the second cycle after the count reaches the limit, and ends in the cycle after its owner's grant.
+Eligibility alone does not bound a wait. A packet that needs two slots can wait as long as continuing packets take every returned slot one at a time, and a long packet can wait at the ejection output as long as shorter ones take the room as it comes back. The rotating priority cannot help, because it only chooses among eligible requests. The allocator therefore keeps reservations, with the state below for each input channel (the two queues of a link input, and the injection FIFO as channel 0) and for each output.
 
-The time limit is what keeps reservations from deadlocking a ring. If every router of a ring held its continuing packets back for a turning packet, no slot would come back anywhere. When a reservation ends by time, the counts of its owner and of every input requesting that output and channel start again from zero, and that output and channel take no new reservation for ``WAIT_LIMIT`` cycles. The second rule covers an input already at the limit that was offering its other channel in that cycle, which would otherwise reserve again at once. Continuing packets therefore have at least ``WAIT_LIMIT`` cycles to move before the next reservation there. A reservation never lets a packet take a slot that the bubble rule forbids.
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Per
+     - Content
+   * - wait count
+     - input channel
+     - cycles in which the allocator took the channel's request (the input held no grant, or its tail was crossing) and did not grant it, up to ``WAIT_LIMIT`` (32); cleared by a grant of the channel
+   * - wait target
+     - input channel
+     - the output and output channel of the channel's request, as last offered
+   * - hold level
+     - input channel
+     - the number of the channel's reservations that ran out since its last grant, up to ``HOLD_DOUBLINGS`` (6)
+   * - reservation held
+     - input channel
+     - the output channel that the channel holds reserved, shown to the link input
+   * - owner
+     - output
+     - input and channel, the reserved output channel, the owner's hold level, and the previous owner for the rotation
+   * - hold count
+     - output
+     - cycles since the reservation started or the reserved output channel last returned a slot (the ejection buffer a place)
+   * - cooling
+     - output
+     - the ``WAIT_LIMIT`` cycles after a reservation ran out
+
+A channel whose count has reached the limit, that holds no reservation and is not granted in this cycle, claims the output of its wait target when the output has no owner and is not cooling, or when its owner is granted in this cycle. The input's channels are offered in turn, so the claim reads the wait target rather than the request of this cycle, and a channel at the limit claims in any cycle. Among claimants of one output, inputs are taken in rotating order from the one after the previous owner. Where both channels of one input claim it, the channel that did not own it last is taken. While an output is reserved, the mask bars every other input from it, on both channels. Barring only the reserved channel is not enough: packets of the other channel can hold the output in exactly the cycles in which the owner's input offers the owner, since the input's offers alternate with its other channel's grants. The owner's other channel is barred at the link input, for the reserved output channel only, which keeps that request off the target before it reaches the allocator, because the request's channel bit arrives late from the far inputs and is kept off the eligibility path. A request that the link input had already registered can still take the reserved output channel once, in the first cycle of the reservation.
+
+The reservation ends at the owner channel's grant. The grants of the other channel end neither the reservation nor the wait count, so a channel whose input keeps sending the other channel's packets still reaches the limit and keeps its reservation. The reservation also ends by time: it runs out when the hold count reaches ``HOLD_LIMIT`` (64) shifted left by the owner's hold level, with no return in that cycle. A reservation therefore runs out only where the output returns nothing for the hold time. At a run-out the owner channel's hold level rises by one, and it falls to 0 at the channel's grant. A neighbor that returns one slot every G cycles is therefore served once the hold time reaches G, after at most six run-outs for G up to 4,096 cycles. A fixed hold does not serve it, because the slots that came back while the reservation stood would go to continuing packets once it ran out. The level belongs to the waiting channel rather than to the output, because another owner's grant would otherwise reset it before the slow channel's turn came again. A run-out clears no wait count. The channels at the limit keep their place in the rotation, in which the owner of the reservation that ran out comes last.
+
+The time limit is what keeps reservations from deadlocking a ring. If every router of a ring held its continuing packets back for a turning packet, no slot would come back anywhere, and a reservation for one channel also holds back the other channel's ring. When a reservation runs out, the output takes no new reservation for ``WAIT_LIMIT`` cycles, so continuing packets have at least ``WAIT_LIMIT`` cycles to move before the next reservation there. In a ring where every router holds such a reservation, the doubling makes progress slow: once the levels have risen, the ring moves in the cooling windows, every hold time, until packets leave it. A reservation never lets a packet take a slot that the bubble rule forbids. The message model checks these rules (Protocol models), and the interface document gives the bound on a wait that follows from them (Bubble rule).
+
+The reservation logic starts from registers only, the registered grant included, so that nothing is added behind the wavefront. The mask is a register per output and input, on the data side of the slot multiplexer as before. A reservation stands from the second cycle after its channel reached the limit at the earliest, and ends in the cycle after its owner's grant.
 
 The 7x7 wavefront has a leading diagonal that moves on in every cycle with a grant (finding R4). Because every input requests one output, the row tokens never block, and the column tokens are computed in parallel rather than rippled. The grant and the one-hot crossbar selects are registered, and both stay held until the tail crosses. The slot counts and the ejection room are taken one cycle after the grant. The output is still held in that cycle, so no allocation sees the old count. The eligibility flags (one slot, two slots, room for each length) are registered beside the counts, so the allocation cycle starts from flops.
 
@@ -241,7 +275,7 @@ In ``shift`` mode both clocks run at 10 ns from the tester and ``scan_en`` is hi
 Protocol models
 ---------------
 
-Three Murphi models check the protocols before and beside the RTL. ``make model`` runs them with rumur, outside CI, in about four minutes.
+Three Murphi models check the protocols before and beside the RTL. ``make model`` runs them with rumur, outside CI, in about five minutes.
 
 .. list-table::
    :header-rows: 1
@@ -251,17 +285,17 @@ Three Murphi models check the protocols before and beside the RTL. ``make model`
      - Checks
      - States
    * - ``messages.m``, slots counted
-     - 3-node ring, 2 channels, 3 slots per channel, packets of 1 and 2 flits, reservations that end by time
+     - 3-node ring, 2 channels, 3 slots on channel 0 and 2 on channel 1, packets of 1 and 2 flits, reservations of the ring output for either channel that end by time
      - slots conserved, no arrival at a full queue, no state where nothing moves, the network always drains
-     - 596,808
+     - 1,269,585
    * - ``messages.m``, flits counted
      - the same, entries on channel 0 only
      - must fail: finds the deadlock of finding R1 in 13 steps
-     - 214,618 and more
+     - about 150,000 to 3,800,000, varying by run
    * - ``messages.m``, reservations without a time limit
-     - the same, a reservation ends only with its owner's entry
-     - must fail: every node reserves while its queue holds two packets, in 9 steps
-     - 17,942 and more
+     - the same, a reservation ends only with its owner's grant
+     - must fail: two nodes reserve their ring outputs and hold back every packet that could free a slot, in 6 steps
+     - 4,768
    * - ``pipeline.m``, allocator
      - one output, 2 channels, 3 slots, 2-stage credit wire
      - count plus slots in flight plus slots held equals the total, no class-2 grant on the last slot, no grant from a stale count
@@ -271,17 +305,17 @@ Three Murphi models check the protocols before and beside the RTL. ``make model`
      - stamps and firmware reads match the order of port wins, no number repeated or skipped, no candidate write lost, no pending-write overflow, firmware completes
      - 22,592
 
-The message model takes a ring of three nodes because four did not finish in five minutes, and three slots because three is the smallest count that shows the deadlock when flits are counted. With two slots an entry needs an empty queue, and no deadlock exists. Injection and a turn into the ring share one rule, and the phase change takes two slots on channel 1. With slots counted, the model keeps no packet length, because no rule reads it.
+The message model takes a ring of three nodes because four did not finish in five minutes, and three slots on channel 0 because three is the smallest count that shows the deadlock when flits are counted. With two slots an entry needs an empty queue, and counting in flits then gives no deadlock. Channel 1 has two slots per queue, so an injection or a phase change onto channel 1 needs the queue downstream empty, and a channel-1 queue never holds three packets. With three slots on both channels the model reached over 9.5 million states, and its liveness check then ran well past five minutes. Every packet carries a hop count. A channel-0 head continues or changes phase, and a channel-1 head continues on channel 1 or is ejected. The phase change gives a packet either count. Injection and a turn into the ring share one rule on each channel. With slots counted, the model keeps no packet length, because no rule reads it. The model keeps no ejection buffer, because a full buffer only delays an ejection and the search already takes every order of moves.
 
-The message model holds one reservation per node, on channel 0 of its ring output. A reservation is taken only when it holds back a continuing packet that could move while the entering packet at that node cannot. Taken earlier it would block nothing until then, and an owner that is already eligible stays eligible until it enters. The reservation ends when the node enters a packet on channel 0, or at any moment, which covers every timer value. A reservation that can still end does not count as a state where nothing moves, because the state after its release is checked in turn. With the time limit, the reservations add states but no failure. Without it, the model deadlocks in 9 steps: six entries leave every channel-0 queue holding two of its three slots with a continuing packet at its head, every sender has one slot free, and each node's entering packet reserves and holds back the only packet that could free a slot. The counterexample is kept in ``tests/cases/messages_untimed_deadlock.trace``. The model leaves out reservations on channel 1 and on the ejection output, and the blocking of other entering inputs, which need the same two slots as the owner. It does not check that continuing packets move in the ``WAIT_LIMIT`` cycles after a timeout, because the liveness check has no fairness.
+Each node's ring output holds at most one reservation, for one of its two channels, and the model keeps its owner. Channel 0 is reserved by the node's entering source, and channel 1 by the entering source or by the phase change at the head of the ring input's channel-0 queue. While a reservation stands, it bars the whole output: the ring input's continuing packets on both channels are held back, and so is the claimant that does not own it. Where a phase change owns it, the packets behind it and the ring input's channel-1 packets for the output are held back too, since they are the owner input's own queues, and channel-1 packets can still be ejected. A reservation is taken only when it holds back a continuing packet that could move while the owner cannot. Taken earlier it would block nothing until then, and an owner that is already eligible stays eligible until its grant. Where both claimants could take a reservation, the model tries each. The reservation ends at its owner's grant, or at any moment, which covers every hold time and every doubling of it. The model is never forced to reserve, which covers the ``WAIT_LIMIT`` cycles without a new reservation after an end by time. A reservation that can still end does not count as a state where nothing moves, because the state after its release is checked in turn. With the time limit, the reservations add states but no failure. Without it, the model deadlocks in 6 steps. Two phase changes wait at node 1 for a channel-1 slot at node 2. Node 2's entering source reserves its output for channel 1 and holds back the continuing channel-1 packet that would free that slot, and node 0's entering source reserves its output for channel 0 and, because a reservation bars both channels, holds back node 0's continuing channel-1 packet as well. The counterexample is kept in ``tests/cases/messages_untimed_deadlock.trace``. The model leaves out reservations owned by continuing packets, which need one slot, fewer than any packet that they hold back, and reservations of the ejection output, which hold back only packets that leave the ring. The entering inputs of a node are modeled as one source and are not held back from each other, which hides nothing because they need the same two slots as the owner. It does not check that continuing packets move in the ``WAIT_LIMIT`` cycles after a timeout, because the liveness check has no fairness.
 
-The message model leaves out order within a channel, which its whole-packet FIFO queues cannot break, the credit delay, which only lowers the sender's count and so cannot cause a deadlock or an overflow (the pipeline model covers the credit wire), the channel-1 ring, whose rules are those of channel 0, and a phase-0 packet ejected at an intermediate equal to its destination. The bench covers these. The pipeline model leaves out reset, the LFSR, the stamp register, the ejection room and the wavefront, whose collisions it takes as a free choice between the two channels.
+The message model leaves out order within a channel, which its whole-packet FIFO queues cannot break, the credit delay, which only lowers the sender's count and so cannot cause a deadlock or an overflow (the pipeline model covers the credit wire), and a phase-0 packet ejected at an intermediate equal to its destination. The bench covers these. The pipeline model leaves out reset, the LFSR, the stamp register, the ejection room and the wavefront, whose collisions it takes as a free choice between the two channels.
 
 The injection model follows the RTL's stages rather than the plan's fixed write stage. Write-backs wait in a two-entry buffer behind firmware reads, and look-ups wait until the buffer is empty, so look-ups run at most once every two cycles, which is exactly the rate of back-to-back 2-flit packets. Forwarding takes the youngest pending word whole rather than merging fields, which is equivalent because every pending word was merged from a read that had already seen all earlier writes. The allocator model showed that the count, reduced one cycle after the grant, is safe only because a head is never a tail: with 1-flit packets a grant reads a stale count.
 
 A firmware access completes before its write-back reaches the SRAM, and forwarding covers the gap. A core reset in that gap of one or two cycles can drop an acknowledged write, which is why firmware rewrites the injection SRAM after a core reset.
 
-The counterexample of the flit-counting variant is kept in ``tests/cases/messages_flit_deadlock.trace``. Six entries and seven moves leave each channel-0 queue with 5 of its 6 flits full, every head a 2-flit packet, and 3 flits free in the ring where an entry needs 4. The bench's ``slots`` run replays the full-size form of this case with slots counted.
+The counterexample of the flit-counting variant is kept in ``tests/cases/messages_flit_deadlock.trace``. Nine entries and four continuing moves leave each channel-0 queue with 5 of its 6 flits full, every head a 2-flit packet, and 3 flits free in the ring where an entry needs 4. The bench's ``slots`` run replays the full-size form of this case with slots counted.
 
 Link restart model
 ~~~~~~~~~~~~~~~~~~

@@ -1,6 +1,7 @@
 const
   NODES : 3;
   SLOTS : 3;
+  CHANNEL_1_SLOTS : 2;
   SHORT : 1;
   LONG : 2;
   FLITS : SLOTS * LONG;
@@ -15,6 +16,7 @@ type
   units_t : 0..FLITS;
   length_t : SHORT..LONG;
   kind_t : enum { PACKET, CREDIT };
+  owner_t : enum { NOBODY, SOURCE, PHASE_CHANGE };
 
   packet_t : record
     length : length_t;
@@ -36,8 +38,7 @@ type
 var
   queue : array [node_t] of array [vc_t] of queue_t;
   free : array [node_t] of array [vc_t] of units_t;
-  ejecting : array [node_t] of boolean;
-  reserved : array [node_t] of boolean;
+  reserved : array [node_t] of array [vc_t] of owner_t;
 
 function next(n : node_t) : node_t;
 begin
@@ -49,12 +50,18 @@ begin
   return (n + NODES - 1) % NODES;
 end;
 
-function capacity() : units_t;
+function capacity(v : vc_t) : units_t;
+var slots : units_t;
 begin
-  if COUNT_IN_FLITS then
-    return FLITS;
+  if v = 0 then
+    slots := SLOTS;
   else
-    return SLOTS;
+    slots := CHANNEL_1_SLOTS;
+  endif;
+  if COUNT_IN_FLITS then
+    return slots * LONG;
+  else
+    return slots;
   endif;
 end;
 
@@ -82,14 +89,14 @@ procedure receive(n : node_t; m : message_t);
 begin
   switch m.kind
   case PACKET:
-    if queue[n][m.vc].count = DEPTH | queue[n][m.vc].held + units(m.packet.length) > capacity() then
+    if queue[n][m.vc].count = DEPTH | queue[n][m.vc].held + units(m.packet.length) > capacity(m.vc) then
       error "packet arrives at a full queue";
     endif;
     queue[n][m.vc].entry[queue[n][m.vc].count] := m.packet;
     queue[n][m.vc].count := queue[n][m.vc].count + 1;
     queue[n][m.vc].held := queue[n][m.vc].held + units(m.packet.length);
   case CREDIT:
-    if free[n][m.vc] = capacity() then
+    if free[n][m.vc] = capacity(m.vc) then
       error "credit returned to a full count";
     endif;
     free[n][m.vc] := free[n][m.vc] + 1;
@@ -135,19 +142,36 @@ begin
   endfor;
 end;
 
-function head_can_move(n : node_t; v : vc_t) : boolean;
-var p : packet_t;
+function head_left(n : node_t; v : vc_t; left : 0..1) : boolean;
 begin
-  if queue[n][v].count = 0 then
-    return false;
-  endif;
-  p := queue[n][v].entry[0];
-  if p.left = 1 then
-    return !reserved[n] & free[n][v] >= units(p.length);
+  return queue[n][v].count > 0 & queue[n][v].entry[0].left = left;
+end;
+
+-- A reservation bars the whole ring output, both channels, to every input but its owner's.
+function reserved_by(n : node_t; owner : owner_t) : boolean;
+begin
+  return reserved[n][0] = owner | reserved[n][1] = owner;
+end;
+
+function output_free(n : node_t) : boolean;
+begin
+  return reserved[n][0] = NOBODY & reserved[n][1] = NOBODY;
+end;
+
+-- the phase change is held back by any owner but itself
+function change_allowed(n : node_t) : boolean;
+begin
+  return free[n][1] >= enter_need() & !reserved_by(n, SOURCE);
+end;
+
+function head_can_move(n : node_t; v : vc_t) : boolean;
+begin
+  if head_left(n, v, 1) then
+    return output_free(n) & free[n][v] >= units(queue[n][v].entry[0].length);
   elsif v = 1 then
-    return !ejecting[n];
+    return head_left(n, 1, 0);
   else
-    return free[n][1] >= enter_need();
+    return head_left(n, 0, 0) & change_allowed(n);
   endif;
 end;
 
@@ -156,20 +180,21 @@ begin
   return forall n : node_t do forall v : vc_t do queue[n][v].count = 0 endforall endforall;
 end;
 
--- reservation ends by time or by the owner's entry
-function releasable(n : node_t) : boolean;
+-- reservation ends by time or by the owner's grant
+function releasable(n : node_t; v : vc_t) : boolean;
 begin
-  return reserved[n] & (RELEASE_BY_TIME | free[n][0] >= enter_need());
+  return reserved[n][v] != NOBODY & (RELEASE_BY_TIME | free[n][v] >= enter_need());
 end;
 
 -- new packets only take room, so nothing moves again
 -- A reservation that can time out does not make a state stuck, because its
--- timer ends it within HOLD_LIMIT cycles. If nothing can move after the
+-- timer ends it within the hold time. If nothing can move after the
 -- release, the state that follows it is stuck and fails the check.
 function stuck() : boolean;
 begin
   return !empty() & forall n : node_t do
-    !ejecting[n] & !head_can_move(n, 0) & !head_can_move(n, 1) & !releasable(n)
+    !head_can_move(n, 0) & !head_can_move(n, 1)
+    & !releasable(n, 0) & !releasable(n, 1)
   endforall;
 end;
 
@@ -180,114 +205,96 @@ begin
       queue[n][v].count := 0;
       queue[n][v].held := 0;
       undefine queue[n][v].entry;
-      free[n][v] := capacity();
+      free[n][v] := capacity(v);
+      reserved[n][v] := NOBODY;
     endfor;
-    ejecting[n] := false;
-    reserved[n] := false;
   endfor;
 end;
 
 -- injection, or a turn from another dimension, for one or two hops
-ruleset n : node_t; length : length_t; left : 0..1 do
+-- an intermediate equal to the source enters on channel 1
+ruleset n : node_t; v : vc_t; length : length_t; left : 0..1 do
   rule "enter"
-    (ALL_ENTRIES | left = 1) & free[n][0] >= enter_need()
+    (ALL_ENTRIES | v = 0 & left = 1)
+    & free[n][v] >= enter_need() & !reserved_by(n, PHASE_CHANGE)
   ==>
   var p : packet_t;
   begin
     p.length := length;
     p.left := left;
-    send(n, 0, p);
-    reserved[n] := false;
+    send(n, v, p);
+    reserved[n][v] := NOBODY;
   end;
 endruleset;
 
--- an intermediate equal to the source starts in phase 1
-ruleset n : node_t; length : length_t do
-  rule "enter on channel 1"
-    ALL_ENTRIES & free[n][1] >= enter_need()
-  ==>
-  var p : packet_t;
-  begin
-    p.length := length;
-    p.left := 0;
-    send(n, 1, p);
-  end;
-endruleset;
-
-ruleset n : node_t do
+ruleset n : node_t; v : vc_t do
   rule "continue"
-    queue[n][0].count > 0 & queue[n][0].entry[0].left = 1 & head_can_move(n, 0)
+    head_left(n, v, 1) & head_can_move(n, v)
   ==>
   var p : packet_t;
   begin
-    p := queue[n][0].entry[0];
-    pop(n, 0);
+    p := queue[n][v].entry[0];
+    pop(n, v);
     p.left := 0;
-    send(n, 0, p);
+    send(n, v, p);
   end;
 endruleset;
 
-ruleset n : node_t do
+ruleset n : node_t; left : 0..1 do
   rule "phase change"
-    queue[n][0].count > 0 & queue[n][0].entry[0].left = 0 & head_can_move(n, 0)
+    head_left(n, 0, 0) & change_allowed(n)
   ==>
   var p : packet_t;
   begin
     p := queue[n][0].entry[0];
     pop(n, 0);
+    p.left := left;
     send(n, 1, p);
+    if reserved[n][1] = PHASE_CHANGE then
+      reserved[n][1] := NOBODY;
+    endif;
   end;
 endruleset;
 
--- ejection takes the whole packet into the buffer
 ruleset n : node_t do
   rule "eject"
-    queue[n][1].count > 0 & head_can_move(n, 1)
+    head_left(n, 1, 0)
   ==>
   begin
-    ejecting[n] := true;
     pop(n, 1);
   end;
 endruleset;
 
--- entering packet at n has waited long enough
+-- an entering source or a phase change has waited long enough
 -- The reservation is taken only when it holds back a continuing packet that
 -- could move while the owner cannot. Taken earlier it blocks nothing until
 -- then, and taken while the owner is eligible it ends with the owner's
--- entry, so neither case adds a stuck state.
-ruleset n : node_t do
+-- grant, so neither case adds a stuck state.
+ruleset n : node_t; v : vc_t; owner : owner_t do
   rule "reserve"
-    !reserved[n] & free[n][0] < enter_need()
-    & queue[n][0].count > 0 & queue[n][0].entry[0].left = 1 & head_can_move(n, 0)
+    output_free(n) & free[n][v] < enter_need()
+    & (owner = SOURCE & (ALL_ENTRIES | v = 0) | owner = PHASE_CHANGE & v = 1 & head_left(n, 0, 0))
+    & exists w : vc_t do head_left(n, w, 1) & free[n][w] >= units(queue[n][w].entry[0].length) endexists
   ==>
   begin
-    reserved[n] := true;
+    reserved[n][v] := owner;
   end;
 endruleset;
 
--- any timer value up to HOLD_LIMIT
-ruleset n : node_t do
+-- any timer value
+ruleset n : node_t; v : vc_t do
   rule "reservation times out"
-    RELEASE_BY_TIME & reserved[n]
+    RELEASE_BY_TIME & reserved[n][v] != NOBODY
   ==>
   begin
-    reserved[n] := false;
-  end;
-endruleset;
-
-ruleset n : node_t do
-  rule "ejection buffer drains"
-    ejecting[n]
-  ==>
-  begin
-    ejecting[n] := false;
+    reserved[n][v] := NOBODY;
   end;
 endruleset;
 
 invariant "units conserved"
   forall n : node_t do
     forall v : vc_t do
-      free[n][v] + queue[next(n)][v].held = capacity()
+      free[n][v] + queue[next(n)][v].held = capacity(v)
     endforall
   endforall;
 

@@ -13,6 +13,9 @@ LINK_ONE_SHOT_TRACE := tests/cases/link_restart_one_shot.trace
 FLIT_VARIANT := -e 's/COUNT_IN_FLITS : false/COUNT_IN_FLITS : true/' \
                 -e 's/ALL_ENTRIES : true/ALL_ENTRIES : false/'
 UNTIMED_VARIANT := -e 's/RELEASE_BY_TIME : true/RELEASE_BY_TIME : false/'
+# a single thread searches strictly breadth first, so the saved trace is the shortest and
+# the same in every run
+UNTIMED_THREADS := 1
 ALLOCATOR_ONLY := -e 's/CHECK_INJECTION : true/CHECK_INJECTION : false/'
 INJECTION_ONLY := -e 's/CHECK_ALLOCATOR : true/CHECK_ALLOCATOR : false/'
 LINK_COUNTS_ONLY := -e 's/CHECK_ARRIVALS : true/CHECK_ARRIVALS : false/'
@@ -29,14 +32,14 @@ LINK_ONE_SHOT := $(LINK_NO_HOLD) -e 's/ONE_SHOT : false/ONE_SHOT : true/'
 LINK_GRADE_1G := -e 's/DELAY : 2;/DELAY : 3;/' -e 's/ENABLE_HOLD : 2 \* DELAY;/ENABLE_HOLD : 4;/'
 LINK_SHORT_HOLD := -e 's/DELAY : 2;/DELAY : 3;/' -e 's/ENABLE_HOLD : 2 \* DELAY;/ENABLE_HOLD : 2;/'
 
-# $(call model_build,name,source,sed expressions)
+# $(call model_build,name,source,sed expressions[,threads])
 define model_build
 	sed -e '' $(3) $(2) > $(MODEL_BUILD)/$(1).m
 	@changed=$$(diff $(2) $(MODEL_BUILD)/$(1).m | grep -c '^>'); \
 	  if [ "$$changed" != $(words $(filter -e,$(3))) ]; then \
 	    echo "model $(1): FAIL, $$changed of $(words $(filter -e,$(3))) switches set in $(2)"; exit 1; \
 	  fi
-	$(RUMUR) --threads $(MODEL_THREADS) --deadlock-detection off --colour off \
+	$(RUMUR) --threads $(or $(4),$(MODEL_THREADS)) --deadlock-detection off --colour off \
 	  --output $(MODEL_BUILD)/$(1).c $(MODEL_BUILD)/$(1).m
 	$(MODEL_CC) $(MODEL_CFLAGS) -o $(MODEL_BUILD)/$(1) $(MODEL_BUILD)/$(1).c -lpthread
 	status=0; timeout $(MODEL_TIMEOUT) $(MODEL_BUILD)/$(1) > $(MODEL_BUILD)/$(1).log 2>&1 || status=$$?; \
@@ -85,7 +88,7 @@ model-rumur:
 model-run: model-rumur
 	$(call model_build,messages,model/messages.m,)
 	$(call model_build,messages_flits,model/messages.m,$(FLIT_VARIANT))
-	$(call model_build,messages_untimed,model/messages.m,$(UNTIMED_VARIANT))
+	$(call model_build,messages_untimed,model/messages.m,$(UNTIMED_VARIANT),$(UNTIMED_THREADS))
 	$(call model_build,pipeline_allocator,model/pipeline.m,$(ALLOCATOR_ONLY))
 	$(call model_build,pipeline_injection,model/pipeline.m,$(INJECTION_ONLY))
 	$(call model_build,link_restart,model/link_restart.m,)
