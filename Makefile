@@ -18,12 +18,8 @@ include tools/tools.mk
 -include scripts/checks.mk
 include eco/eco.mk
 include eco/link_restart/bench.mk
-include flow/link_restart.mk
 include grade_1g/grade.mk
 include flow/spares.mk
-include meco_1g/meco.mk
-include flow/meco.mk
-include flow/meco_route.mk
 
 SYNTH_DIR = $(BUILD)/synth
 RULES_DIR = $(BUILD)/rules
@@ -179,52 +175,35 @@ function:
 	signoff run signoff/$(DESIGN_TOP).toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/function
 
 # the whole sign-off: every stage to the GDS, the sign-off command, the project's own checks and the hand-off views,
-# of all five levels in three chains
-# Release 1.0 comes first in its chain, and the link restart ECO on its final database is laid out beside its
-# sign-off and signed off after it, since two single-threaded timing audits of one layout ran out of time side by
-# side. The 1 GHz grade runs its own chain, and the release 1.3 base and its metal-only ECO a third. The grade's
-# netlist serves two chains, so it is made first.
-signoff: gds grade-synth
-	@status=0; top=$(dir $(BUILD)); rm -f $${top}release_checks.status $${top}restart_gds.status $${top}grade_signoff.status \
-	    $${top}release13_signoff.status; \
-	( $(MAKE) --no-print-directory grade-signoff > $${top}grade_signoff.log 2>&1; \
-	  echo $$? > $${top}grade_signoff.status ) & \
-	( $(MAKE) --no-print-directory release13-signoff > $${top}release13_signoff.log 2>&1; \
-	  echo $$? > $${top}release13_signoff.status ) & \
-	( $(MAKE) --no-print-directory restart-gds > $${top}restart_signoff.log 2>&1; \
-	  echo $$? > $${top}restart_gds.status ) & \
+# of both levels side by side
+# The 1 GHz base's copy is written before the chains start, since both read the patched sources' stamp.
+signoff: gds spares-src
+	@status=0; top=$(dir $(BUILD)); rm -f $${top}release_checks.status $${top}spares_signoff.status; \
+	( $(MAKE) --no-print-directory spares-signoff > $${top}spares_signoff.log 2>&1; \
+	  echo $$? > $${top}spares_signoff.status ) & \
 	$(MAKE) --no-print-directory signoff-full || status=1; \
-	( $(MAKE) --no-print-directory own-checks > $${top}own_checks.log 2>&1 || echo 1 > $${top}release_checks.status; \
-	  $(MAKE) --no-print-directory views >> $${top}own_checks.log 2>&1 || echo 1 > $${top}release_checks.status ) & \
-	while [ ! -e $${top}restart_gds.status ]; do sleep 10; done; \
-	$(MAKE) --no-print-directory restart-signoff >> $${top}restart_signoff.log 2>&1 || status=1; \
+	$(MAKE) --no-print-directory own-checks > $${top}own_checks.log 2>&1 || echo 1 > $${top}release_checks.status; \
+	$(MAKE) --no-print-directory views >> $${top}own_checks.log 2>&1 || echo 1 > $${top}release_checks.status; \
 	wait; \
-	echo "== release 1.0 own checks and views, log in $${top}own_checks.log"; \
+	echo "== 850 MHz level own checks and views, log in $${top}own_checks.log"; \
 	grep -E 'PASS|FAIL|passed|failed' $${top}own_checks.log | tail -n 30; \
 	[ ! -e $${top}release_checks.status ] || status=1; \
-	echo "== link restart ECO, log in $${top}restart_signoff.log"; \
-	grep -E '^(PASS|FAIL|ERROR|N/A|SIGNOFF)|passed|failed' $${top}restart_signoff.log | tail -n 60; \
-	[ "$$(cat $${top}restart_gds.status 2>/dev/null)" = 0 ] || status=1; \
-	echo "== 1 GHz grade, log in $${top}grade_signoff.log"; \
-	grep -E '^(PASS|FAIL|ERROR|N/A|SIGNOFF)|passed|failed' $${top}grade_signoff.log | tail -n 60; \
-	[ "$$(cat $${top}grade_signoff.status 2>/dev/null)" = 0 ] || status=1; \
-	echo "== release 1.3 base and metal-only ECO, log in $${top}release13_signoff.log"; \
-	grep -E '^(PASS|FAIL|ERROR|N/A|SIGNOFF|==)|passed|failed' $${top}release13_signoff.log | tail -n 120; \
-	[ "$$(cat $${top}release13_signoff.status 2>/dev/null)" = 0 ] || status=1; exit $$status
+	echo "== 1 GHz base with spare cells, log in $${top}spares_signoff.log"; \
+	grep -E '^(PASS|FAIL|ERROR|N/A|SIGNOFF|==)|passed|failed' $${top}spares_signoff.log | tail -n 80; \
+	[ "$$(cat $${top}spares_signoff.status 2>/dev/null)" = 0 ] || status=1; exit $$status
 
 # every step of CI, run to the end, with one closing count
-# The copies' function checks and rings run beside the other steps, each copy's in a chain on cores of its own,
-# and are counted last. Each copy is written once before they start, since its steps would otherwise write it
-# at the same time.
+# The 1 GHz copy's unit benches, function checks and ring run beside the other steps, on cores of their own, and
+# are counted last. The copy is written once before they start, since its steps would otherwise write it at the
+# same time.
 TEST_STEPS = unit model-test bench-local function place check-floorplan check-floorplan-cases check-flow-cases equivalence early \
-    grade-place grade-check-floorplan grade-check-floorplan-cases grade-equivalence grade-early \
     spares-place spares-check-floorplan spares-check-floorplan-cases spares-check-spares spares-equivalence spares-early
-TEST_BESIDE = restart-function,restart-ring grade-function,grade-ring meco-unit,meco-function,meco-ring
-BESIDE_CPU_SETS = 9-10 11-12 13-14
+TEST_BESIDE = spares-unit,spares-function,spares-ring
+BESIDE_CPU_SETS = 9-14
 test:
 	@mkdir -p $(BUILD)
 	@passed=0; failed=0; rm -f $(BUILD)/*.result; \
-	for copy in restart-src grade-src meco-src; do \
+	for copy in spares-src; do \
 	    $(MAKE) --no-print-directory $$copy > $(BUILD)/$$copy.log 2>&1 || cat $(BUILD)/$$copy.log; \
 	done; \
 	set -- $(BESIDE_CPU_SETS); \
@@ -233,7 +212,7 @@ test:
 	    ( for step in $$(echo $$chain | tr ',' ' '); do \
 	          echo "== $$step started beside the other steps on cores $$cores, log in $(BUILD)/$$step.log"; \
 	          start=$$(date +%s); \
-	          if taskset -c $$cores $(MAKE) --no-print-directory $$step SIGNOFF_JOBS=3 > $(BUILD)/$$step.log 2>&1; \
+	          if taskset -c $$cores $(MAKE) --no-print-directory $$step SIGNOFF_JOBS=6 > $(BUILD)/$$step.log 2>&1; \
 	          then result=pass; else result=FAIL; fi; \
 	          echo "== $$step $$result $$(( $$(date +%s) - start )) s" > $(BUILD)/$$step.result; \
 	      done ) & \

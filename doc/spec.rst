@@ -275,7 +275,7 @@ In ``shift`` mode both clocks run at 10 ns from the tester and ``scan_en`` is hi
 Protocol models
 ---------------
 
-Three Murphi models check the protocols before and beside the RTL. ``make model`` runs them with rumur, outside CI, in about five minutes.
+Three Murphi models check the protocols before and beside the RTL. ``make model`` runs them with rumur, outside CI, in about six minutes.
 
 .. list-table::
    :header-rows: 1

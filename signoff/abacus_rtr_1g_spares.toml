@@ -1,17 +1,16 @@
 include = "signoff/abacus_rtr_1g.limits.toml"
-design = "$grade/design.json"
+design = "$build/design.json"
 
-# three sign-offs run side by side in make signoff, and the single-threaded timing audit of one took about
+# two sign-offs run side by side in make signoff, and the single-threaded timing audit of one took about
 # 40 minutes alone
 patience = 3
 
-# the grade's patched copy and netlist, and the base's own layout
+# the patched copy with the GIVEN_UP correction, its netlist and the base's own layout
 [vars]
 build = "build/abacus_rtr_1g_spares"
-grade = "build/abacus_rtr_1g"
 
 [files]
-synth = "$grade/synth/synth.v"
+synth = "$build/synth/synth.v"
 def = "$build/final/final.def"
 gds = "$build/final/final.gds"
 
@@ -25,19 +24,20 @@ sdc = ["constraints/shift.sdc"]
 
 [[macro]]
 name = "fakeram7_64x256"
-model = ["$grade/src/rtl/ram/fakeram7_64x256.sv"]
+model = ["$build/src/rtl/ram/fakeram7_64x256.sv"]
 
 [[macro]]
 name = "fakeram_256x64"
-model = ["$grade/src/rtl/ram/fakeram_256x64.sv"]
+model = ["$build/src/rtl/ram/fakeram_256x64.sv"]
 
-# restart runs of the patched bench, one router against neighbor models that restart its links, and the grade's
-# runs of review findings G1 (one free slot) and G2 (a link longer than the 850 MHz grade's hold covers)
+# restart runs of the patched bench, one router against neighbor models that restart its links, the grade's runs
+# of review findings G1 (one free slot) and G2 (a link longer than the 850 MHz grade's hold covers), and the
+# correction's run of a restart in each cycle of the neighbor's announcement
 [[extra_bench]]
 top = "abacus_rtr_tb"
-files = ["$grade/src/tb/abacus_tb_pkg.sv", "$grade/src/tb/abacus_bench_pkg.sv", "$grade/src/tb/abacus_rtr_tb.sv"]
+files = ["$build/src/tb/abacus_tb_pkg.sv", "$build/src/tb/abacus_bench_pkg.sv", "$build/src/tb/abacus_rtr_tb.sv"]
 plusargs = ["+test=neighbor_reset", "+test=both_reset", "+test=drain_reset", "+test=enable_held", "+test=cut_packet", "+test=restart_workload", "+test=model_traces",
-    "+test=one_slot", "+test=long_link"]
+    "+test=one_slot", "+test=long_link", "+test=announce_reset"]
 
 # scan ports in functional mode, timed like a link port on the clock of their chain
 [[timing.port]]
@@ -113,4 +113,4 @@ sources.VSS = [
 [frozen]
 start = "build/abacus_rtr/final/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "the base with spare cells is laid out anew from the grade's synthesized netlist, and every grade must drop into the same place in the chip"
+reason = "the base with spare cells is laid out anew from its own synthesized netlist, and every grade must drop into the same place in the chip"
