@@ -1,16 +1,16 @@
 diff -ruN a/tb/unit/alloc_tb.sv b/tb/unit/alloc_tb.sv
---- a/tb/unit/alloc_tb.sv	2026-12-20 21:27:09.547626587 +0000
-+++ b/tb/unit/alloc_tb.sv	2026-12-20 21:39:58.202678863 +0000
-@@ -670,7 +670,7 @@
-         fifo_clear(RETURN + 2 * o + v);
+--- a/tb/unit/alloc_tb.sv	2026-12-22 04:58:47.886572171 +0000
++++ b/tb/unit/alloc_tb.sv	2026-12-22 04:58:47.888688955 +0000
+@@ -927,7 +927,7 @@
          return_hold[o][v] = 1'b0;
          return_on_grant[o][v] = 1'b0;
+         return_period[o][v] = 0;
 -        slots[o][v] = SLOTS;
 +        slots[o][v] = 0;
        end
      end
      room = EJ_DEPTH;
-@@ -690,6 +690,16 @@
+@@ -954,6 +954,16 @@
      repeat (3) @(posedge clk);
      #0.5;
      rst_n = 1'b1;
@@ -27,7 +27,7 @@ diff -ruN a/tb/unit/alloc_tb.sv b/tb/unit/alloc_tb.sv
    endtask
  
    task automatic check_gapless(int o);
-@@ -987,6 +997,146 @@
+@@ -1546,6 +1556,149 @@
      finish_test("random traffic, stalls and returns");
    endtask
  
@@ -60,6 +60,7 @@ diff -ruN a/tb/unit/alloc_tb.sv b/tb/unit/alloc_tb.sv
 +    .req_valid   (r_req_valid),
 +    .req_port    (r_req_port),
 +    .req_vc      (r_req_vc),
++    .req_src     ('0),
 +    .req_two     ('0),
 +    .req_len     (r_req_len),
 +    .last        (r_last),
@@ -71,7 +72,9 @@ diff -ruN a/tb/unit/alloc_tb.sv b/tb/unit/alloc_tb.sv
 +    .grant       (r_grant),
 +    .sel         (r_sel),
 +    .link_busy   (r_busy),
-+    .given_up    (r_given)
++    .given_up    (r_given),
++    .hold_valid  (),
++    .hold_target ()
 +  );
 +
 +  always @(posedge clk) begin
@@ -174,7 +177,7 @@ diff -ruN a/tb/unit/alloc_tb.sv b/tb/unit/alloc_tb.sv
    task automatic test_reset();
      reset_dut();
      for (int n = 0; n < 8; n++) begin
-@@ -1002,8 +1152,8 @@
+@@ -1561,8 +1714,8 @@
      if (grant != '0 || sel != '0 || out_valid != '0 || noc_out_valid) begin
        fail("outputs not idle one edge into reset");
      end
@@ -185,7 +188,7 @@ diff -ruN a/tb/unit/alloc_tb.sv b/tb/unit/alloc_tb.sv
      end
      finish_test("reset in mid-traffic");
    endtask
-@@ -1025,6 +1175,7 @@
+@@ -1590,6 +1743,7 @@
      test_throughput();
      test_random(3000);
      test_reset();
@@ -194,8 +197,8 @@ diff -ruN a/tb/unit/alloc_tb.sv b/tb/unit/alloc_tb.sv
      if (failed > 0) begin
        $fatal(1);
 diff -ruN a/tb/unit/link_input.f b/tb/unit/link_input.f
---- a/tb/unit/link_input.f	2026-12-20 21:27:09.547999590 +0000
-+++ b/tb/unit/link_input.f	2026-12-20 21:27:09.556113617 +0000
+--- a/tb/unit/link_input.f	2026-12-22 04:58:47.886639477 +0000
++++ b/tb/unit/link_input.f	2026-12-22 04:58:47.888557368 +0000
 @@ -5,5 +5,6 @@
  rtl/route_compute.sv
  rtl/head_buffer.sv
@@ -204,8 +207,8 @@ diff -ruN a/tb/unit/link_input.f b/tb/unit/link_input.f
  rtl/link_input.sv
  tb/unit/link_input_tb.sv
 diff -ruN a/tb/unit/link_input_tb.sv b/tb/unit/link_input_tb.sv
---- a/tb/unit/link_input_tb.sv	2026-12-20 21:27:09.548045572 +0000
-+++ b/tb/unit/link_input_tb.sv	2026-12-20 21:28:58.669755263 +0000
+--- a/tb/unit/link_input_tb.sv	2026-12-22 04:58:47.886676226 +0000
++++ b/tb/unit/link_input_tb.sv	2026-12-22 04:58:47.888642278 +0000
 @@ -7,6 +7,7 @@
    localparam logic [1:0] HEAD = 2'b01;
    localparam logic [1:0] BODY = 2'b00;
@@ -214,7 +217,7 @@ diff -ruN a/tb/unit/link_input_tb.sv b/tb/unit/link_input_tb.sv
    localparam int MAX_CYCLES = 400000;
  
    logic clk = 1'b0;
-@@ -33,6 +34,15 @@
+@@ -36,6 +37,15 @@
    logic [1:0]   xb_type;
    logic         xb_vc;
    logic         drop;
@@ -230,7 +233,7 @@ diff -ruN a/tb/unit/link_input_tb.sv b/tb/unit/link_input_tb.sv
  
    link_input #(
      .PORT (PORT)
-@@ -59,7 +69,16 @@
+@@ -65,7 +75,16 @@
      .xb_valid    (xb_valid),
      .xb_type     (xb_type),
      .xb_vc       (xb_vc),
@@ -248,7 +251,7 @@ diff -ruN a/tb/unit/link_input_tb.sv b/tb/unit/link_input_tb.sv
    );
  
    // reference routing
-@@ -194,7 +213,6 @@
+@@ -200,7 +219,6 @@
    int  len_mode;
    int  vc_mode;
    int  headless_percent;
@@ -256,7 +259,7 @@ diff -ruN a/tb/unit/link_input_tb.sv b/tb/unit/link_input_tb.sv
    int  packet_budget;
    int  alloc_mode;
    int  grant_percent;
-@@ -215,10 +233,23 @@
+@@ -226,10 +244,23 @@
    int          drops_expected;
    int          drops_seen;
  
@@ -280,7 +283,7 @@ diff -ruN a/tb/unit/link_input_tb.sv b/tb/unit/link_input_tb.sv
    } entry_t;
  
    entry_t expect0 [$];
-@@ -261,6 +292,7 @@
+@@ -282,6 +313,7 @@
      e.flit = flit;
      e.flit_type = flit_type;
      e.pin_cycle = cycle + 1;
@@ -288,7 +291,7 @@ diff -ruN a/tb/unit/link_input_tb.sv b/tb/unit/link_input_tb.sv
      if (vc) begin
        expect1.push_back(e);
      end else begin
-@@ -268,6 +300,28 @@
+@@ -289,6 +321,28 @@
      end
    endfunction
  
@@ -317,7 +320,7 @@ diff -ruN a/tb/unit/link_input_tb.sv b/tb/unit/link_input_tb.sv
    // one flit for the coming cycle
    task automatic drive_sender();
      logic [1:0]   can;
-@@ -290,6 +344,29 @@
+@@ -311,6 +365,29 @@
        in_valid <= 1'($urandom);
        return;
      end
@@ -347,7 +350,7 @@ diff -ruN a/tb/unit/link_input_tb.sv b/tb/unit/link_input_tb.sv
      if (!go) begin
        return;
      end
-@@ -300,7 +377,7 @@
+@@ -321,7 +398,7 @@
        if (!sender_open[vc]) begin
          flit = {$urandom, $urandom, $urandom, $urandom};
          flit[127] = vc;
@@ -356,7 +359,7 @@ diff -ruN a/tb/unit/link_input_tb.sv b/tb/unit/link_input_tb.sv
          in_valid <= 1'b1;
          in_flit <= flit;
          in_type <= flit_type;
-@@ -341,6 +418,7 @@
+@@ -362,6 +439,7 @@
        flit = make_head(vc, len);
        flit_type = HEAD;
        slots[vc]--;
@@ -364,7 +367,7 @@ diff -ruN a/tb/unit/link_input_tb.sv b/tb/unit/link_input_tb.sv
        packet_budget--;
        sender_open[vc] = 1'b1;
        remaining[vc] = len - 1;
-@@ -351,7 +429,7 @@
+@@ -372,7 +450,7 @@
          flit_type = TAIL;
          sender_open[vc] = 1'b0;
        end else begin
@@ -373,7 +376,7 @@ diff -ruN a/tb/unit/link_input_tb.sv b/tb/unit/link_input_tb.sv
        end
      end
      serial++;
-@@ -361,7 +439,7 @@
+@@ -382,7 +460,7 @@
      in_flit <= flit;
      in_type <= flit_type;
      in_vc <= vc;
@@ -382,7 +385,7 @@ diff -ruN a/tb/unit/link_input_tb.sv b/tb/unit/link_input_tb.sv
    endtask
  
    // allocator model and monitor state
-@@ -405,8 +483,15 @@
+@@ -499,8 +577,15 @@
      drop_cycles.delete();
      credit_cycles0.delete();
      credit_cycles1.delete();
@@ -400,10 +403,10 @@ diff -ruN a/tb/unit/link_input_tb.sv b/tb/unit/link_input_tb.sv
      sender_open = 2'b00;
      busy = 1'b0;
      in_packet = 1'b0;
-@@ -431,24 +516,43 @@
-     end
+@@ -526,24 +611,43 @@
  
      expect_true(slot_return == in_credit_q, "slot_return follows in_credit");
+     check_holds();
 +
 +    // link end
 +    if (closed) begin
@@ -455,7 +458,7 @@ diff -ruN a/tb/unit/link_input_tb.sv b/tb/unit/link_input_tb.sv
          end
        end
      end
-@@ -487,11 +591,14 @@
+@@ -582,11 +686,14 @@
      if (consume) begin
        consumed++;
        v = xb_flit[127];
@@ -471,7 +474,7 @@ diff -ruN a/tb/unit/link_input_tb.sv b/tb/unit/link_input_tb.sv
          expect_true(xb_type == e.flit_type, $sformatf("type %b, expected %b", xb_type, e.flit_type));
          expect_true(last == (e.flit_type == TAIL), "last does not mark the tail");
          if (e.flit_type == HEAD) begin
-@@ -519,15 +626,18 @@
+@@ -614,15 +721,18 @@
          expect_true(xb_vc == packet_out_vc, "xb_vc is not the packet's output channel");
          if (e.flit_type == TAIL) begin
            in_packet = 1'b0;
@@ -492,7 +495,7 @@ diff -ruN a/tb/unit/link_input_tb.sv b/tb/unit/link_input_tb.sv
      // allocator model: grant for the next cycle
      busy = owned && !last;
      grant <= 1'b0;
-@@ -612,7 +722,6 @@
+@@ -710,7 +820,6 @@
      len_mode = 0;
      vc_mode = 0;
      headless_percent = 0;
@@ -500,8 +503,8 @@ diff -ruN a/tb/unit/link_input_tb.sv b/tb/unit/link_input_tb.sv
      packet_budget = 0;
      alloc_mode = 1;
      grant_percent = 100;
-@@ -621,10 +730,33 @@
-     sustain_check = 0;
+@@ -720,10 +829,33 @@
+     hold_mode = 0;
    endtask
  
 +  task automatic wait_link_up(int limit);
@@ -534,7 +537,7 @@ diff -ruN a/tb/unit/link_input_tb.sv b/tb/unit/link_input_tb.sv
      reset_cycles = 1 << 30;
      serial = 0;
      busy = 1'b0;
-@@ -634,6 +766,9 @@
+@@ -733,6 +865,9 @@
      head_latency_min = 1000;
      head_latency_max = 0;
      drop_body_after_reset = 0;
@@ -544,7 +547,7 @@ diff -ruN a/tb/unit/link_input_tb.sv b/tb/unit/link_input_tb.sv
      default_controls();
  
      route_test();
-@@ -657,13 +792,12 @@
+@@ -756,13 +891,12 @@
      end_test("pin to xb_* 4 cycles, to the link output pins 5");
      default_controls();
  
@@ -559,7 +562,7 @@ diff -ruN a/tb/unit/link_input_tb.sv b/tb/unit/link_input_tb.sv
      alloc_mode = 2;
      grant_percent = 30;
      packet_budget = 3000;
-@@ -813,6 +947,76 @@
+@@ -939,6 +1073,76 @@
      expect_true(drops_seen == drops_expected, $sformatf("drops %0d, expected %0d", drops_seen, drops_expected));
      end_test("");
  
@@ -637,8 +640,8 @@ diff -ruN a/tb/unit/link_input_tb.sv b/tb/unit/link_input_tb.sv
               tests_passed, tests_failed, checks, errors, consumed, packets_out, cycle);
      if (tests_failed != 0 || errors != 0) begin
 diff -ruN a/tb/unit/reg_block_tb.sv b/tb/unit/reg_block_tb.sv
---- a/tb/unit/reg_block_tb.sv	2026-12-20 21:27:09.548208561 +0000
-+++ b/tb/unit/reg_block_tb.sv	2026-12-20 21:32:44.480138061 +0000
+--- a/tb/unit/reg_block_tb.sv	2026-12-22 04:58:47.886727181 +0000
++++ b/tb/unit/reg_block_tb.sv	2026-12-22 04:58:47.888595780 +0000
 @@ -18,6 +18,10 @@
    logic [31:0] reg_rdata;
    logic [7:0]  node;

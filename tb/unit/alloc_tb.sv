@@ -8,11 +8,13 @@ module alloc_tb;
   typedef struct {
     int id;
     int source;
+    int channel;
     int out;
     int vc;
     int two;
     int len;
     int first_request;
+    int grant_cycle;
   } packet_t;
 
   logic clk = 1'b0;
@@ -24,6 +26,7 @@ module alloc_tb;
   logic [P-1:0]                 req_valid;
   logic [P-1:0][P-1:0]          req_port;
   logic [P-1:0]                 req_vc;
+  logic [P-1:0]                 req_src;
   logic [P-1:0]                 req_two;
   logic [P-1:0][3:0]            req_len;
   logic [P-1:0]                 last;
@@ -31,6 +34,8 @@ module alloc_tb;
   logic                         ej_free;
   logic [P-1:0]                 grant;
   logic [P-1:0][P-1:0]          sel;
+  logic [P-1:0][1:0]            hold_valid;
+  logic [P-1:0][1:0][3:0]       hold_target;
   logic [P-1:0][FLIT_W-1:0]     xb_flit;
   logic [P-1:0]                 xb_valid;
   logic [P-1:0][1:0]            xb_type;
@@ -51,13 +56,16 @@ module alloc_tb;
     .req_valid   (req_valid),
     .req_port    (req_port),
     .req_vc      (req_vc),
+    .req_src     (req_src),
     .req_two     (req_two),
     .req_len     (req_len),
     .last        (last),
     .slot_return (slot_return),
     .ej_free     (ej_free),
     .grant       (grant),
-    .sel         (sel)
+    .sel         (sel),
+    .hold_valid  (hold_valid),
+    .hold_target (hold_target)
   );
 
   crossbar u_xbar (
@@ -95,7 +103,11 @@ module alloc_tb;
   int  return_jitter;
   bit  return_hold [NUM_LINKS][2];
   bit  return_on_grant [NUM_LINKS][2];
+  int  return_period [NUM_LINKS][2];
   int  ready_pct;
+  int  ready_period;
+  bit  keep_off;
+  bit  show_random;
   int  cycle;
   int  errors;
   int  passed;
@@ -105,6 +117,13 @@ module alloc_tb;
   // sources, sinks and shadow state
   packet_t packets [65536];
   packet_t current [P];
+  int      front [P];
+  int      shown_src [P];
+  int      previous_src [P];
+  bit      considered [P];
+  int      prefer [P];
+  int      send_vc [P];
+  int      grants_of [P][2];
   bit      active [P];
   int      sent [P];
   packet_t receiving [P];
@@ -120,6 +139,8 @@ module alloc_tb;
   int      first_busy [P];
   int      last_busy [P];
   int      fired_on_grant;
+  int      longest_wait;
+  int      longest_wait_of [P][2];
   bit      check_latency;
   bit      reset_edge;
 
@@ -137,9 +158,9 @@ module alloc_tb;
   // These are plain arrays because the simulator indexes an array of queues wrongly inside an
   // always block, which corrupted the scoreboard.
   localparam int SOURCE = 0;
-  localparam int OUTPUT = P;
-  localparam int RETURN = 2 * P;
-  localparam int FIFOS = 2 * P + 2 * NUM_LINKS;
+  localparam int OUTPUT = 2 * P;
+  localparam int RETURN = 3 * P;
+  localparam int FIFOS = 3 * P + 2 * NUM_LINKS;
   localparam int FIFO_SIZE = 4096;
 
   int fifo_mem [FIFOS][FIFO_SIZE];
@@ -171,6 +192,15 @@ module alloc_tb;
     fifo_tail[f] = 0;
   endtask
 
+  // each input has a source fifo per channel
+  function automatic int source_fifo(int source, int channel);
+    return SOURCE + 2 * source + channel;
+  endfunction
+
+  function automatic int queued(int source);
+    return fifo_size(source_fifo(source, 0)) + fifo_size(source_fifo(source, 1));
+  endfunction
+
   function automatic logic [FLIT_W-1:0] make_flit(packet_t packet, int index);
     logic [FLIT_W-1:0] flit;
     flit[31:0] = 32'(packet.id);
@@ -201,21 +231,24 @@ module alloc_tb;
     end
   endtask
 
-  task automatic add_packet(int source, int out, int vc, int two, int len);
+  // the injection port has one queue, so its packets all take channel 0
+  task automatic add_packet(int source, int channel, int out, int vc, int two, int len);
     packet_t packet;
     packet.id = next_id;
     packet.source = source;
+    packet.channel = source == PORT_LOCAL ? 0 : channel;
     packet.out = out;
     packet.vc = vc;
     packet.two = two;
     packet.len = len;
     packet.first_request = -1;
+    packet.grant_cycle = -1;
     next_id++;
     if (packet.id >= $size(packets)) begin
       $fatal(1, "too many packets for the testbench store");
     end
     packets[packet.id] = packet;
-    fifo_push(SOURCE + source, packet.id);
+    fifo_push(source_fifo(source, packet.channel), packet.id);
   endtask
 
   // wavefront outcome with one request per input: each output takes the eligible input that
@@ -262,104 +295,270 @@ module alloc_tb;
   endtask
 
   // reservation shadow, stepped once per cycle like the allocator's registers
-  localparam int TARGETS = 2 * NUM_LINKS + 1;
+  // Requests and holds carry a target code, 2 * output + channel for the links and 12 for the
+  // ejection output, and reservations are kept per output.
+  localparam int TARGET_EJECT = 2 * NUM_LINKS;
   localparam int WAIT_LIMIT = 32;
   localparam int HOLD_LIMIT = 64;
+  localparam int HOLD_DOUBLINGS = 6;
 
-  int res_wait [P];
-  int res_seen [P];
-  int res_owner [TARGETS];
-  int res_time [TARGETS];
-  int res_cool [TARGETS];
+  int res_wait [P][2];
+  int res_level [P][2];
+  int res_wait_target [P][2];
+  bit res_seen_shown [P][2];
+  int res_seen_target [P];
+  int res_seen_src [P];
+  bit res_holding [P][2];
+  int res_hold_target [P][2];
+  int res_owner [P];
+  int res_owner_src [P];
+  int res_owner_vc [P];
+  int res_last_owner [P];
+  int res_last_src [P][P];
+  int res_time [P];
+  int res_hold_level [P];
+  bit res_cooling [P];
+
+  // reservation events per input or output, for the tests
+  int takes [P];
+  int contested;
+  int both_claimed;
+  int ends_by_time [P];
+  int ends_by_grant [P];
+  int hold_restarts [P];
 
   function automatic int res_target(int out, int vc);
-    return out < NUM_LINKS ? 2 * out + vc : 2 * NUM_LINKS;
+    return out < NUM_LINKS ? 2 * out + vc : TARGET_EJECT;
   endfunction
 
-  function automatic bit res_barred(int source, int out, int vc);
-    int owner_now = res_owner[res_target(out, vc)];
-    return owner_now >= 0 && owner_now != source;
+  function automatic bit res_barred(int source, int out);
+    return res_owner[out] >= 0 && res_owner[out] != source;
+  endfunction
+
+  // a link input does not offer a channel whose target its other channel holds
+  function automatic bit res_kept_off(int source, int channel);
+    packet_t packet = packets[fifo_front(source_fifo(source, channel))];
+    return res_holding[source][1 - channel]
+        && res_hold_target[source][1 - channel] == res_target(packet.out, packet.vc);
   endfunction
 
   task automatic res_clear();
     for (int i = 0; i < P; i++) begin
-      res_wait[i] = 0;
-      res_seen[i] = -1;
+      res_seen_target[i] = -1;
+      res_seen_src[i] = -1;
+      for (int c = 0; c < 2; c++) begin
+        res_wait[i][c] = 0;
+        res_level[i][c] = 0;
+        res_wait_target[i][c] = -1;
+        res_seen_shown[i][c] = 1'b0;
+        res_holding[i][c] = 1'b0;
+        res_hold_target[i][c] = -1;
+      end
     end
-    for (int t = 0; t < TARGETS; t++) begin
-      res_owner[t] = -1;
-      res_time[t] = 0;
-      res_cool[t] = -1;
+    for (int o = 0; o < P; o++) begin
+      res_owner[o] = -1;
+      res_owner_src[o] = 0;
+      res_owner_vc[o] = 0;
+      res_last_owner[o] = P - 1;
+      for (int i = 0; i < P; i++) begin
+        res_last_src[o][i] = 0;
+      end
+      res_time[o] = 0;
+      res_hold_level[o] = 0;
+      res_cooling[o] = 1'b0;
     end
   endtask
 
-  // requests, holds and registered grants of this cycle
-  task automatic res_step(int requested [P], bit busy [P], logic [P-1:0] granted);
-    int waiting [P];
-    bit time_up [TARGETS];
-    bit released [TARGETS];
-    bit expired [TARGETS];
-    bit cooled [TARGETS];
-    int taken [TARGETS];
-    bit holds [P];
-    bit restart [P];
+  task automatic res_clear_events();
+    contested = 0;
+    both_claimed = 0;
     for (int i = 0; i < P; i++) begin
-      waiting[i] = busy[i] ? -1 : requested[i];
-      holds[i] = 1'b0;
-      restart[i] = 1'b0;
+      takes[i] = 0;
+      ends_by_time[i] = 0;
+      ends_by_grant[i] = 0;
+      hold_restarts[i] = 0;
     end
-    for (int t = 0; t < TARGETS; t++) begin
-      time_up[t] = res_owner[t] >= 0 && res_time[t] == HOLD_LIMIT - 1;
-      released[t] = res_owner[t] >= 0 && granted[res_owner[t]];
-      expired[t] = time_up[t] && !released[t];
-      cooled[t] = res_cool[t] == WAIT_LIMIT - 1;
-      taken[t] = -1;
-      if (res_owner[t] >= 0) begin
-        holds[res_owner[t]] = 1'b1;
-      end
-    end
+  endtask
+
+  // requests of this cycle (target and channel, -1 for none), inputs whose request the allocator
+  // takes, registered grants, and the slots and place returned
+  task automatic res_step(int requested [P], int src [P], bit taking [P], logic [P-1:0] granted_now,
+                          logic [NUM_LINKS-1:0][1:0] returns, bit freed);
+    bit shown [P][2];
+    bit granted [P][2];
+    bit ready [P][2];
+    bit timed_out [P][2];
+    bit returned [P];
+    bit released [P];
+    bit expired [P];
+    bit cooled [P];
+    bit open [P];
+    int taker [P];
+    int taker_src [P];
+    int taker_level [P];
+
     for (int i = 0; i < P; i++) begin
-      int t = res_seen[i];
-      if (t >= 0 && taken[t] < 0 && !busy[i] && !holds[i] && res_wait[i] == WAIT_LIMIT
-          && ((res_owner[t] < 0 && res_cool[t] < 0) || released[t])) begin
-        taken[t] = i;
+      for (int c = 0; c < 2; c++) begin
+        shown[i][c] = requested[i] >= 0 && taking[i] && src[i] == c;
+        granted[i][c] = granted_now[i] && res_seen_src[i] == c;
+        ready[i][c] = res_wait[i][c] == WAIT_LIMIT && !res_holding[i][c] && !granted[i][c];
+        timed_out[i][c] = 1'b0;
       end
     end
-    for (int t = 0; t < TARGETS; t++) begin
-      if (time_up[t]) begin
-        restart[res_owner[t]] = 1'b1;
+
+    // ends of the standing reservations
+    for (int o = 0; o < P; o++) begin
+      int owner_now = res_owner[o];
+      int owner_src = res_owner_src[o];
+      returned[o] = o < NUM_LINKS ? returns[o][res_owner_vc[o]] : freed;
+      released[o] = owner_now >= 0 && res_holding[owner_now][owner_src] && granted[owner_now][owner_src];
+      expired[o] = owner_now >= 0 && res_time[o] == (HOLD_LIMIT << res_hold_level[o]) - 1 && !returned[o]
+                && !released[o];
+      cooled[o] = res_cooling[o] && res_time[o] == WAIT_LIMIT - 1;
+      open[o] = (owner_now < 0 && !res_cooling[o]) || released[o];
+      if (expired[o]) begin
+        timed_out[owner_now][owner_src] = 1'b1;
       end
     end
+
+    // claims of the channels at the limit, on the output that each offered last, in turn from the
+    // input after the last owner, and between two channels of one input the one with which that
+    // input did not take the output last
+    for (int o = 0; o < P; o++) begin
+      int claimants = 0;
+      taker[o] = -1;
+      taker_src[o] = -1;
+      for (int step = 1; step <= P; step++) begin
+        int i = (res_last_owner[o] + step) % P;
+        bit channel_claim [2];
+        for (int c = 0; c < 2; c++) begin
+          channel_claim[c] = open[o] && ready[i][c] && res_wait_target[i][c] >= 0 && res_wait_target[i][c] / 2 == o;
+        end
+        if (channel_claim[0] || channel_claim[1]) begin
+          claimants++;
+          if (channel_claim[0] && channel_claim[1]) begin
+            both_claimed++;
+          end
+          if (taker[o] < 0) begin
+            taker[o] = i;
+            taker_src[o] = (channel_claim[0] && channel_claim[1]) ? 1 - res_last_src[o][i] : (channel_claim[1] ? 1 : 0);
+            taker_level[o] = res_level[i][taker_src[o]];
+          end
+        end
+      end
+      if (claimants > 1) begin
+        contested++;
+      end
+    end
+
+    // wait counts, hold levels and holds of each input channel
     for (int i = 0; i < P; i++) begin
-      if (waiting[i] >= 0 && expired[waiting[i]]) begin
-        restart[i] = 1'b1;
-      end
-      if (granted[i] || restart[i]) begin
-        res_wait[i] = 0;
-      end else if (waiting[i] >= 0 && res_wait[i] < WAIT_LIMIT) begin
-        res_wait[i]++;
-      end
-    end
-    for (int t = 0; t < TARGETS; t++) begin
-      if (taken[t] >= 0) begin
-        res_owner[t] = taken[t];
-        res_time[t] = 0;
-        res_cool[t] = -1;
-      end else if (released[t]) begin
-        res_owner[t] = -1;
-      end else if (expired[t]) begin
-        res_owner[t] = -1;
-        res_cool[t] = 0;
-      end else if (cooled[t]) begin
-        res_cool[t] = -1;
-      end else if (res_owner[t] >= 0) begin
-        res_time[t]++;
-      end else if (res_cool[t] >= 0) begin
-        res_cool[t]++;
+      for (int c = 0; c < 2; c++) begin
+        if (granted[i][c]) begin
+          res_wait[i][c] = 0;
+          res_level[i][c] = 0;
+        end else begin
+          if (shown[i][c] && res_wait[i][c] < WAIT_LIMIT) begin
+            res_wait[i][c]++;
+          end
+          if (timed_out[i][c] && res_level[i][c] < HOLD_DOUBLINGS) begin
+            res_level[i][c]++;
+          end
+        end
+        if ((res_holding[i][c] && granted[i][c]) || timed_out[i][c]) begin
+          res_holding[i][c] = 1'b0;
+        end
       end
     end
+
+    // outputs
+    for (int o = 0; o < P; o++) begin
+      if (taker[o] >= 0) begin
+        int i = taker[o];
+        int c = taker_src[o];
+        res_holding[i][c] = 1'b1;
+        res_hold_target[i][c] = res_wait_target[i][c];
+        res_owner[o] = i;
+        res_owner_src[o] = c;
+        res_owner_vc[o] = res_wait_target[i][c] % 2;
+        res_hold_level[o] = taker_level[o];
+        res_last_owner[o] = i;
+        res_last_src[o][i] = c;
+        res_time[o] = 0;
+        takes[i]++;
+      end else if (released[o] || expired[o] || cooled[o]) begin
+        res_owner[o] = -1;
+        res_time[o] = 0;
+        res_cooling[o] = expired[o];
+      end else if (res_owner[o] >= 0 && returned[o]) begin
+        res_time[o] = 0;
+        hold_restarts[o]++;
+      end else if (res_owner[o] >= 0 || res_cooling[o]) begin
+        res_time[o]++;
+      end
+      if (released[o]) begin
+        ends_by_grant[o]++;
+      end else if (expired[o]) begin
+        ends_by_time[o]++;
+      end
+    end
+
+    // registered copies of the requests, and each channel's target as last offered
     for (int i = 0; i < P; i++) begin
-      res_seen[i] = waiting[i];
+      for (int c = 0; c < 2; c++) begin
+        if (res_seen_shown[i][c]) begin
+          res_wait_target[i][c] = res_seen_target[i];
+        end
+        res_seen_shown[i][c] = shown[i][c];
+      end
+      res_seen_target[i] = requested[i];
+      res_seen_src[i] = src[i];
+    end
+  endtask
+
+  // hold lengths of one watched input channel, and the grants of its other channel while it waits
+  // and while it holds
+  int watch_input;
+  int watch_channel;
+  int hold_run;
+  int hold_count;
+  int hold_lengths [16];
+  int other_in_wait;
+  int other_in_hold;
+  int both_held;
+
+  task automatic watch(int source, int channel);
+    watch_input = source;
+    watch_channel = channel;
+    hold_run = 0;
+    hold_count = 0;
+    other_in_wait = 0;
+    other_in_hold = 0;
+    both_held = 0;
+  endtask
+
+  task automatic watch_step();
+    if (watch_input < 0) begin
+      return;
+    end
+    if (hold_valid[watch_input][watch_channel]) begin
+      hold_run++;
+    end else if (hold_run > 0) begin
+      if (hold_count < $size(hold_lengths)) begin
+        hold_lengths[hold_count] = hold_run;
+      end
+      hold_count++;
+      hold_run = 0;
+    end
+    if (hold_valid[watch_input] == 2'b11) begin
+      both_held++;
+    end
+    if (grant[watch_input] && previous_src[watch_input] == 1 - watch_channel) begin
+      if (hold_valid[watch_input][watch_channel]) begin
+        other_in_hold++;
+      end else if (res_wait[watch_input][watch_channel] > 0) begin
+        other_in_wait++;
+      end
     end
   endtask
 
@@ -384,6 +583,12 @@ module alloc_tb;
       previous_transfer = 1'b0;
       previous_return = '0;
       previous_last = '0;
+      for (int i = 0; i < P; i++) begin
+        previous_src[i] = -1;
+        considered[i] = 1'b0;
+        prefer[i] = 0;
+        send_vc[i] = 0;
+      end
       if (reset_edge && (grant != '0 || sel != '0 || out_valid != '0 || noc_out_valid || ej_free)) begin
         fail("outputs active in reset");
       end
@@ -399,6 +604,20 @@ module alloc_tb;
         end
       end
 
+      // reservations against the shadow
+      for (int i = 0; i < P; i++) begin
+        for (int c = 0; c < 2; c++) begin
+          if (hold_valid[i][c] != res_holding[i][c]) begin
+            fail($sformatf("hold_valid of input %0d channel %0d is %0d, expected %0d", i, c, hold_valid[i][c],
+                           res_holding[i][c]));
+          end else if (hold_valid[i][c] && hold_target[i][c] != 4'(res_hold_target[i][c])) begin
+            fail($sformatf("hold_target of input %0d channel %0d is %0d, expected %0d", i, c, hold_target[i][c],
+                           res_hold_target[i][c]));
+          end
+        end
+      end
+      watch_step();
+
       // releases at the tail of the previous cycle
       for (int o = 0; o < P; o++) begin
         if (owner[o] >= 0 && previous_last[owner[o]]) begin
@@ -410,12 +629,20 @@ module alloc_tb;
       for (int i = 0; i < P; i++) begin
         if (grant[i]) begin
           packet_t packet;
-          if (fifo_size(SOURCE + i) == 0) begin
+          if (previous_src[i] < 0 || fifo_size(source_fifo(i, previous_src[i])) == 0) begin
             fail($sformatf("grant to idle input %0d", i));
             continue;
           end
-          packet = packets[fifo_front(SOURCE + i)];
-          fifo_pop(SOURCE + i);
+          packet = packets[fifo_front(source_fifo(i, previous_src[i]))];
+          fifo_pop(source_fifo(i, previous_src[i]));
+          packets[packet.id].grant_cycle = cycle;
+          if (cycle - packet.first_request > longest_wait) begin
+            longest_wait = cycle - packet.first_request;
+          end
+          if (cycle - packet.first_request > longest_wait_of[i][packet.channel]) begin
+            longest_wait_of[i][packet.channel] = cycle - packet.first_request;
+          end
+          grants_of[i][packet.channel]++;
           if (packet.out < NUM_LINKS) begin
             if (slots[packet.out][packet.vc] < (packet.two != 0 ? 2 : 1)) begin
               fail($sformatf("output %0d vc %0d granted with %0d free slots, two %0d", packet.out,
@@ -509,6 +736,7 @@ module alloc_tb;
       // allocator inputs of this cycle
       for (int i = 0; i < P; i++) begin
         bit stall;
+        bit offered [2];
         packet_t packet;
         int index;
         stall = stall_pct[i] > 0 && int'($urandom_range(0, 99)) < stall_pct[i];
@@ -529,20 +757,47 @@ module alloc_tb;
             sent[i]++;
           end
         end
+
+        // channel to show
+        for (int c = 0; c < 2; c++) begin
+          offered[c] = fifo_size(source_fifo(i, c)) > 0 && !(keep_off && res_kept_off(i, c));
+        end
+        shown_src[i] = -1;
+        if (offered[0] && offered[1]) begin
+          shown_src[i] = show_random ? int'($urandom_range(0, 1)) : prefer[i];
+        end else if (offered[0] || offered[1]) begin
+          shown_src[i] = offered[1] ? 1 : 0;
+        end
+        front[i] = shown_src[i] >= 0 ? fifo_front(source_fifo(i, shown_src[i])) : -1;
+
         req_valid[i] = 1'b0;
         req_port[i] = 'x;
         req_vc[i] = 1'bx;
+        req_src[i] = 1'bx;
         req_two[i] = 1'bx;
         req_len[i] = 'x;
-        if (fifo_size(SOURCE + i) > 0) begin
+        if (front[i] >= 0) begin
           req_valid[i] = 1'b1;
           req_port[i] = '0;
-          req_port[i][packets[fifo_front(SOURCE + i)].out] = 1'b1;
-          req_vc[i] = 1'(packets[fifo_front(SOURCE + i)].vc);
-          req_two[i] = 1'(packets[fifo_front(SOURCE + i)].two);
-          req_len[i] = 4'(packets[fifo_front(SOURCE + i)].len);
-          if (packets[fifo_front(SOURCE + i)].first_request < 0) begin
-            packets[fifo_front(SOURCE + i)].first_request = cycle;
+          req_port[i][packets[front[i]].out] = 1'b1;
+          req_vc[i] = 1'(packets[front[i]].vc);
+          req_src[i] = 1'(shown_src[i]);
+          req_two[i] = 1'(packets[front[i]].two);
+          req_len[i] = 4'(packets[front[i]].len);
+          if (packets[front[i]].first_request < 0) begin
+            packets[front[i]].first_request = cycle;
+          end
+        end
+
+        // turn to the other channel in the cycle after a grant or a refusal, as the link input does
+        begin
+          bit hold_send = active[i] && !last[i];
+          if (grant[i] || considered[i]) begin
+            prefer[i] = 1 - send_vc[i];
+          end
+          considered[i] = front[i] >= 0 && !hold_send;
+          if (!hold_send) begin
+            send_vc[i] = shown_src[i] >= 0 ? shown_src[i] : 0;
           end
         end
       end
@@ -551,31 +806,21 @@ module alloc_tb;
       for (int i = 0; i < P; i++) begin
         eligible_port[i] = '0;
         if (req_valid[i] && (!active[i] || last[i])) begin
-          int o;
+          packet_t packet;
           bit output_free;
           bit fits;
-          o = packets[fifo_front(SOURCE + i)].out;
-          output_free = owner[o] < 0 || last[owner[o]];
-          if (o < NUM_LINKS) begin
-            fits = slots[o][packets[fifo_front(SOURCE + i)].vc] >= (packets[fifo_front(SOURCE + i)].two != 0 ? 2 : 1);
+          packet = packets[front[i]];
+          output_free = owner[packet.out] < 0 || last[owner[packet.out]];
+          if (packet.out < NUM_LINKS) begin
+            fits = slots[packet.out][packet.vc] >= (packet.two != 0 ? 2 : 1);
           end else begin
-            fits = room >= packets[fifo_front(SOURCE + i)].len;
+            fits = room >= packet.len;
           end
-          eligible_port[i][o] = output_free && fits && !res_barred(i, o, packets[fifo_front(SOURCE + i)].vc);
+          eligible_port[i][packet.out] = output_free && fits && !res_barred(i, packet.out);
         end
       end
       predict(eligible_port, lead, winners, win_out);
       expect_grant = winners;
-      begin
-        int requested [P];
-        for (int i = 0; i < P; i++) begin
-          requested[i] = -1;
-          if (req_valid[i]) begin
-            requested[i] = res_target(packets[fifo_front(SOURCE + i)].out, packets[fifo_front(SOURCE + i)].vc);
-          end
-        end
-        res_step(requested, active, grant);
-      end
       if (winners != '0) begin
         lead = (lead + 1) % P;
       end
@@ -585,7 +830,8 @@ module alloc_tb;
       for (int o = 0; o < NUM_LINKS; o++) begin
         for (int v = 0; v < 2; v++) begin
           slot_return[o][v] = 1'b0;
-          if (!return_hold[o][v] && fifo_size(RETURN + 2 * o + v) > 0 && fifo_front(RETURN + 2 * o + v) <= cycle) begin
+          if (!return_hold[o][v] && (return_period[o][v] == 0 || cycle % return_period[o][v] == 0)
+              && fifo_size(RETURN + 2 * o + v) > 0 && fifo_front(RETURN + 2 * o + v) <= cycle) begin
             fifo_pop(RETURN + 2 * o + v);
             slot_return[o][v] = 1'b1;
           end
@@ -594,7 +840,7 @@ module alloc_tb;
       for (int i = 0; i < P; i++) begin
         if (winners[i] && win_out[i] < NUM_LINKS) begin
           int v;
-          v = packets[fifo_front(SOURCE + i)].vc;
+          v = packets[front[i]].vc;
           if (return_on_grant[win_out[i]][v] && !slot_return[win_out[i]][v]
               && fifo_size(RETURN + 2 * win_out[i] + v) > 0) begin
             fifo_pop(RETURN + 2 * win_out[i] + v);
@@ -606,8 +852,23 @@ module alloc_tb;
       end
       previous_return = slot_return;
 
+      // reservations of this cycle
+      begin
+        int requested [P];
+        bit taking [P];
+        for (int i = 0; i < P; i++) begin
+          requested[i] = front[i] >= 0 ? res_target(packets[front[i]].out, packets[front[i]].vc) : -1;
+          taking[i] = !active[i] || last[i];
+        end
+        res_step(requested, shown_src, taking, grant, slot_return, ej_free);
+      end
+
       // noc_out ready
-      noc_out_ready = ready_pct >= 100 || (ready_pct > 0 && int'($urandom_range(0, 99)) < ready_pct);
+      if (ready_period > 0) begin
+        noc_out_ready = cycle % ready_period == 0;
+      end else begin
+        noc_out_ready = ready_pct >= 100 || (ready_pct > 0 && int'($urandom_range(0, 99)) < ready_pct);
+      end
       transfer = noc_out_valid && noc_out_ready;
       if (transfer) begin
         int index;
@@ -642,6 +903,7 @@ module alloc_tb;
       // tails of this cycle end the hold
       previous_last = last;
       for (int i = 0; i < P; i++) begin
+        previous_src[i] = shown_src[i];
         if (last[i]) begin
           active[i] = 1'b0;
         end
@@ -655,8 +917,13 @@ module alloc_tb;
     #0.5;
     rst_n = 1'b0;
     for (int i = 0; i < P; i++) begin
-      fifo_clear(SOURCE + i);
+      fifo_clear(source_fifo(i, 0));
+      fifo_clear(source_fifo(i, 1));
       fifo_clear(OUTPUT + i);
+      grants_of[i][0] = 0;
+      grants_of[i][1] = 0;
+      longest_wait_of[i][0] = 0;
+      longest_wait_of[i][1] = 0;
       active[i] = 1'b0;
       in_packet[i] = 1'b0;
       owner[i] = -1;
@@ -670,6 +937,7 @@ module alloc_tb;
         fifo_clear(RETURN + 2 * o + v);
         return_hold[o][v] = 1'b0;
         return_on_grant[o][v] = 1'b0;
+        return_period[o][v] = 0;
         slots[o][v] = SLOTS;
       end
     end
@@ -678,10 +946,17 @@ module alloc_tb;
     return_delay = 4;
     return_jitter = 0;
     ready_pct = 100;
+    ready_period = 0;
+    keep_off = 1'b1;
+    show_random = 1'b0;
+    watch_input = -1;
+    res_clear_events();
     delivered = 0;
     fired_on_grant = 0;
+    longest_wait = 0;
     check_latency = 1'b0;
     req_valid = '0;
+    req_src = '0;
     last = '0;
     xb_valid = '0;
     slot_return = '0;
@@ -701,7 +976,7 @@ module alloc_tb;
   function automatic int pending();
     int count = 0;
     for (int i = 0; i < P; i++) begin
-      count += fifo_size(SOURCE + i) + fifo_size(OUTPUT + i) + int'(active[i]) + int'(in_packet[i]);
+      count += queued(i) + fifo_size(OUTPUT + i) + int'(active[i]) + int'(in_packet[i]);
     end
     return count;
   endfunction
@@ -732,7 +1007,7 @@ module alloc_tb;
     reset_dut();
     check_latency = 1'b1;
     for (int i = 0; i < P; i++) begin
-      add_packet(i, (i + 1) % P, i % 2, 1, 3 + i % 5);
+      add_packet(i, i % 2, (i + 1) % P, i % 2, 1, 3 + i % 5);
     end
     drain(200);
     if (delivered != P) begin
@@ -744,11 +1019,11 @@ module alloc_tb;
   task automatic test_held_grant();
     reset_dut();
     stall_pct[0] = 50;
-    add_packet(0, 3, 0, 0, 9);
-    add_packet(0, 4, 0, 1, 5);
+    add_packet(0, 0, 3, 0, 0, 9);
+    add_packet(0, 0, 4, 0, 1, 5);
     repeat (2) @(posedge clk);
-    add_packet(1, 3, 0, 1, 4);
-    add_packet(2, 3, 1, 1, 9);
+    add_packet(1, 1, 3, 0, 1, 4);
+    add_packet(2, 0, 3, 1, 1, 9);
     drain(400);
     if (delivered != 4) begin
       fail($sformatf("%0d of 4 packets delivered", delivered));
@@ -759,11 +1034,11 @@ module alloc_tb;
   task automatic test_back_to_back();
     reset_dut();
     for (int n = 0; n < 20; n++) begin
-      add_packet(2, 5, 0, 0, 2);
+      add_packet(2, 0, 5, 0, 0, 2);
     end
     for (int n = 0; n < 10; n++) begin
-      add_packet(4, 1, 1, 1, 2);
-      add_packet(3, 1, 1, 1, 2);
+      add_packet(4, 1, 1, 1, 1, 2);
+      add_packet(3, 0, 1, 1, 1, 2);
     end
     drain(300);
     check_gapless(5);
@@ -774,9 +1049,9 @@ module alloc_tb;
   task automatic test_gapless(int out, int source_a, int source_b, int len_a, int len_b, int count);
     reset_dut();
     for (int n = 0; n < count; n++) begin
-      add_packet(source_a, out, 1, 1, len_a);
+      add_packet(source_a, 0, out, 1, 1, len_a);
       if (source_b >= 0) begin
-        add_packet(source_b, out, 1, 1, len_b);
+        add_packet(source_b, 1, out, 1, 1, len_b);
       end
     end
     drain(1000);
@@ -798,22 +1073,22 @@ module alloc_tb;
     reset_dut();
     return_hold[1][0] = 1'b1;
     for (int n = 0; n < 6; n++) begin
-      add_packet(0, 1, 0, 0, 2);
+      add_packet(0, 0, 1, 0, 0, 2);
     end
     drain(100);
     if (u_alloc.slots[1][0] != 3'd1) begin
       fail($sformatf("slot count %0d after six packets, expected 1", u_alloc.slots[1][0]));
     end
     return_on_grant[1][0] = 1'b1;
-    add_packet(0, 1, 0, 0, 2);
-    add_packet(0, 1, 0, 0, 2);
-    add_packet(0, 1, 0, 0, 2);
+    add_packet(0, 0, 1, 0, 0, 2);
+    add_packet(0, 0, 1, 0, 0, 2);
+    add_packet(0, 0, 1, 0, 0, 2);
     repeat (30) @(posedge clk);
     if (fired_on_grant != 1) begin
       fail("no return in the grant cycle");
     end
-    if (fifo_size(SOURCE + 0) != 1) begin
-      fail($sformatf("%0d packets left, expected 1 blocked", fifo_size(SOURCE + 0)));
+    if (queued(0) != 1) begin
+      fail($sformatf("%0d packets left, expected 1 blocked", queued(0)));
     end
     if (u_alloc.slots[1][0] != 3'd0) begin
       fail($sformatf("slot count %0d, expected 0", u_alloc.slots[1][0]));
@@ -831,31 +1106,34 @@ module alloc_tb;
     reset_dut();
     return_hold[2][1] = 1'b1;
     for (int n = 0; n < 5; n++) begin
-      add_packet(4, 2, 1, 0, 3);
+      add_packet(4, 1, 2, 1, 0, 3);
     end
     drain(100);
-    add_packet(0, 2, 1, 1, 4);
+    add_packet(0, 0, 2, 1, 1, 4);
     repeat (20) @(posedge clk);
-    if (fifo_size(SOURCE + 0) != 0) begin
+    if (queued(0) != 0) begin
       fail("packet needing two slots blocked with two free");
     end
-    add_packet(0, 2, 1, 1, 4);
-    repeat (20) @(posedge clk);
-    add_packet(4, 2, 1, 0, 4);
-    repeat (20) @(posedge clk);
-    if (fifo_size(SOURCE + 0) != 1) begin
+
+    // The checks below come before the waiting packet reserves output 2, which would bar both of
+    // its channels to the other inputs.
+    add_packet(0, 0, 2, 1, 1, 4);
+    repeat (8) @(posedge clk);
+    add_packet(4, 1, 2, 1, 0, 4);
+    repeat (8) @(posedge clk);
+    if (queued(0) != 1) begin
       fail("packet needing two slots granted with one free");
     end
-    if (fifo_size(SOURCE + 4) != 0) begin
+    if (queued(4) != 0) begin
       fail("continuing packet blocked with one free slot");
     end
-    add_packet(4, 2, 1, 0, 4);
-    add_packet(5, 2, 0, 1, 4);
-    repeat (20) @(posedge clk);
-    if (fifo_size(SOURCE + 4) != 1) begin
+    add_packet(4, 1, 2, 1, 0, 4);
+    add_packet(5, 1, 2, 0, 1, 4);
+    repeat (8) @(posedge clk);
+    if (queued(4) != 1) begin
       fail("continuing packet granted with no free slot");
     end
-    if (fifo_size(SOURCE + 5) != 0) begin
+    if (queued(5) != 0) begin
       fail("other channel blocked");
     end
     return_hold[2][1] = 1'b0;
@@ -867,15 +1145,15 @@ module alloc_tb;
     int granted_flits;
     reset_dut();
     ready_pct = 0;
-    add_packet(3, PORT_LOCAL, 1, 1, 9);
+    add_packet(3, 1, PORT_LOCAL, 1, 1, 9);
     repeat (5) @(posedge clk);
-    add_packet(5, PORT_LOCAL, 0, 1, 2);
-    add_packet(5, PORT_LOCAL, 0, 1, 2);
-    add_packet(5, PORT_LOCAL, 0, 1, 3);
-    add_packet(2, PORT_LOCAL, 1, 0, 9);
+    add_packet(5, 0, PORT_LOCAL, 0, 1, 2);
+    add_packet(5, 0, PORT_LOCAL, 0, 1, 2);
+    add_packet(5, 0, PORT_LOCAL, 0, 1, 3);
+    add_packet(2, 1, PORT_LOCAL, 1, 0, 9);
     repeat (60) @(posedge clk);
     granted_flits = EJ_DEPTH - room;
-    if (granted_flits != 13 || fifo_size(SOURCE + 5) != 1 || fifo_size(SOURCE + 2) != 1) begin
+    if (granted_flits != 13 || queued(5) != 1 || queued(2) != 1) begin
       fail($sformatf("%0d flits granted with noc_out stalled, expected 13", granted_flits));
     end
     if (u_ej.count != 4'(EJ_DEPTH - 1)) begin
@@ -893,7 +1171,7 @@ module alloc_tb;
   int longest_run;
 
   always @(posedge clk) begin
-    if (watch_runs && rst_n && fifo_size(SOURCE + 1) > 0 && fifo_size(SOURCE + 2) > 0) begin
+    if (watch_runs && rst_n && queued(1) > 0 && queued(2) > 0) begin
       for (int i = 0; i < P; i++) begin
         if (grant[i]) begin
           run_length = (i == run_input) ? run_length + 1 : 1;
@@ -911,8 +1189,8 @@ module alloc_tb;
     longest_run = 0;
     watch_runs = 1'b1;
     for (int n = 0; n < 30; n++) begin
-      add_packet(1, 0, 1, 0, 7);
-      add_packet(2, 0, 1, 0, 7);
+      add_packet(1, 0, 0, 1, 0, 7);
+      add_packet(2, 1, 0, 1, 0, 7);
     end
     drain(2000);
     watch_runs = 1'b0;
@@ -926,7 +1204,7 @@ module alloc_tb;
     reset_dut();
     for (int n = 0; n < 12; n++) begin
       for (int i = 1; i < P; i++) begin
-        add_packet(i, 0, 1, 0, 2 + (n + i) % 3);
+        add_packet(i, n % 2, 0, 1, 0, 2 + (n + i) % 3);
       end
     end
     drain(1000);
@@ -934,8 +1212,8 @@ module alloc_tb;
     reset_dut();
     for (int n = 0; n < 12; n++) begin
       for (int i = 0; i < P; i++) begin
-        add_packet(i, PORT_LOCAL, 0, 1, 2 + (n * 3 + i) % 8);
-        add_packet(i, (i + n) % NUM_LINKS, n % 2, (n + i) % 2, 2 + (n + 2 * i) % 8);
+        add_packet(i, 0, PORT_LOCAL, 0, 1, 2 + (n * 3 + i) % 8);
+        add_packet(i, 1, (i + n) % NUM_LINKS, n % 2, (n + i) % 2, 2 + (n + 2 * i) % 8);
       end
     end
     drain(3000);
@@ -947,7 +1225,7 @@ module alloc_tb;
     reset_dut();
     for (int n = 0; n < 60; n++) begin
       for (int i = 0; i < P; i++) begin
-        add_packet(i, (i + 3) % P, (n + i) % 2, (n / 3 + i) % 2, 2 + int'($urandom_range(0, 7)));
+        add_packet(i, n % 2, (i + 3) % P, (n + i) % 2, (n / 3 + i) % 2, 2 + int'($urandom_range(0, 7)));
       end
     end
     repeat (20) @(posedge clk);
@@ -965,6 +1243,354 @@ module alloc_tb;
     finish_test("one flit per cycle per output, permutation");
   endtask
 
+  // reservations
+  task automatic add_stream(int source, int channel, int out, int vc, int two, int len, int count);
+    for (int n = 0; n < count; n++) begin
+      add_packet(source, channel, out, vc, two, len);
+    end
+  endtask
+
+  // wait bound of Abacus-RTR interface, Bubble rule, for an output that returns a slot or place at
+  // least every gap cycles
+  function automatic int wait_bound(int places, int gap);
+    int doublings = 0;
+    while (doublings < HOLD_DOUBLINGS && (HOLD_LIMIT << doublings) < gap) begin
+      doublings++;
+    end
+    return 320 + (7 * doublings + 8) * (places * gap + 32);
+  endfunction
+
+  task automatic wait_served(int id, int bound, string what);
+    int waited = 0;
+    while (packets[id].grant_cycle < 0 && waited < bound + 100) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (packets[id].grant_cycle < 0) begin
+      fail($sformatf("%s still waits after %0d cycles", what, waited));
+    end else if (packets[id].grant_cycle - packets[id].first_request > bound) begin
+      fail($sformatf("%s waited %0d cycles, bound %0d", what, packets[id].grant_cycle - packets[id].first_request,
+                     bound));
+    end
+    repeat (2) @(posedge clk);
+  endtask
+
+  task automatic wait_holds(int count, int limit);
+    int waited = 0;
+    while (hold_count < count && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (hold_count < count) begin
+      fail($sformatf("%0d of %0d holds ended in %0d cycles", hold_count, count, limit));
+    end
+  endtask
+
+  task automatic test_other_channel();
+    int id;
+
+    // channel 1 of input 0 takes every slot of xn channel 1, where its channel 0 waits for two
+    reset_dut();
+    return_period[1][1] = 5;
+    add_stream(0, 1, 1, 1, 0, 2, 200);
+    repeat (150) @(posedge clk);
+    add_packet(0, 0, 1, 1, 1, 2);
+    id = next_id - 1;
+    watch(0, 0);
+    wait_served(id, wait_bound(2, 5), "packet behind its own input's other channel");
+    if (other_in_wait < 5 || hold_count != 1 || ends_by_time[1] != 0) begin
+      fail($sformatf("%0d grants of channel 1 while channel 0 counted, %0d holds, %0d run out", other_in_wait,
+                     hold_count, ends_by_time[1]));
+    end
+    for (int c = 0; c < 2; c++) begin
+      return_period[1][c] = 0;
+    end
+    drain(3000);
+    finish_test($sformatf("other channel of one input on the same target, %0d grants while counting",
+                          other_in_wait));
+
+    // channel 1 of input 1 streams to a free output while its channel 0 waits behind input 2
+    reset_dut();
+    return_period[0][1] = 10;
+    add_stream(2, 1, 0, 1, 0, 2, 120);
+    add_stream(1, 1, 4, 0, 0, 2, 300);
+    repeat (150) @(posedge clk);
+    add_packet(1, 0, 0, 1, 1, 2);
+    id = next_id - 1;
+    watch(1, 0);
+    wait_served(id, wait_bound(2, 10), "packet beside its input's busy channel");
+    if (other_in_wait < 5 || other_in_hold < 2 || hold_count != 1 || ends_by_time[0] != 0) begin
+      fail($sformatf("%0d grants of channel 1 while channel 0 counted and %0d while it held, %0d holds, %0d run out",
+                     other_in_wait, other_in_hold, hold_count, ends_by_time[0]));
+    end
+    return_period[0][1] = 0;
+    drain(3000);
+    finish_test($sformatf("other channel of one input on another output, %0d grants while counting, %0d while holding",
+                          other_in_wait, other_in_hold));
+  endtask
+
+  task automatic test_two_reservations();
+    int first;
+    int second;
+    reset_dut();
+    return_period[1][0] = 12;
+    return_period[5][1] = 12;
+    add_stream(0, 0, 1, 0, 0, 2, 80);
+    add_stream(4, 1, 5, 1, 0, 2, 80);
+    repeat (120) @(posedge clk);
+    add_packet(3, 0, 1, 0, 1, 2);
+    first = next_id - 1;
+    add_packet(3, 1, 5, 1, 1, 2);
+    second = next_id - 1;
+    watch(3, 0);
+    wait_served(first, wait_bound(2, 12), "channel 0 of input 3");
+    wait_served(second, wait_bound(2, 12), "channel 1 of input 3");
+    if (both_held < 5) begin
+      fail($sformatf("both channels of input 3 held reservations in %0d cycles", both_held));
+    end
+    return_period[1][0] = 0;
+    return_period[5][1] = 0;
+    drain(3000);
+    finish_test($sformatf("two reservations of one input, held together for %0d cycles", both_held));
+  endtask
+
+  // every input sends two-slot packets to yn channel 1, the link inputs on alternate channels, and
+  // the neighbor returns one slot every 20 cycles
+  task automatic test_rotation();
+    int least;
+    reset_dut();
+    return_period[3][1] = 20;
+    longest_wait = 0;
+    for (int n = 0; n < 6000; n++) begin
+      for (int i = 0; i < P; i++) begin
+        if (fifo_size(source_fifo(i, i % 2)) < 2) begin
+          add_packet(i, i % 2, 3, 1, 1, 2);
+        end
+      end
+      @(posedge clk);
+    end
+    least = 1 << 30;
+    for (int i = 0; i < P; i++) begin
+      least = takes[i] < least ? takes[i] : least;
+      if (grants_of[i][i % 2] < 10) begin
+        fail($sformatf("input %0d granted %0d times", i, grants_of[i][i % 2]));
+      end
+    end
+    if (least < 3 || contested < 10) begin
+      fail($sformatf("fewest reservations of an input %0d, %0d contested", least, contested));
+    end
+    if (longest_wait > wait_bound(2, 20)) begin
+      fail($sformatf("a packet waited %0d cycles, bound %0d", longest_wait, wait_bound(2, 20)));
+    end
+    return_period[3][1] = 0;
+    drain(5000);
+    finish_test($sformatf("claimants in turn, %0d contested, longest wait %0d cycles", contested, longest_wait));
+  endtask
+
+  // every input sends two-slot packets to yn channel 1, inputs 0 and 2 on both channels and the others
+  // on one, and the neighbor returns one slot every 20 cycles
+  // Both channels of inputs 0 and 2 then reach the limit together again and again, between the
+  // takes of other inputs, which exercises the tie between two channels of one input.
+  task automatic test_rotation_both_channels();
+    bit sends [P][2];
+    int bound;
+    int total;
+    reset_dut();
+    return_period[3][1] = 20;
+    for (int i = 0; i < P; i++) begin
+      sends[i][0] = i == 0 || i == 2 || i == PORT_LOCAL;
+      sends[i][1] = i != PORT_LOCAL;
+    end
+    for (int n = 0; n < 6000; n++) begin
+      for (int i = 0; i < P; i++) begin
+        for (int c = 0; c < 2; c++) begin
+          if (sends[i][c] && fifo_size(source_fifo(i, c)) < 2) begin
+            add_packet(i, c, 3, 1, 1, 2);
+          end
+        end
+      end
+      @(posedge clk);
+    end
+
+    // every channel against the bound, with the waits still open
+    bound = wait_bound(2, 20);
+    total = 0;
+    for (int i = 0; i < P; i++) begin
+      for (int c = 0; c < 2; c++) begin
+        int waited = longest_wait_of[i][c];
+        if (!sends[i][c]) begin
+          continue;
+        end
+        if (fifo_size(source_fifo(i, c)) > 0 && packets[fifo_front(source_fifo(i, c))].first_request >= 0) begin
+          int open_wait = cycle - packets[fifo_front(source_fifo(i, c))].first_request;
+          waited = open_wait > waited ? open_wait : waited;
+        end
+        if (waited > bound) begin
+          fail($sformatf("input %0d channel %0d waited %0d cycles, bound %0d", i, c, waited, bound));
+        end
+        if (grants_of[i][c] < 10) begin
+          fail($sformatf("input %0d channel %0d granted %0d times", i, c, grants_of[i][c]));
+        end
+        total += grants_of[i][c];
+      end
+    end
+    if (both_claimed < 10) begin
+      fail($sformatf("both channels of one input claimed together %0d times", both_claimed));
+    end
+    return_period[3][1] = 0;
+    drain(5000);
+    finish_test($sformatf("both channels of inputs 0 and 2 in turn, %0d grants, %0d ties, longest wait %0d cycles",
+                          total, both_claimed, longest_wait));
+  endtask
+
+  task automatic test_hold_restart();
+    int id;
+
+    // a link neighbor that returns a slot every 50 cycles
+    reset_dut();
+    return_period[2][0] = 50;
+    add_stream(4, 0, 2, 0, 0, 2, 40);
+    repeat (400) @(posedge clk);
+    add_packet(5, 1, 2, 0, 1, 2);
+    id = next_id - 1;
+    watch(5, 1);
+    wait_served(id, wait_bound(2, 50), "packet behind a slow neighbor");
+    if (hold_count != 1 || hold_lengths[0] <= HOLD_LIMIT || hold_restarts[2] == 0 || ends_by_time[2] != 0) begin
+      fail($sformatf("%0d holds, the first of %0d cycles, %0d restarts, %0d run out", hold_count, hold_lengths[0],
+                     hold_restarts[2], ends_by_time[2]));
+    end
+    return_period[2][0] = 0;
+    drain(3000);
+    finish_test($sformatf("hold restarts at each returned slot, held %0d cycles", hold_lengths[0]));
+
+    // noc_out ready in one cycle of 12
+    reset_dut();
+    ready_period = 12;
+    add_stream(1, 1, PORT_LOCAL, 0, 0, 2, 60);
+    repeat (400) @(posedge clk);
+    add_packet(2, 0, PORT_LOCAL, 0, 0, 9);
+    id = next_id - 1;
+    watch(2, 0);
+    wait_served(id, wait_bound(9, 12), "9-flit packet behind a slow network-on-chip");
+    if (hold_count != 1 || hold_lengths[0] <= HOLD_LIMIT || hold_restarts[PORT_LOCAL] == 0
+        || ends_by_time[PORT_LOCAL] != 0) begin
+      fail($sformatf("%0d holds, the first of %0d cycles, %0d restarts, %0d run out", hold_count, hold_lengths[0],
+                     hold_restarts[PORT_LOCAL], ends_by_time[PORT_LOCAL]));
+    end
+    ready_period = 0;
+    drain(3000);
+    finish_test($sformatf("hold restarts at each freed place, held %0d cycles", hold_lengths[0]));
+  endtask
+
+  // zn channel 0 returns nothing, so the reservations of a two-slot packet run out one after another
+  task automatic test_hold_doubling();
+    int id;
+    int waited;
+    reset_dut();
+    return_hold[5][0] = 1'b1;
+    add_stream(0, 0, 5, 0, 0, 2, 6);
+    repeat (30) @(posedge clk);
+    add_packet(2, 1, 5, 0, 1, 2);
+    id = next_id - 1;
+    watch(2, 1);
+    wait_holds(HOLD_DOUBLINGS + 2, 16000);
+    for (int k = 0; k < HOLD_DOUBLINGS + 2 && k < hold_count; k++) begin
+      int expected = HOLD_LIMIT << (k < HOLD_DOUBLINGS ? k : HOLD_DOUBLINGS);
+      if (hold_lengths[k] != expected) begin
+        fail($sformatf("hold %0d lasted %0d cycles, expected %0d", k, hold_lengths[k], expected));
+      end
+    end
+    if (ends_by_time[5] != HOLD_DOUBLINGS + 2) begin
+      fail($sformatf("%0d reservations ran out", ends_by_time[5]));
+    end
+
+    // returns resume while the next one stands, which then ends in the owner's grant
+    waited = 0;
+    while (!hold_valid[2][1] && waited < 1000) begin
+      @(posedge clk);
+      waited++;
+    end
+    return_hold[5][0] = 1'b0;
+    wait_served(id, 100000, "packet at a silent output");
+    if (ends_by_grant[5] != 1 || hold_count != HOLD_DOUBLINGS + 3) begin
+      fail($sformatf("%0d ends in a grant after %0d holds", ends_by_grant[5], hold_count));
+    end
+    drain(2000);
+
+    // the next reservation there runs out after HOLD_LIMIT cycles again
+    return_hold[5][0] = 1'b1;
+    add_stream(0, 0, 5, 0, 0, 2, 6);
+    repeat (30) @(posedge clk);
+    add_packet(2, 1, 5, 0, 1, 2);
+    wait_holds(HOLD_DOUBLINGS + 4, 1000);
+    if (hold_lengths[HOLD_DOUBLINGS + 3] != HOLD_LIMIT || ends_by_time[5] != HOLD_DOUBLINGS + 3) begin
+      fail($sformatf("hold after the grant lasted %0d cycles, %0d ran out", hold_lengths[HOLD_DOUBLINGS + 3],
+                     ends_by_time[5]));
+    end
+    return_hold[5][0] = 1'b0;
+    drain(2000);
+    finish_test($sformatf("hold doubles to %0d cycles and returns to %0d after a grant",
+                          hold_lengths[HOLD_DOUBLINGS], hold_lengths[HOLD_DOUBLINGS + 3]));
+  endtask
+
+  // random traffic against slow and silent neighbors, inputs that show a random channel, and phases
+  // in which an input offers the channel that its other channel holds reserved
+  task automatic test_random_slow(int seed_cycles);
+    int gaps [4] = '{0, 7, 19, 45};
+    int total;
+    int ran_out;
+    reset_dut();
+    return_delay = 2;
+    return_jitter = 6;
+    ready_pct = 40;
+    show_random = 1'b1;
+    for (int o = 0; o < NUM_LINKS; o++) begin
+      for (int v = 0; v < 2; v++) begin
+        return_period[o][v] = gaps[$urandom_range(0, 3)];
+      end
+    end
+    for (int n = 0; n < seed_cycles; n++) begin
+      if (n % 500 == 0) begin
+        keep_off = n % 1000 == 0;
+      end
+      if (n % 400 == 0) begin
+        for (int o = 0; o < NUM_LINKS; o++) begin
+          return_hold[o] = '{1'b0, 1'b0};
+        end
+        return_hold[$urandom_range(0, NUM_LINKS - 1)][$urandom_range(0, 1)] = 1'b1;
+      end
+      for (int i = 0; i < P; i++) begin
+        if ($urandom_range(0, 99) < 8) begin
+          add_packet(i, int'($urandom_range(0, 1)), int'($urandom_range(0, P - 1)), int'($urandom_range(0, 1)),
+                     int'($urandom_range(0, 1)), int'($urandom_range(2, MAX_LEN)));
+        end
+      end
+      @(posedge clk);
+    end
+    keep_off = 1'b1;
+    for (int o = 0; o < NUM_LINKS; o++) begin
+      for (int v = 0; v < 2; v++) begin
+        return_period[o][v] = 0;
+        return_hold[o][v] = 1'b0;
+      end
+    end
+    ready_pct = 100;
+    drain(40000);
+    total = 0;
+    ran_out = 0;
+    for (int i = 0; i < P; i++) begin
+      total += takes[i];
+    end
+    for (int o = 0; o < P; o++) begin
+      ran_out += ends_by_time[o];
+    end
+    if (total < 20 || contested == 0 || ran_out == 0) begin
+      fail($sformatf("%0d reservations, %0d contested, %0d ran out", total, contested, ran_out));
+    end
+    finish_test($sformatf("random traffic, slow neighbors, %0d reservations, %0d contested, %0d ran out", total,
+                          contested, ran_out));
+  endtask
+
   task automatic test_random(int seed_cycles);
     reset_dut();
     return_delay = 2;
@@ -977,7 +1603,7 @@ module alloc_tb;
       for (int i = 0; i < P; i++) begin
         if ($urandom_range(0, 99) < 12) begin
           int out = int'($urandom_range(0, P - 1));
-          add_packet(i, out, int'($urandom_range(0, 1)), int'($urandom_range(0, 1)),
+          add_packet(i, int'($urandom_range(0, 1)), out, int'($urandom_range(0, 1)), int'($urandom_range(0, 1)),
                      int'($urandom_range(2, MAX_LEN)));
         end
       end
@@ -991,7 +1617,7 @@ module alloc_tb;
     reset_dut();
     for (int n = 0; n < 8; n++) begin
       for (int i = 0; i < P; i++) begin
-        add_packet(i, (i + 2) % P, 0, 1, 9);
+        add_packet(i, n % 2, (i + 2) % P, 0, 1, 9);
       end
     end
     repeat (25) @(posedge clk);
@@ -1022,6 +1648,13 @@ module alloc_tb;
     test_room();
     test_priority();
     test_fairness();
+    test_other_channel();
+    test_two_reservations();
+    test_rotation();
+    test_rotation_both_channels();
+    test_hold_restart();
+    test_hold_doubling();
+    test_random_slow(4000);
     test_throughput();
     test_random(3000);
     test_reset();

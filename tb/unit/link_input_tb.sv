@@ -24,10 +24,13 @@ module link_input_tb;
   logic         req_valid;
   logic [6:0]   req_port;
   logic         req_vc;
+  logic         req_src;
   logic         req_two;
   logic [3:0]   req_len;
   logic         last;
   logic         grant = 1'b0;
+  logic [1:0]   hold_valid = '0;
+  logic [1:0][3:0] hold_target = '0;
   logic [127:0] xb_flit;
   logic         xb_valid;
   logic [1:0]   xb_type;
@@ -51,10 +54,13 @@ module link_input_tb;
     .req_valid   (req_valid),
     .req_port    (req_port),
     .req_vc      (req_vc),
+    .req_src     (req_src),
     .req_two     (req_two),
     .req_len     (req_len),
     .last        (last),
     .grant       (grant),
+    .hold_valid  (hold_valid),
+    .hold_target (hold_target),
     .xb_flit     (xb_flit),
     .xb_valid    (xb_valid),
     .xb_type     (xb_type),
@@ -204,6 +210,11 @@ module link_input_tb;
   int  reset_cycles;
   int  drop_body_after_reset;
 
+  // reservations shown by the allocator: none, random, or one fixed hold
+  int  hold_mode;
+  int  fixed_channel;
+  int  fixed_target;
+
   // sender state, as the upstream neighbor
   logic        reset_now = 1'b1;
   logic        reset_before = 1'b1;
@@ -249,6 +260,16 @@ module link_input_tb;
       // channel 0 leaves on +X, channel 1 on -Y
       inter = vc ? 8'h00 : {NODE[7:3], NODE[2:0] + 3'd1};
       dest = vc ? {NODE[7:6], NODE[5:3] - 3'd1, NODE[2:0]} : 8'($urandom);
+    end
+    if (route_mode == 2) begin
+      // both channels head for the ejection output, +X channel 1 or -Y channel 1, channel 0 by
+      // changing phase here
+      case ($urandom % 3)
+        0: dest = NODE;
+        1: dest = {NODE[7:3], NODE[2:0] + 3'd1};
+        default: dest = {NODE[7:6], NODE[5:3] - 3'd1, NODE[2:0]};
+      endcase
+      inter = vc ? 8'($urandom) : NODE;
     end
     flit[7:0] = dest;
     flit[15:8] = inter;
@@ -386,6 +407,79 @@ module link_input_tb;
   int         busy_cycles;
   int         consumed_at_switch;
 
+  // requests against the reservations seen in the cycle before
+  logic [1:0]      hold_seen;
+  logic [1:0][3:0] hold_seen_target;
+  int              held_requests;
+  int              other_requests;
+
+  function automatic int request_target();
+    for (int p = 0; p < 6; p++) begin
+      if (req_port[p]) begin
+        return 2 * p + int'(req_vc);
+      end
+    end
+    return 12;
+  endfunction
+
+  function automatic bit same_target(int target, logic [3:0] held);
+    return target == 12 ? held[3:1] == 3'd6 : held == 4'(target);
+  endfunction
+
+  task automatic check_holds();
+    int target;
+    if (!req_valid) begin
+      return;
+    end
+    target = request_target();
+    if (hold_seen[!req_src] && same_target(target, hold_seen_target[!req_src])) begin
+      fail($sformatf("channel %0d requests target %0d, which channel %0d holds", req_src, target, !req_src));
+    end else if (hold_seen[!req_src]) begin
+      other_requests++;
+    end
+    if (hold_seen[req_src] && same_target(target, hold_seen_target[req_src])) begin
+      held_requests++;
+    end
+  endtask
+
+  // held targets: those of route mode 2, the ejection output with its channel bit set, or any link target
+  function automatic logic [3:0] pick_target();
+    case ($urandom % 5)
+      0: return 4'd12;
+      1: return 4'd1;
+      2: return 4'd7;
+      3: return 4'd13;
+      default: return 4'($urandom % 12);
+    endcase
+  endfunction
+
+  task automatic drive_holds();
+    logic [1:0]      next_valid;
+    logic [1:0][3:0] next_target;
+    next_valid = hold_valid;
+    next_target = hold_target;
+    for (int c = 0; c < 2; c++) begin
+      if (hold_mode == 0) begin
+        next_valid[c] = 1'b0;
+      end else if (hold_mode == 2) begin
+        next_valid[c] = c == fixed_channel && cycle % 250 < 200;
+        if (c == fixed_channel) begin
+          next_target[c] = 4'(fixed_target);
+        end
+      end else if (hold_valid[c] && ($urandom % 100) < 4) begin
+        next_valid[c] = 1'b0;
+      end else if (!hold_valid[c] && ($urandom % 100) < 3) begin
+        next_valid[c] = 1'b1;
+        next_target[c] = pick_target();
+      end
+      if (!next_valid[c]) begin
+        next_target[c] = 4'($urandom);
+      end
+    end
+    hold_valid <= next_valid;
+    hold_target <= next_target;
+  endtask
+
   // a flit that could be sent now: the next one of the packet in progress, or any head, when it
   // reached the pins at least age cycles ago
   function automatic logic waiting(int age);
@@ -431,6 +525,7 @@ module link_input_tb;
     end
 
     expect_true(slot_return == in_credit_q, "slot_return follows in_credit");
+    check_holds();
     expect_true(!last || (xb_valid && owned), "last without a flit being sent");
 
     // credits
@@ -557,6 +652,9 @@ module link_input_tb;
     cycle++;
     monitor();
     in_credit_q <= in_credit;
+    hold_seen = hold_valid;
+    hold_seen_target = hold_target;
+    drive_holds();
     reset_before = reset_now;
     if (reset_cycles > 0) begin
       reset_cycles--;
@@ -619,6 +717,7 @@ module link_input_tb;
     blocked_port = -1;
     route_mode = 0;
     sustain_check = 0;
+    hold_mode = 0;
   endtask
 
   initial begin
@@ -791,6 +890,33 @@ module link_input_tb;
     wait_drained(5000);
     end_test($sformatf("%0d packets", packets_out - packets_before));
     default_controls();
+
+    // reservations of one channel keep the other one off their target, from the cycle after the
+    // hold is seen, and leave its other targets alone
+    for (int pass = 0; pass < 3; pass++) begin
+      start_test($sformatf("hold_%0d", pass));
+      held_requests = 0;
+      other_requests = 0;
+      route_mode = 2;
+      send_mode = 2;
+      alloc_mode = 2;
+      grant_percent = 20;
+      packet_budget = 500;
+      hold_mode = (pass == 2) ? 1 : 2;
+      fixed_channel = pass;
+      fixed_target = (pass == 0) ? 12 : 7;
+      wait_budget(20000);
+      hold_mode = 0;
+      send_mode = 0;
+      alloc_mode = 1;
+      wait_drained(5000);
+      expect_true(held_requests >= 50 && other_requests >= 50,
+                  $sformatf("%0d requests for the target held by the same channel, %0d for other targets beside a hold",
+                            held_requests, other_requests));
+      end_test($sformatf("%0d requests for a channel's own hold, %0d for other targets beside the other's hold",
+                         held_requests, other_requests));
+      default_controls();
+    end
 
     // core reset in mid traffic, then headless body flits and a head in the first accepted cycle
     start_test("reset");
