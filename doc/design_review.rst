@@ -343,3 +343,98 @@ The plan of the spare-cell base and the metal-only correction of ``GIVEN_UP`` wa
      - minor
      - The interface document gives the definition and what a clearing write keeps in each cycle of a restart. The bench counts ``GIVEN_UP`` per packet, as the slots of the router's own packets sent since the link entered ``run`` and not returned. The array's buffers serve for hold, and the spare flops join chains 0 to 14 only.
      - Bench run ``announce_reset`` on release 1.3's copy: the neighbor resets in each cycle of its announcement, from before the first pulse to after the last, with no packet of the router outstanding, with packets whose slots are held or returned, and with neighbors that announce 4 and 6 or 5 and 2 slots after a core reset of the router, and 20 restarts of 14 slots take ``GIVEN_UP`` to 255, where it stays. It fails on release 1.2's copy (14 read for 0 at the first case) and passes on the corrected one. The register block's unit bench puts a clearing write one cycle before a restart of 6 and 1 slots, in its first and second cycles and one cycle after it (7, 7, 1 and 0 kept). The array check's planted cases include a flop on ``clk_reg`` and a flop in chain 15.
+
+Findings after release 1.3
+--------------------------
+
+Six cases of legal input were found after release 1.3 in which one packet waits for ever at the switch allocator while other packets take its output. Each failed in the same way on release 1.0, on release 1.1's copy and on release 1.3's corrected copy. The reservations were mended in ``rtl/`` and in the link restart's patch, and every level that stays in the hand-off was laid out again (README, Release 1.4).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - Input xp streams continuing packets on channel 1 into xn channel 1, whose neighbor returns one slot every 4 to 12 cycles, and a phase change arrives on xp channel 0 for the same output channel. The input's one wait count was cleared at every grant of channel 1, and a reservation ended at any grant of its input, so the phase change never reserved.
+     - serious
+     - Each input channel keeps its own wait count, hold level and reservation. Only the channel's own grant clears its count or ends its reservation, and the link input keeps the owner's other channel off the reserved output channel.
+     - ``+test=starve_same_input`` (one slot every 5, 7 and 12 cycles), failing on release 1.0's RTL (not sent within 656 cycles) and passing with the mend (94 cycles at most). Unit bench ``alloc``, tests of the other channel granted while a channel waits.
+   * - A2
+     - As A1, with the phase change on yp channel 0 while yp channel 1 streams to zp.
+     - serious
+     - As A1.
+     - ``+test=starve_same_input_free`` (4 and 12 cycles), failing before the mend and passing after it (89 cycles).
+   * - A3
+     - Input yn's channel 1 waits on yp, whose neighbor returns nothing, while a phase change on yn channel 0 waits for xp channel 1 behind continuing packets from xn and phase changes from zn. The one count of yn served both channels, and the claim read whichever request yn offered in that cycle, so yn reserved the silent output in some phases and lost the other to zn.
+     - serious
+     - Per-channel counts and reservations as in A1. A claim reads the channel's wait target as last offered, so a channel at the limit claims in any cycle, and claimants take an output in turn.
+     - ``+test=starve_blocked_channel`` (arrival offsets 0, 3, 7 and 12), failing before the mend and passing after it (81 cycles).
+   * - A4
+     - Every input sends two-slot packets into yn channel 1, whose neighbor returns one slot every 16 to 23 cycles. A free reservation went to the lowest-numbered input at the limit, and a two-slot reservation stood longer than ``WAIT_LIMIT``, so xp, xn and yp took every reservation and zp, zn and the injection port sent nothing.
+     - serious
+     - Claimants take an output in rotating order from the input after the previous owner.
+     - ``+test=reserve_rotation`` (16, 20 and 23 cycles, injection included), failing before the mend (zp, zn and injection with no packet in 1,249 cycles) and passing after it (longest gap 161 cycles). Unit bench ``alloc``, rotation tests.
+   * - A5
+     - A 9-flit packet waits for ``noc_out`` behind 2-flit packets from zp while ``noc_out_ready`` is high one cycle in 10 or more. The reservation ended 64 cycles after it was taken whatever came back, and its cooling handed the freed places to the short packets.
+     - serious
+     - The hold count restarts at every returned slot or freed place, so a reservation runs out only where nothing comes back.
+     - ``+test=eject_slow`` (one cycle in 10, 12 and 21), failing before the mend and passing after it (293 cycles). Unit bench ``alloc``, hold restart tests.
+   * - A6
+     - A phase change waits for a link output whose neighbor returns one slot every 70 cycles or more, behind continuing packets. A restart of the hold at each return alone does not serve it, because the returns are further apart than the hold.
+     - serious
+     - The hold limit of a channel doubles at each of its run-outs, from 64 up to 4,096 cycles, and returns to 64 at its grant, so the reservation stands long enough for two returns once the hold reaches the return interval.
+     - ``+test=starve_slow_return`` (70 and 100 cycles), failing before the mend and passing after it (304 cycles). Unit bench ``alloc``, hold doubling test. The message model with the mended reservations (Protocol models).
+
+Release 1.4 review
+------------------
+
+The mended reservations were reviewed as a plan, from the requirements, the plan of record and the specification's and interface document's sections on flow control and the allocator, before the levels were laid out again. The review worked its cases cycle by cycle and recomputed the bound on a wait. The unit bench's reference model then found one more fault in the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - A reservation that barred only its own output channel let packets of the output's other channel hold the output in exactly the cycles in which the owner's input offered the owner, since the input's offers alternate with its other channel's grants. The owner then never met a free output, though its slots were there.
+     - serious
+     - A reservation bars the whole output, both channels, to every other input. Each output holds at most one reservation.
+     - Unit bench ``alloc``, whose reference model checks every grant against the output's reservation, and the message model, in which a reservation holds back both channels' packets (Protocol models).
+   * - B2
+     - A run-out restarted the counts of every channel requesting that output, and another owner's grant reset the output's hold level. A channel offered once in ten cycles, behind channels offered every cycle at a neighbor returning one slot in 200 cycles, never reached the limit between two run-outs, and the hold never grew past the return interval for it.
+     - serious
+     - A run-out clears no wait count, and the channels at the limit keep their turn. The hold level belongs to the waiting channel and falls to 0 only at that channel's grant.
+     - Unit bench ``alloc``, hold doubling test and its planted faults (a level not cleared by a grant, a level capped at 5).
+   * - B3
+     - The count took only cycles in which the input held no grant, so a channel offered only in the cycles in which the other channel's tail crossed was never counted.
+     - serious
+     - A request counts in every cycle in which the allocator takes it and does not grant it, the tail-crossing cycle included.
+     - Unit bench ``alloc``, whose reference model counts so. The old rule planted in the RTL fails 9 of its tests.
+   * - B4
+     - The bound counted G + 352 cycles for each reservation that runs out, but the hold restarts at every return, so one that runs out can stand up to N hold times.
+     - minor
+     - Each reservation, ending in a grant or running out, counts N × G + 32 cycles in the bound, which the interface document derives (Bubble rule).
+     - The bench runs of A1 to A6 check their waits against the bound for their return intervals.
+   * - B5
+     - In a ring in which every router holds a reservation, the doubling lets the ring move only in the cooling windows, once a hold time, until packets leave it.
+     - minor
+     - None. The ring does not deadlock, and the entering packets could not enter anyway while fewer than two slots are free. The specification states the consequence (Switch allocator).
+     - The message model's liveness check with the time limit.
+   * - B6
+     - The boundary of G, when the hold count starts, the ejection buffer's depth and whether a barred channel spends its turn were not given.
+     - minor
+     - The interface document gives a hold time that reaches G as enough, the hold counted from the start of the reservation or the last return, a return in the last cycle as keeping the reservation, and the 13-flit buffer. A barred channel is not offered.
+     - Unit bench ``alloc``, hold restart tests, and ``link_input``, tests of a held target.
+   * - B7
+     - Where both channels of one input claimed one output in the same cycle, the tie went by the channel of the output's last owner, usually another input. With two inputs sending on both channels to one output, one channel of each was taken every time, and the other waited past the bound (cycle 901 against 896).
+     - serious
+     - The tie goes by the channel with which that input last took that output.
+     - Unit bench ``alloc``, rotation test with both channels of two inputs.
