@@ -434,7 +434,7 @@ The mended reservations were reviewed as a plan, from the requirements, the plan
      - The interface document gives a hold time that reaches G as enough, the hold counted from the start of the reservation or the last return, a return in the last cycle as keeping the reservation, and the 13-flit buffer. A barred channel is not offered.
      - Unit bench ``alloc``, hold restart tests, and ``link_input``, tests of a held target.
    * - B7
-     - Where both channels of one input claimed one output in the same cycle, the tie went by the channel of the output's last owner, usually another input. With two inputs sending on both channels to one output, one channel of each was taken every time, and the other waited past the bound (cycle 901 against 896).
+     - Where both channels of one input claimed one output in the same cycle, the tie went by the channel of the output's last owner, usually another input. With inputs 0 and 2 sending two-slot packets on both channels to one output that returns a slot every 20 cycles, one channel of each was taken every time, and input 0's channel 0 was not granted in 5,999 cycles, against a bound of 896.
      - serious
      - The tie goes by the channel with which that input last took that output.
-     - Unit bench ``alloc``, rotation test with both channels of two inputs.
+     - Unit bench ``alloc``, rotation test with both channels of two inputs, which fails on the allocator with the old tie-break and passes with the new one (256 ties, longest wait 280 cycles).
