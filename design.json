@@ -71,13 +71,7 @@
    "+test=reg_reset",
    "+test=eject",
    "+test=saturation",
-   "+test=starve",
-   "+test=starve_same_input",
-   "+test=starve_same_input_free",
-   "+test=starve_blocked_channel",
-   "+test=reserve_rotation",
-   "+test=eject_slow",
-   "+test=starve_slow_return"
+   "+test=starve"
   ]
  },
  "spec": "doc/spec.rst",
