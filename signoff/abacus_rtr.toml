@@ -36,7 +36,7 @@ model = ["rtl/ram/fakeram_256x64.sv"]
 top = "abacus_rtr_tb"
 files = ["tb/abacus_tb_pkg.sv", "tb/abacus_bench_pkg.sv", "tb/abacus_rtr_tb.sv"]
 plusargs = ["+test=starve_same_input", "+test=starve_same_input_free", "+test=starve_blocked_channel", "+test=reserve_rotation",
-    "+test=eject_slow", "+test=starve_slow_return"]
+    "+test=eject_slow", "+test=starve_slow_return", "+test=reserve_every_output"]
 
 # scan ports in functional mode, timed like a link port on the clock of their chain
 [[timing.port]]

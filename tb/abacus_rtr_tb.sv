@@ -1582,7 +1582,8 @@ module abacus_rtr_tb;
 
   // Every input sends packets that need two slots of yn vc 1, at most two waiting each, and every
   // input must send one in each window of the bound once the first 500 cycles have passed.
-  task automatic rotation_case(input logic [7:0] dest, input int period, inout int worst);
+  task automatic rotation_case(input logic [7:0] dest, input int out_port, input bit all_change, input int period,
+                               inout int worst);
     longint first;
     longint last;
     longint previous [7];
@@ -1591,13 +1592,15 @@ module abacus_rtr_tb;
     int port;
     int bound;
     bound = serve_bound(period, 2);
-    for (int i = PORT_XP; i <= PORT_XN; i++) stream(i, PORT_YN, 1, 1'b0, 2);
-    for (int i = PORT_YP; i <= PORT_ZN; i++) stream(i, PORT_YN, 0, 1'b1, 2);
+    for (int i = PORT_XP; i <= PORT_XN; i++)
+      if (all_change) stream(i, out_port, 0, 1'b1, 2);
+      else stream(i, out_port, 1, 1'b0, 2);
+    for (int i = PORT_YP; i <= PORT_ZN; i++) stream(i, out_port, 0, 1'b1, 2);
     b.add_inject_dest(dest);
     b.inject_mode = GEN_RANDOM;
     b.inject_rate = 1000;
     b.inject_waiting_limit = 2;
-    pace_output(PORT_YN, period);
+    pace_output(out_port, period);
     start_case();
     first = b.pace_origin + 500;
     last = first + 3 * bound / 2;
@@ -1610,7 +1613,7 @@ module abacus_rtr_tb;
       sent[i] = 0;
     end
     for (int id = b.flush_from; id < b.packet_count; id++)
-      if (b.packets[id].head_seen && int'(b.packets[id].out_port) == PORT_YN && b.packets[id].out_cycle >= first
+      if (b.packets[id].head_seen && int'(b.packets[id].out_port) == out_port && b.packets[id].out_cycle >= first
           && b.packets[id].out_cycle < last) begin
         port = int'(b.packets[id].in_port);
         if (b.packets[id].out_cycle - previous[port] > longest[port])
@@ -1618,13 +1621,13 @@ module abacus_rtr_tb;
         previous[port] = b.packets[id].out_cycle;
         sent[port]++;
       end
-    $display("yn vc 1 one slot back every %0d cycles, heads in cycles 500 to %0d: xp %0d xn %0d yp %0d yn %0d zp %0d zn %0d local %0d",
-             period, last - b.pace_origin, sent[0], sent[1], sent[2], sent[3], sent[4], sent[5], sent[6]);
+    $display("%s vc 1 one slot back every %0d cycles, heads in cycles 500 to %0d: xp %0d xn %0d yp %0d yn %0d zp %0d zn %0d local %0d",
+             port_name(out_port), period, last - b.pace_origin, sent[0], sent[1], sent[2], sent[3], sent[4], sent[5], sent[6]);
     for (int i = 0; i < 7; i++) begin
       if (last - previous[i] > longest[i]) longest[i] = int'(last - previous[i]);
       if (longest[i] > bound) begin
-        b.fail($sformatf("%s into yn vc 1, one slot back every %0d cycles: no packet sent for %0d cycles, %0d in cycles 500 to %0d of the case",
-                         i == PORT_LOCAL ? "injection" : port_name(i), period, longest[i], sent[i], last - b.pace_origin));
+        b.fail($sformatf("%s into %s vc 1, one slot back every %0d cycles: no packet sent for %0d cycles, %0d in cycles 500 to %0d of the case",
+                         i == PORT_LOCAL ? "injection" : port_name(i), port_name(out_port), period, longest[i], sent[i], last - b.pace_origin));
         worst = -1;
       end else if (worst >= 0 && longest[i] > worst) begin
         worst = longest[i];
@@ -1643,8 +1646,25 @@ module abacus_rtr_tb;
     b.watchdog_cycles = b.cycle + 3 * (500 + 3 * serve_bound(23, 2) / 2 + 3000);
     periods = '{16, 20, 23};
     worst = 0;
-    foreach (periods[k]) rotation_case(dest, periods[k], worst);
+    foreach (periods[k]) rotation_case(dest, PORT_YN, 1'b0, periods[k], worst);
     if (worst >= 0) $display("FIGURE rotation_longest_gap_cycles %0d", worst);
+  endtask
+
+  // the same on every other link output, every input changing phase into it, each input's turn at every output
+  task automatic run_reserve_every_output();
+    logic [7:0] dest;
+    int outputs [5];
+    int worst;
+    write_node(8'h6b);
+    b.watchdog_cycles = b.cycle + 5 * (500 + 3 * serve_bound(20, 2) / 2 + 3000);
+    outputs = '{PORT_XP, PORT_XN, PORT_YP, PORT_ZP, PORT_ZN};
+    worst = 0;
+    foreach (outputs[k]) begin
+      dest = target_for(b.node_model, outputs[k], b.rand32());
+      setup_dest(dest, {4{b.node_model}});
+      rotation_case(dest, outputs[k], 1'b1, 20, worst);
+    end
+    if (worst >= 0) $display("FIGURE every_output_longest_gap_cycles %0d", worst);
   endtask
 
   // a 9-flit packet from yn for this node in cycle 400, behind 2-flit packets from zp, while noc_out
@@ -1672,15 +1692,18 @@ module abacus_rtr_tb;
     if (worst >= 0) $display("FIGURE eject_slow_wait_cycles %0d", worst);
   endtask
 
-  // a phase change from xn into zp vc 1 in cycle 600, behind continuing packets from zn, while zp
-  // returns one slot every period cycles
-  task automatic slow_return_case(input int period, inout int worst);
+  // a packet that needs two slots of out_port vc 1, a phase change on vc 0 or a turn on vc 1, arrives in
+  // cycle 600 behind continuing packets from straight_in, while out_port returns one slot every period
+  // cycles, and with side_out set the entering input's other channel sends to side_out meanwhile
+  task automatic slow_return_case(input int out_port, input int straight_in, input int entering_in, input int entering_vc,
+                                  input int side_out, input int period, inout int worst);
     int id;
-    stream(PORT_ZN, PORT_ZP, 1, 1'b0, 0);
-    pace_output(PORT_ZP, period);
+    stream(straight_in, out_port, 1, 1'b0, 0);
+    if (side_out >= 0) stream(entering_in, side_out, 1 - entering_vc, entering_vc == 1, 0);
+    pace_output(out_port, period);
     start_case();
-    id = b.create_link_packet(PORT_XN, 0, PORT_ZP, 1'b1, 0);
-    script_at(PORT_XN, id, 600);
+    id = b.create_link_packet(entering_in, entering_vc, out_port, entering_vc == 0, 0);
+    script_at(entering_in, id, 600);
     wait_served(id, $sformatf("%s, one slot back every %0d cycles", entering_name(id), period),
                 serve_bound(period, 2), worst);
     end_case();
@@ -1690,10 +1713,14 @@ module abacus_rtr_tb;
     int periods [2];
     int worst;
     write_node(8'h6b);
-    b.watchdog_cycles = b.cycle + 2 * (600 + serve_bound(100, 2) + 3000);
+    b.watchdog_cycles = b.cycle + 4 * (600 + serve_bound(100, 2) + 3000);
     periods = '{70, 100};
     worst = 0;
-    foreach (periods[k]) slow_return_case(periods[k], worst);
+    foreach (periods[k]) slow_return_case(PORT_ZP, PORT_ZN, PORT_XN, 0, -1, periods[k], worst);
+
+    // a phase change into xn, and a turn on yp vc 1 into zn while yp vc 0 sends elsewhere
+    slow_return_case(PORT_XN, PORT_XP, PORT_YP, 0, -1, 70, worst);
+    slow_return_case(PORT_ZN, PORT_ZP, PORT_YP, 1, PORT_XP, 70, worst);
     if (worst >= 0) $display("FIGURE slow_return_wait_cycles %0d", worst);
   endtask
 
@@ -1834,6 +1861,7 @@ module abacus_rtr_tb;
       "reserve_rotation": run_reserve_rotation();
       "eject_slow": run_eject_slow();
       "starve_slow_return": run_starve_slow_return();
+      "reserve_every_output": run_reserve_every_output();
       default: b.fail($sformatf("unknown test %s", b.test_name));
     endcase
     b.finish_run();

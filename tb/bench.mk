@@ -29,6 +29,7 @@ define BENCH_RUNS
 +test=reserve_rotation
 +test=eject_slow
 +test=starve_slow_return
++test=reserve_every_output
 endef
 export BENCH_RUNS
 

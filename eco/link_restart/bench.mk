@@ -27,6 +27,7 @@ define RESTART_RUNS
 +test=reserve_rotation
 +test=eject_slow
 +test=starve_slow_return
++test=reserve_every_output
 endef
 export RESTART_RUNS
 
