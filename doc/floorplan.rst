@@ -245,7 +245,7 @@ At 1.0 GHz release 1.0's grid read 2.78% of drop on VSS, highest in the rows alo
 Spare-cell array
 ----------------
 
-The base of the metal-only ECO (``abacus_rtr_1g_spares``) carries an array of spare cells, so that a fault found after tape-out can be corrected on the metal layers alone. The array is sized for a generic late correction of control logic and was fixed before any correction was designed. It is created in the stitch stage, after global placement and ahead of the scan chains (``flow/spares.tcl``), so the detailed placement, the clock tree, the scan chains and every check of the base include it.
+The 1 GHz base (``abacus_rtr_1g_spares``) carries an array of spare cells, so that a fault found after tape-out can be corrected on the metal layers alone. The array is sized for a generic late correction of control logic and was fixed before any correction was designed. It is created in the stitch stage, after global placement and ahead of the scan chains (``flow/spares.tcl``), so the detailed placement, the clock tree, the scan chains and every check of the base include it.
 
 Identical clusters sit on a square grid of 17 um over the rows of the L, with the first point half a pitch in from the core's corner. A point takes no cluster where the rows 2 um around it are incomplete (the notch and the core's edges) or where it lies within 4 um of a macro (its 2 um halo and 2 um for the cluster itself). The base has 102 clusters. Within 40 um of any point of the rows there are then about 17 clusters, about 70 spare flops and about 300 spare gates, which is the reach over which an x1 spare still drives a net in a fraction of the 1.0 ns cycle. Detailed placement legalizes each cluster about its point, so its cells keep within about 3 um of it.
 

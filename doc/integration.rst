@@ -746,8 +746,34 @@ The largest input setup and hold constraints and clock-to-output delays of ``clk
 Release 1.3
 ~~~~~~~~~~~
 
-Release 1.3 adds two databases of the 1 GHz grade on the same footprint, pin map and outline. ``abacus_rtr_1g_spares`` is the grade's netlist laid out anew with an array of spare cells, and ``abacus_rtr_1g_meco`` is that layout with the correction of ``GIVEN_UP`` wired from the spares on the signal layers alone. The corrected database is meant to serve a 1 GHz and an 850 MHz pod, but its setup is 289.8 ps short at SS through the correction, so it serves neither yet (record: Release 1.3, Timing). Until it closes, ``abacus_rtr_1g`` (release 1.2) serves a 1 GHz pod and either grade an 850 MHz pod, as in release 1.2. The base ``abacus_rtr_1g_spares`` passed every check of its own sign-off run except the record, which needs the release run, and its timing, power and IR figures are within the grade's limits (README, Release 1.3 targets). Its views were not written.
+Release 1.3 laid the 1 GHz grade out again with an array of spare cells (``abacus_rtr_1g_spares``) and corrected ``GIVEN_UP`` on it as a metal-only ECO, which did not close timing. From release 1.4 the base carries the correction in its RTL (Release 1.4, below), and the metal-only ECO is no longer a hand-off database.
 
 For firmware, ``GIVEN_UP`` of ``LINK[k]`` counts, at each restart marker that arrives in ``run``, the slots of the packets that this end sent on the link since it entered ``run`` and that the neighbor had not returned, a packet delivered but still owed at the neighbor's reset included (interface, Slots given up). Releases 1.1 and 1.2 also count the slots that the neighbor had not yet announced when its reset came. A restart reaches the register in two cycles, and a clearing write in the second keeps the slot of a packet granted in the marker's cycle.
 
-The spare array serves later ECOs of the base. It holds 102 clusters on a 17 um grid over the rows of the L, each with four ``SDFHx1`` (four of them ``SDFHx2`` after repair) on the ``clk_core`` tree in chains 0 to 14, three ``INVx1``, three ``INVx2``, ``NAND2x1``, ``NAND2x2``, ``NOR2x1``, ``NOR2x2``, ``AOI21x1``, ``OAI21x1``, ``XOR2x1``, ``XNOR2x1``, ``MAJx2``, ``BUFx2``, ``BUFx4`` and one tie of each level, all RVT. Free spares have their inputs on the cluster's low tie (``spare_cNNN_low``) and their outputs open. The hand-off list of the spares, with name, type, place and whether used or free, is written by ``make check-spares-final`` for the base and by ``make meco-picture`` for the ECO (``spares.csv`` in each level's own checks). On the ECO's layout 377 spares are used, 36 of them flops, and 1,969 are free. An ECO of the adder-class functions near the allocator meets the limit described in the record.
+The spare array serves later ECOs of the base. It holds 102 clusters on a 17 um grid over the rows of the L, each with four ``SDFHx1`` (four of them ``SDFHx2`` after repair) on the ``clk_core`` tree in chains 0 to 14, three ``INVx1``, three ``INVx2``, ``NAND2x1``, ``NAND2x2``, ``NOR2x1``, ``NOR2x2``, ``AOI21x1``, ``OAI21x1``, ``XOR2x1``, ``XNOR2x1``, ``MAJx2``, ``BUFx2``, ``BUFx4`` and one tie of each level, all RVT. Free spares have their inputs on the cluster's low tie (``spare_cNNN_low``) and their outputs open. The hand-off list of the spares, with name, type, place and whether used or free, is written by ``make check-spares-final`` (``spares.csv`` in the base's own checks), and every spare of release 1.4's base is free. A correction of adder-class functions near the allocator meets the limit that release 1.3's metal-only ECO met (record: Release 1.3, Timing).
+
+Release 1.4
+~~~~~~~~~~~
+
+Release 1.4 mends the switch allocator's reservations, so that a packet that needs two slots, or a long packet at the ejection output, is granted within a stated bound whatever other packets its output serves (Abacus-RTR interface document, Bubble rule). Nothing changes at the ports. The hand-off holds two databases on the same footprint, pin map and outline, both laid out anew with the mend.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Clock
+     - Function
+     - Serves
+   * - ``abacus_rtr``
+     - 850 MHz
+     - release 1.0's router, with no restart of a single link
+     - an 850 MHz pod whose routers are all of this database, reset together
+   * - ``abacus_rtr_1g_spares``
+     - 1.000 GHz
+     - the link restart, the corrected ``GIVEN_UP`` and the spare array
+     - a 1 GHz or an 850 MHz pod, since its hold timing does not depend on the period
+
+The link restart's ECO (``abacus_rtr_restart``), the 1 GHz grade without spares (``abacus_rtr_1g``) and the metal-only ECO are no longer built. A pod that mixes databases is not supported, because the restart markers of release 1.1 and later are body flits to release 1.0.
+
+The reset limits of Bring-up (``rst_core_n`` released after edge ``F2`` of ``clk_reg``, and held low for at least three ``clk_reg`` cycles) hold for both databases.
+
