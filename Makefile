@@ -116,8 +116,9 @@ picture-final: $(BUILD)/final/final.odb
 check_floorplan = $(PYTHON) scripts/check_floorplan.py --pins flow/pins.order --floorplan flow/floorplan.tcl \
     --rules $(RULES_DIR)/rules.json --lef $(TECH_LEF) $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEFS))
 
-# the frozen outline gives 46% with the cells after scan insertion; placement repair adds a little
-STITCHED_UTILIZATION ?= 45 47
+# The frozen outline was derived from 46% with the cells after scan insertion. The reservations' mend added
+# cells after the freeze (47.6%), so the stitched design is held to the grades' budget of 50% on this outline.
+STITCHED_UTILIZATION ?= 46 50
 check-floorplan: $(LAYOUT_DIR)/placed.odb
 	$(check_floorplan) --settings flow/global_place.tcl --def $(LAYOUT_DIR)/stitch.def --utilization-only --utilization $(STITCHED_UTILIZATION)
 	$(check_floorplan) --settings flow/global_place.tcl --def $(LAYOUT_DIR)/placed.def --stitched --utilization 44 52

@@ -51,13 +51,17 @@ rounded to 354 um by 177 um, whose core of 44,718 um2 holds the same cells at
 46.1%. The first outline of 320 um by 160 um (core 36,345 um2) gave 56.7%.
 
 The allocator's reservations, added after the freeze for finding S2 of the
-second review, bring the cells after scan insertion to
-10,874 um2 (51,555 synthesized cells), which fill 46.8% of the frozen core.
-The outline stays frozen.
+second review, brought the cells after scan insertion to 10,874 um2 (51,555
+synthesized cells), 46.8% of the frozen core. Their mend in release 1.4 brings
+them to 11,259 um2 (54,864 synthesized cells), 47.6%, which is 1.6 points over
+the 46% from which the outline was derived. The outline stays frozen, since
+every level drops into the same place in the chip.
 
-The floorplan check holds the stitched design to 45% to 47% and the placed
-design, with the buffers of placement repair, to 44% to 52%. The clock tree
-and hold repair add about three points more by the final placement.
+The floorplan check holds the stitched design of the 850 MHz level to 46% to
+50%, the budget that the plan gives the 1 GHz grades on this outline, and the
+placed design, with the buffers of placement repair, to 44% to 52%. Up to
+release 1.3 it held the stitched design to 45% to 47%. The clock tree and hold
+repair add about three points more by the final placement.
 
 Macros
 ------
