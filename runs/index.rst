@@ -259,3 +259,25 @@ Each row is one run of the flow. Setup slack is at SS with 5% OCV, 10% on the SR
      - 81,855
      - 13,310
      - unchanged
+   * - 850 MHz level with the mended reservations, release 1.4 run (record: Release 1.4)
+     - ``dcb733b`` (layout equal to the scratch run of ``792e753``)
+     - GDS, sign-off (SIGNOFF PASS, 28 checks), own checks, views
+     - +89.0 in sign-off (+69.6 in the flow)
+     - 0
+     - +11.2
+     - 4 tracks at global route, none after detailed routing
+     - 0
+     - 81,642
+     - 12,936
+     - 47.6% stitched
+   * - 1 GHz base with the mended reservations and the ``GIVEN_UP`` correction, release 1.4 run (record: Release 1.4)
+     - ``dcb733b`` (layout equal to the scratch run of ``792e753``)
+     - GDS, sign-off (SIGNOFF PASS, 29 checks), own checks, views
+     - +50.7 in sign-off (+50.4 in the flow)
+     - 0
+     - +11.7
+     - 1 track at global route, none after detailed routing
+     - 0
+     - 85,237
+     - 13,577
+     - 48.9% stitched
