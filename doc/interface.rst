@@ -187,7 +187,7 @@ with N = 2 at a link output and N = 9 at the ejection output. The first term cov
 Ordering on links
 ~~~~~~~~~~~~~~~~~
 
-Packets are never interleaved on a link output. Once a head flit has been sent, the flits that follow on that output until its tail belong to the same packet, though ``valid`` may be low for some cycles in between. Flits of one input and channel leave in the order in which they arrived, whatever their outputs. The order between flits of different inputs, or of the two channels of one input, is free.
+Packets are never interleaved on a link output. Once a head flit has been sent, the flits that follow on that output until its tail belong to the same packet, though ``valid`` may be low for some cycles in between. Flits of one input and channel cross to their outputs in the order in which they arrived, and leave in that order on the link outputs. A packet for ``noc_out`` can leave after later packets of its queue that leave on links. The order between flits of different inputs, or of the two channels of one input, is free.
 
 Malformed input
 ~~~~~~~~~~~~~~~
