@@ -20,6 +20,7 @@ include eco/eco.mk
 include eco/link_restart/bench.mk
 include grade_1g/grade.mk
 include flow/spares.mk
+include tb/ring_load.mk
 
 SYNTH_DIR = $(BUILD)/synth
 RULES_DIR = $(BUILD)/rules
@@ -194,12 +195,13 @@ signoff: gds spares-src
 	[ "$$(cat $${top}spares_signoff.status 2>/dev/null)" = 0 ] || status=1; exit $$status
 
 # every step of CI, run to the end, with one closing count
-# The 1 GHz copy's unit benches, function checks and ring run beside the other steps, on cores of their own, and
+# The 1 GHz copy's unit benches, function checks and ring runs go beside the other steps, on cores of their own, and
 # are counted last. The copy is written once before they start, since its steps would otherwise write it at the
 # same time.
-TEST_STEPS = unit model-test bench-local function place check-floorplan check-floorplan-cases check-flow-cases equivalence early \
-    spares-place spares-check-floorplan spares-check-floorplan-cases spares-check-spares spares-equivalence spares-early
-TEST_BESIDE = spares-unit,spares-function,spares-ring
+TEST_STEPS = unit model-test bench-local ring-load function place check-floorplan check-floorplan-cases check-flow-cases \
+    equivalence early spares-place spares-check-floorplan spares-check-floorplan-cases spares-check-spares spares-equivalence \
+    spares-early
+TEST_BESIDE = spares-unit,spares-function,spares-ring,spares-ring-load
 BESIDE_CPU_SETS = 9-14
 test:
 	@mkdir -p $(BUILD)
