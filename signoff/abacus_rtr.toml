@@ -30,13 +30,14 @@ model = ["rtl/ram/fakeram7_64x256.sv"]
 name = "fakeram_256x64"
 model = ["rtl/ram/fakeram_256x64.sv"]
 
-# runs of the six cases in which a packet waited for ever at its output before the reservations were mended,
-# beside the design runs, whose number the design check bounds
+# runs of the cases in which a packet waited for ever at its output, or a reservation stopped the output's other
+# channel, before the reservations were mended, beside the design runs, whose number the design check bounds
 [[extra_bench]]
 top = "abacus_rtr_tb"
 files = ["tb/abacus_tb_pkg.sv", "tb/abacus_bench_pkg.sv", "tb/abacus_rtr_tb.sv"]
 plusargs = ["+test=starve_same_input", "+test=starve_same_input_free", "+test=starve_blocked_channel", "+test=reserve_rotation",
-    "+test=eject_slow", "+test=starve_slow_return", "+test=reserve_every_output"]
+    "+test=eject_slow", "+test=starve_slow_return", "+test=reserve_every_output",
+    "+test=reserve_other_channel"]
 
 # scan ports in functional mode, timed like a link port on the clock of their chain
 [[timing.port]]

@@ -33,14 +33,15 @@ model = ["$build/src/rtl/ram/fakeram_256x64.sv"]
 # restart runs of the patched bench, one router against neighbor models that restart its links, the grade's runs
 # of review findings G1 (one free slot) and G2 (a link longer than the 850 MHz grade's hold covers), and the
 # correction's run of a restart in each cycle of the neighbor's announcement, and the runs of the six cases in
-# which a packet waited for ever at its output before the reservations were mended
+# which a packet waited for ever at its output, or a reservation stopped the output's other channel, before the
+# reservations were mended
 [[extra_bench]]
 top = "abacus_rtr_tb"
 files = ["$build/src/tb/abacus_tb_pkg.sv", "$build/src/tb/abacus_bench_pkg.sv", "$build/src/tb/abacus_rtr_tb.sv"]
 plusargs = ["+test=neighbor_reset", "+test=both_reset", "+test=drain_reset", "+test=enable_held", "+test=cut_packet", "+test=restart_workload", "+test=model_traces",
     "+test=one_slot", "+test=long_link", "+test=announce_reset", "+test=starve_same_input", "+test=starve_same_input_free",
     "+test=starve_blocked_channel", "+test=reserve_rotation", "+test=eject_slow", "+test=starve_slow_return",
-    "+test=reserve_every_output"]
+    "+test=reserve_every_output", "+test=reserve_other_channel"]
 
 # scan ports in functional mode, timed like a link port on the clock of their chain
 [[timing.port]]

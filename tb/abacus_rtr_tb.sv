@@ -1724,6 +1724,55 @@ module abacus_rtr_tb;
     if (worst >= 0) $display("FIGURE slow_return_wait_cycles %0d", worst);
   endtask
 
+  // Six phase changes from zn take all but one slot of xn vc 1, whose neighbor then returns nothing, and
+  // a phase change from yp for xn vc 1 arrives in cycle 300 and reserves xn. Continuing packets from xp
+  // on vc 0 must keep leaving on xn while the owner waits for its second slot.
+  localparam int OTHER_CHANNEL_GAP = 40;
+
+  task automatic run_reserve_other_channel();
+    int id;
+    int worst;
+    int gap;
+    longint first;
+    longint last;
+    longint previous;
+    write_node(8'h6b);
+    b.watchdog_cycles = b.cycle + 300 + 400 + serve_bound(8, 2) + 3000;
+    start_case();
+    b.dn_hold[PORT_XN][1] = 1'b1;
+    for (int n = 0; n < SLOTS - 1; n++) b.script_link(PORT_ZN, b.create_link_packet(PORT_ZN, 0, PORT_XN, 1'b1, 0));
+    stream(PORT_XP, PORT_XN, 0, 1'b0, 0);
+    id = b.create_link_packet(PORT_YP, 0, PORT_XN, 1'b1, 0);
+    script_at(PORT_YP, id, 300);
+    wait_arrived(id);
+    first = b.packets[id].in_cycle + RESERVED_FROM;
+    last = first + 400;
+    while (b.cycle < last) wait_cycles(1);
+    if (b.packets[id].head_seen)
+      b.fail($sformatf("%s sent with one slot free, so the case was not reached", entering_name(id)));
+
+    // gaps between the continuing heads on xn vc 0 while the owner waits
+    gap = 0;
+    previous = first;
+    for (int k = b.flush_from; k < b.packet_count; k++)
+      if (b.packets[k].head_seen && int'(b.packets[k].in_port) == PORT_XP && int'(b.packets[k].out_port) == PORT_XN
+          && b.packets[k].out_vc == 1'b0 && b.packets[k].out_cycle >= first && b.packets[k].out_cycle < last) begin
+        if (b.packets[k].out_cycle - previous > gap) gap = int'(b.packets[k].out_cycle - previous);
+        previous = b.packets[k].out_cycle;
+      end
+    if (last - previous > gap) gap = int'(last - previous);
+    $display("xn vc 0 continuing heads while %s waits for its second slot: longest gap %0d cycles", entering_name(id), gap);
+    if (gap > OTHER_CHANNEL_GAP)
+      b.fail($sformatf("no continuing packet on xn vc 0 for %0d cycles while a reservation of xn vc 1 waited for slots", gap));
+
+    b.dn_hold[PORT_XN][1] = 1'b0;
+    worst = 0;
+    wait_served(id, {entering_name(id), " once xn vc 1 returns its slots"}, serve_bound(8, 2), worst);
+    b.up_channel[PORT_XP] = -1;
+    end_case();
+    $display("FIGURE other_channel_gap_cycles %0d", gap);
+  endtask
+
   // resets asserted across a whole clock period: the register domain's during a write, the core's in traffic
   task automatic run_reset_edges();
     logic [7:0] spare;
@@ -1862,6 +1911,7 @@ module abacus_rtr_tb;
       "eject_slow": run_eject_slow();
       "starve_slow_return": run_starve_slow_return();
       "reserve_every_output": run_reserve_every_output();
+      "reserve_other_channel": run_reserve_other_channel();
       default: b.fail($sformatf("unknown test %s", b.test_name));
     endcase
     b.finish_run();

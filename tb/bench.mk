@@ -30,6 +30,7 @@ define BENCH_RUNS
 +test=eject_slow
 +test=starve_slow_return
 +test=reserve_every_output
++test=reserve_other_channel
 endef
 export BENCH_RUNS
 

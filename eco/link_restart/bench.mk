@@ -28,6 +28,7 @@ define RESTART_RUNS
 +test=eject_slow
 +test=starve_slow_return
 +test=reserve_every_output
++test=reserve_other_channel
 endef
 export RESTART_RUNS
 
