@@ -174,15 +174,17 @@ A packet is granted a link output only with enough free slots on the virtual cha
 
 The rule applies to link outputs only. A packet is granted the ejection output when the ejection buffer has room for the whole packet, whatever its class.
 
-A packet that needs two slots is not starved by packets that need one, and a long packet is not starved at the ejection output by short ones. Each channel of an input (each queue of a link input, and the injection FIFO) counts the cycles in which the allocator takes its request and does not grant it. After 32 such cycles the channel reserves the output of its request, for the output channel that the request uses. While the reservation stands, no other input is granted that output, on either channel, and the owner's other channel is not offered for the reserved output channel, so returned slots or room build up for the owner. Each channel holds at most one reservation, and each output has at most one. Channels that wait for one output take its reservation in turn, starting with the input after the previous owner, and where both channels of one input wait, the one that did not hold it last goes first.
+A packet that needs two slots is not starved by packets that need one, and a long packet is not starved at the ejection output by short ones. Each channel of an input (each queue of a link input, and the injection FIFO) counts the cycles in which the allocator takes its request and does not grant it. After 32 such cycles the channel reserves the output of its request, for the output channel that the request uses. While the reservation stands, no other input is granted that output channel, and the owner's other channel is not offered for it, so returned slots or room build up for the owner. Other inputs are kept off the output's other channel only in the cycles in which the owner has the slots that it needs, so that channel's packets keep moving while the owner waits for slots. The ejection output has one channel and is kept from every other input. Each channel holds at most one reservation, and each output has at most one. Channels that wait for one output take its reservation in turn, starting with the input after the previous owner, and where both channels of one input wait, the one that did not hold it last goes first.
 
-A reservation ends when its owner is granted. It also ends, and is said to run out, when the reserved output channel returns no slot (the ejection output frees no place) for the hold time, counted from the start of the reservation or the last return. The hold time is 64 cycles for a channel that has not yet run out, and doubles at each run-out of that channel's reservations, up to 4,096 cycles. It is 64 cycles again once the channel's request is granted. A return in the last cycle of the hold time keeps the reservation. No reservation is taken on an output in the 32 cycles after one runs out there, so that packets that continue in their ring can move. A reservation never lets a packet take a slot that the bubble rule forbids.
+A reservation ends when its owner is granted. It also ends, and is said to run out, when the reserved output channel returns no slot (the ejection output frees no place) for the hold time, counted from the start of the reservation or the last return. A return in the last cycle of the hold time keeps the reservation. After a run-out, no reservation is taken on that output for 64 cycles (cooling), so that packets that continue in their ring can take the slots that the owner held. The hold time is 64 cycles. It is 128 cycles for a channel whose reservation ran out and whose output then returned a slot (freed a place) during the cooling, and is 64 cycles again once that channel is granted. A return during the cooling shows an output that is slow. In a ring held up by reservations the next return comes only after the freed slot has passed the other routers of the ring, each of which can hold it, so there the hold time stays at 64 cycles. A reservation never lets a packet take a slot that the bubble rule forbids.
 
-The wait of a request is bounded from its first refusal. Let G be the longest interval, in cycles, between two slots returned on its output channel (for the ejection output, between two places freed in the 13-flit ejection buffer), and K the number of doublings that take the hold time to G or more (0 for G of at most 64 cycles, and at most 6). With G at most 4,096 cycles, the request is granted within
+A packet that continues in its ring is therefore held back from a free slot by one reservation for at most its hold time, 128 cycles at most, from the start of the reservation or the last return. The reservation then ends in its owner's grant, which also moves the ring, or runs out, and 64 cycles of cooling follow.
 
-   320 + (7 × K + 8) × (N × G + 32) cycles,
+The wait of a request is bounded from its first refusal. Let G be the longest interval, in cycles, between two slots returned on its output channel (for the ejection output, between two places freed in the 13-flit ejection buffer), and K = 0 for G of at most 64 cycles and 1 otherwise. With G at most 128 cycles, the request is granted within
 
-with N = 2 at a link output and N = 9 at the ejection output. The first term covers the 32 counted cycles, with the other channel's offer and at most 9 cycles of its packet between two of them. Each other term is one reservation of the output, which ends in a grant or runs out within N × G + 32 cycles: the owner needs at most N returns, then at most 9 cycles of the packet on the output, 9 of a packet of the owner's other channel and 2 of offers, or else runs out within N hold times no longer than G and is followed by 32 cycles of cooling. There are at most 8 reservations before the channel's own ends in a grant (the one that stands when the channel reaches its limit, one for each of the six other inputs, and its own), and at most 7 more for each of its own K run-outs, after which it is last in turn. An output whose returns stop for more than 4,096 cycles has no bound, and a packet that waits for it can wait for ever, as it would without reservations.
+   320 + (7 × K + 8) × (N × G + 64) cycles,
+
+with N = 2 at a link output and N = 9 at the ejection output. The first term covers the 32 counted cycles, with the other channel's offer and at most 9 cycles of its packet between two of them. Each other term is one reservation of the output, which ends in a grant or runs out within N × G + 64 cycles: the owner needs at most N returns, then at most 9 cycles of the packet on the output, 9 of a packet of the owner's other channel and 2 of offers, or else runs out within N hold times no longer than G and is followed by 64 cycles of cooling. There are at most 8 reservations before the channel's own ends in a grant (the one that stands when the channel reaches its limit, one for each of the six other inputs, and its own), and 7 more if its own runs out once, after which it is last in turn and its hold time of 128 cycles covers G. An output whose returns are more than 128 cycles apart has no bound, and a packet that needs two of its slots can wait for ever behind packets that need one, as it would without reservations. Holding a slot longer would serve it, but would let reservations hold a loaded ring for as long.
 
 Ordering on links
 ~~~~~~~~~~~~~~~~~

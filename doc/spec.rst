@@ -119,30 +119,32 @@ Eligibility alone does not bound a wait. A packet that needs two slots can wait 
      - cycles in which the allocator took the channel's request (the input held no grant, or its tail was crossing) and did not grant it, up to ``WAIT_LIMIT`` (32); cleared by a grant of the channel
    * - wait target
      - input channel
-     - the output and output channel of the channel's request, as last offered
+     - the output, the output channel and the slot class of the channel's request, as last offered
    * - hold level
      - input channel
-     - the number of the channel's reservations that ran out since its last grant, up to ``HOLD_DOUBLINGS`` (6)
+     - 1 once a reservation of the channel ran out and its output returned a slot or place during the cooling that followed, up to ``HOLD_DOUBLINGS`` (1), and 0 from the channel's grant
    * - reservation held
      - input channel
      - the output channel that the channel holds reserved, shown to the link input
    * - owner
      - output
-     - input and channel, the reserved output channel, the owner's hold level, and the previous owner for the rotation
+     - input and channel, the reserved output channel, the owner's slot class and hold level, and the previous owner for the rotation
    * - hold count
      - output
      - cycles since the reservation started or the reserved output channel last returned a slot (the ejection buffer a place)
    * - cooling
      - output
-     - the ``WAIT_LIMIT`` cycles after a reservation ran out
+     - the ``COOLING`` (64) cycles after a reservation ran out, and the channel whose reservation it was
 
-A channel whose count has reached the limit, that holds no reservation and is not granted in this cycle, claims the output of its wait target when the output has no owner and is not cooling, or when its owner is granted in this cycle. The input's channels are offered in turn, so the claim reads the wait target rather than the request of this cycle, and a channel at the limit claims in any cycle. Among claimants of one output, inputs are taken in rotating order from the one after the previous owner. Where both channels of one input claim it, the channel that did not own it last is taken. While an output is reserved, the mask bars every other input from it, on both channels. Barring only the reserved channel is not enough: packets of the other channel can hold the output in exactly the cycles in which the owner's input offers the owner, since the input's offers alternate with its other channel's grants. The owner's other channel is barred at the link input, for the reserved output channel only, which keeps that request off the target before it reaches the allocator, because the request's channel bit arrives late from the far inputs and is kept off the eligibility path. A request that the link input had already registered can still take the reserved output channel once, in the first cycle of the reservation.
+A channel whose count has reached the limit, that holds no reservation and is not granted in this cycle, claims the output of its wait target when the output has no owner and is not cooling, or when its owner is granted in this cycle. The input's channels are offered in turn, so the claim reads the wait target rather than the request of this cycle, and a channel at the limit claims in any cycle. Among claimants of one output, inputs are taken in rotating order from the one after the previous owner. Where both channels of one input claim it, the channel that did not own it last is taken. While an output is reserved, the mask bars every other input from the reserved output channel. It bars them from the output's other channel only in the cycles in which the owner has the free slots that its slot class needs. Barring only the reserved channel is not enough: packets of the other channel can hold the output in exactly the cycles in which the owner's input offers the owner, since the input's offers alternate with its other channel's grants. Barring the other channel for the whole reservation is too much, because an owner that waits for slots would then also stop the other channel's ring at this router, and in a loaded ring that couples the two rings' stalls. The ejection output has one channel, and its reservation bars it to every other input. The owner's other channel is barred at the link input, for the reserved output channel only, which keeps that request off the target before it reaches the allocator, because the request's channel bit arrives late from the far inputs and is kept off the eligibility path. A request that the link input had already registered can still take the reserved output channel once, in the first cycle of the reservation.
 
-The reservation ends at the owner channel's grant. The grants of the other channel end neither the reservation nor the wait count, so a channel whose input keeps sending the other channel's packets still reaches the limit and keeps its reservation. The reservation also ends by time: it runs out when the hold count reaches ``HOLD_LIMIT`` (64) shifted left by the owner's hold level, with no return in that cycle. A reservation therefore runs out only where the output returns nothing for the hold time. At a run-out the owner channel's hold level rises by one, and it falls to 0 at the channel's grant. A neighbor that returns one slot every G cycles is therefore served once the hold time reaches G, after at most six run-outs for G up to 4,096 cycles. A fixed hold does not serve it, because the slots that came back while the reservation stood would go to continuing packets once it ran out. The level belongs to the waiting channel rather than to the output, because another owner's grant would otherwise reset it before the slow channel's turn came again. A run-out clears no wait count. The channels at the limit keep their place in the rotation, in which the owner of the reservation that ran out comes last.
+The reservation ends at the owner channel's grant. The grants of the other channel end neither the reservation nor the wait count, so a channel whose input keeps sending the other channel's packets still reaches the limit and keeps its reservation. The reservation also ends by time: it runs out when the hold count reaches the hold time with no return in that cycle. The hold time is ``HOLD_LIMIT`` (64) shifted left by the owner's hold level, so 64 or 128 cycles, and a reservation runs out only where the output returns nothing for that long. After a run-out the output takes no new reservation for ``COOLING`` cycles, so that continuing packets can take the slots that the owner held. A run-out clears no wait count. The channels at the limit keep their place in the rotation, in which the owner of the reservation that ran out comes last.
 
-The time limit is what keeps reservations from deadlocking a ring. If every router of a ring held its continuing packets back for a turning packet, no slot would come back anywhere, and a reservation for one channel also holds back the other channel's ring. When a reservation runs out, the output takes no new reservation for ``WAIT_LIMIT`` cycles, so continuing packets have at least ``WAIT_LIMIT`` cycles to move before the next reservation there. In a ring where every router holds such a reservation, the doubling makes progress slow: once the levels have risen, the ring moves in the cooling windows, every hold time, until packets leave it. A reservation never lets a packet take a slot that the bubble rule forbids. The message model checks these rules (Protocol models), and the interface document gives the bound on a wait that follows from them (Bubble rule).
+The hold level of the channel whose reservation ran out rises when the reserved output channel returns a slot (the ejection buffer a place) during the cooling, unless that channel is granted first, and it falls to 0 at the channel's grant. The return tells a slow output from a ring held up by reservations. A neighbor that returns one slot every G cycles, with G from 65 to 128, lets a reservation run out 64 cycles after a return, and returns the next slot within the cooling, so the next hold of 128 cycles serves it. In a loaded ring where every router holds its continuing packets back for an entering packet, no slot comes back anywhere until a reservation runs out. The freed slot then moves back through the ring, and it returns to the router whose reservation ran out only after it has passed every other router, each of which can hold it for a hold time. The hold time there stays at 64 cycles, and the ring moves at least once per hold time and in every cooling window. The level belongs to the waiting channel rather than to the output, because another owner's grant would otherwise reset it before the slow channel's turn came again. An output that returns slots more than 128 cycles apart is not served. A hold long enough for it would let a ring held up by reservations stand just as long.
 
-The reservation logic starts from registers only, the registered grant included, so that nothing is added behind the wavefront. The mask is a register per output and input, on the data side of the slot multiplexer as before. A reservation stands from the second cycle after its channel reached the limit at the earliest, and ends in the cycle after its owner's grant.
+The time limit is what keeps reservations from deadlocking a ring. If every router of a ring held its continuing packets back for an entering packet with no time limit, no slot would come back anywhere. A reservation never lets a packet take a slot that the bubble rule forbids. The message model checks these rules (Protocol models), and the interface document gives the bound on a wait, and on how long a reservation holds a continuing packet back, that follows from them (Bubble rule).
+
+The reservation logic starts from registers only, the registered grant included, so that nothing is added behind the wavefront. The mask is a register per output and input. The bar of each output channel combines it with the owner's channel and slot class and the registered slot flags, all from registers, and enters on the data side of the slot multiplexer as before. A reservation stands from the second cycle after its channel reached the limit at the earliest, and ends in the cycle after its owner's grant.
 
 The 7x7 wavefront has a leading diagonal that moves on in every cycle with a grant (finding R4). Because every input requests one output, the row tokens never block, and the column tokens are computed in parallel rather than rippled. The grant and the one-hot crossbar selects are registered, and both stay held until the tail crosses. The slot counts and the ejection room are taken one cycle after the grant. The output is still held in that cycle, so no allocation sees the old count. The eligibility flags (one slot, two slots, room for each length) are registered beside the counts, so the allocation cycle starts from flops.
 

@@ -10,7 +10,8 @@ package abacus_pkg;
   // allocator reservations, in cycles
   localparam int WAIT_LIMIT = 32;
   localparam int HOLD_LIMIT = 64;
-  localparam int HOLD_DOUBLINGS = 6;
+  localparam int HOLD_DOUBLINGS = 1;
+  localparam int COOLING = 64;
 
   // port numbers, inputs and outputs alike
   localparam int PORT_XP = 0;

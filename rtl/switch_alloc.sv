@@ -41,6 +41,7 @@ module switch_alloc
   localparam int HOLD_W = $clog2(HOLD_LIMIT) + HOLD_DOUBLINGS;
 
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0] barred;
+  logic [NUM_LINKS-1:0][NUM_PORTS-1:0][1:0] bar;
 
   // release of held inputs and outputs
   logic [NUM_PORTS-1:0] in_free;
@@ -70,8 +71,8 @@ module switch_alloc
     for (int i = 0; i < NUM_PORTS; i++) begin
       for (int o = 0; o < NUM_LINKS; o++) begin
         for (int v = 0; v < 2; v++) begin
-          open_one[i][o][v] = has_one[o][v] & ~barred[o][i];
-          open_two[i][o][v] = has_two[o][v] & ~barred[o][i];
+          open_one[i][o][v] = has_one[o][v] & ~bar[o][i][v];
+          open_two[i][o][v] = has_two[o][v] & ~bar[o][i][v];
         end
         candidate[i][o] = req_valid[i] & in_free[i] & req_port[i][o]
                         & (req_two[i] ? open_two[i][o][req_vc[i]] : open_one[i][o][req_vc[i]]);
@@ -184,6 +185,13 @@ module switch_alloc
   logic [NUM_PORTS-1:0]                   waiting;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]    seen_port;
   logic [NUM_PORTS-1:0]                   seen_vc;
+  logic [NUM_PORTS-1:0]                   seen_two;
+  logic [NUM_PORTS-1:0][1:0]              wait_two;
+  logic [NUM_PORTS-1:0]                   owner_two;
+  logic [NUM_LINKS-1:0]                   owner_ready;
+  logic [NUM_PORTS-1:0][NUM_PORTS-1:0]    cool_owner;
+  logic [NUM_PORTS-1:0]                   cool_owner_granted;
+  logic [NUM_PORTS-1:0][1:0]              slowed;
   logic [NUM_PORTS-1:0]                   seen_src;
   logic [NUM_PORTS-1:0]                   reserved;
   logic [NUM_PORTS-1:0]                   owner_vc;
@@ -212,6 +220,7 @@ module switch_alloc
   logic [NUM_PORTS-1:0]                   taken;
   logic [NUM_PORTS-1:0]                   taken_src;
   logic [NUM_PORTS-1:0]                   taken_vc;
+  logic [NUM_PORTS-1:0]                   taken_two;
   logic [NUM_PORTS-1:0][LEVEL_W-1:0]      taken_level;
   logic [NUM_PORTS-1:0][1:0]              took;
   logic [NUM_PORTS-1:0][1:0][3:0]         took_target;
@@ -245,6 +254,7 @@ module switch_alloc
     seen_port <= req_port;
     seen_vc <= req_vc;
     seen_src <= req_src;
+    seen_two <= req_two;
   end
 
   always_comb begin
@@ -261,6 +271,7 @@ module switch_alloc
       for (int c = 0; c < 2; c++) begin
         if (seen_shown[i][c]) begin
           wait_target[i][c] <= seen_code[i];
+          wait_two[i][c] <= seen_two[i];
         end
       end
     end
@@ -276,24 +287,51 @@ module switch_alloc
 
   // owners, and the end by grant or by time
   // The hold counts the cycles since the owner's output channel last returned a slot (the ejection
-  // buffer a place), so a reservation runs out only where nothing comes back. Its limit is
-  // HOLD_LIMIT shifted left by the owner channel's level, which rises at each of its run-outs and
-  // falls to 0 at its grant, because a neighbor that returns slots further apart than the hold would
-  // otherwise lose every slot to continuing packets after each run-out. A run-out closes the output
-  // to new reservations for WAIT_LIMIT cycles (cooling), so continuing packets can move.
+  // buffer a place), so a reservation runs out only where nothing comes back. A run-out closes the
+  // output to new reservations for COOLING cycles, in which packets that continue in their ring can
+  // take the freed slot. A return during cooling shows an output that is slow rather than held up by
+  // the reservations of a loaded ring, whose next return comes only after its free slot has passed
+  // the other routers. Only then does the level of the channel that ran out rise, which doubles its
+  // next hold, until its grant.
   always_comb begin
     owner_granted = holding & granted;
     for (int o = 0; o < NUM_PORTS; o++) begin
       hold_mask[o] = HOLD_W'((HOLD_LIMIT << hold_level[o]) - 1);
       holder[o] = ~barred[o] & {NUM_PORTS{reserved[o]}};
       released[o] = 1'b0;
+      cool_owner_granted[o] = 1'b0;
       for (int i = 0; i < NUM_PORTS; i++) begin
         released[o] = released[o] | (holder[o][i] & owner_granted[i][owner_src[o]]);
+        cool_owner_granted[o] = cool_owner_granted[o] | (cool_owner[o][i] & granted[i][owner_src[o]]);
       end
       time_up[o] = reserved[o] & ((hold_time[o] & hold_mask[o]) == hold_mask[o]) & ~returned[o];
       expired[o] = time_up[o] & ~released[o];
-      cooled[o] = cooling[o] & (hold_time[o] == HOLD_W'(WAIT_LIMIT - 1));
+      cooled[o] = cooling[o] & (hold_time[o] == HOLD_W'(COOLING - 1));
       open_output[o] = (~reserved[o] & ~cooling[o]) | released[o];
+    end
+  end
+
+  always_comb begin
+    slowed = '0;
+    for (int o = 0; o < NUM_PORTS; o++) begin
+      for (int i = 0; i < NUM_PORTS; i++) begin
+        slowed[i][owner_src[o]] = slowed[i][owner_src[o]] | (cool_owner[o][i] & cooling[o] & returned[o]);
+      end
+    end
+  end
+
+  // A reservation bars the owner's output channel to other inputs throughout, so that returned slots
+  // build up for the owner, and the output's other channel only while the owner has the slots that it
+  // needs. The other channel's packets then cannot keep the output busy whenever the owner is offered,
+  // and do not wait while the owner waits for slots.
+  always_comb begin
+    for (int o = 0; o < NUM_LINKS; o++) begin
+      owner_ready[o] = owner_two[o] ? has_two[o][owner_vc[o]] : has_one[o][owner_vc[o]];
+      for (int i = 0; i < NUM_PORTS; i++) begin
+        for (int v = 0; v < 2; v++) begin
+          bar[o][i][v] = barred[o][i] & ((owner_vc[o] == 1'(v)) | owner_ready[o]);
+        end
+      end
     end
   end
 
@@ -324,10 +362,12 @@ module switch_alloc
       taken[o] = |claim[o];
       taken_src[o] = |(taker[o] & claim_src[o]);
       taken_vc[o] = 1'b0;
+      taken_two[o] = 1'b0;
       taken_level[o] = '0;
       for (int i = 0; i < NUM_PORTS; i++) begin
         if (taker[o][i]) begin
           taken_vc[o] = wait_target[i][claim_src[o][i]][0];
+          taken_two[o] = wait_two[i][claim_src[o][i]];
           taken_level[o] = level[i][claim_src[o][i]];
         end
       end
@@ -369,7 +409,7 @@ module switch_alloc
           end
           if (granted[i][c]) begin
             level[i][c] <= '0;
-          end else if (timed_out[i][c] && level[i][c] != LEVEL_W'(HOLD_DOUBLINGS)) begin
+          end else if (slowed[i][c] && level[i][c] != LEVEL_W'(HOLD_DOUBLINGS)) begin
             level[i][c] <= level[i][c] + LEVEL_W'(1);
           end
         end
@@ -405,6 +445,8 @@ module switch_alloc
       reserved <= '0;
       owner_vc <= '0;
       owner_src <= '0;
+      owner_two <= '0;
+      cool_owner <= '0;
       hold_time <= '0;
       hold_level <= '0;
       cooling <= '0;
@@ -419,6 +461,7 @@ module switch_alloc
           reserved[o] <= 1'b1;
           owner_vc[o] <= taken_vc[o];
           owner_src[o] <= taken_src[o];
+          owner_two[o] <= taken_two[o];
           hold_level[o] <= taken_level[o];
           hold_time[o] <= '0;
           last_owner[o] <= taker[o];
@@ -432,6 +475,10 @@ module switch_alloc
           reserved[o] <= 1'b0;
           hold_time[o] <= '0;
           cooling[o] <= expired[o];
+          cool_owner[o] <= expired[o] ? holder[o] : '0;
+        end else if (cooling[o] && (returned[o] || cool_owner_granted[o])) begin
+          cool_owner[o] <= '0;
+          hold_time[o] <= hold_time[o] + HOLD_W'(1);
         end else if (reserved[o] && returned[o]) begin
           hold_time[o] <= '0;
         end else if (reserved[o] || cooling[o]) begin

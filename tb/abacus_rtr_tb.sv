@@ -1144,10 +1144,10 @@ module abacus_rtr_tb;
   // the interface document's bound on a wait (Bubble rule), for an output that returns a slot or frees
   // a place at least every gap cycles and a packet that needs the given number of them
   function automatic int serve_bound(input int gap, input int need);
-    int doublings;
-    doublings = 0;
-    while ((HOLD_LIMIT << doublings) < gap) doublings++;
-    return 320 + (7 * doublings + 8) * (need * gap + 32);
+    int run_outs;
+    if (gap > SERVED_GAP) $fatal(1, "no bound for returns %0d cycles apart", gap);
+    run_outs = gap > HOLD_LIMIT ? 1 : 0;
+    return 320 + (7 * run_outs + 8) * (need * gap + COOLING);
   endfunction
 
   // heads at the pins from this many cycles after a waiting head arrived were granted while it held
@@ -1710,11 +1710,11 @@ module abacus_rtr_tb;
   endtask
 
   task automatic run_starve_slow_return();
-    int periods [2];
+    int periods [3];
     int worst;
     write_node(8'h6b);
-    b.watchdog_cycles = b.cycle + 4 * (600 + serve_bound(100, 2) + 3000);
-    periods = '{70, 100};
+    b.watchdog_cycles = b.cycle + 5 * (600 + serve_bound(128, 2) + 3000);
+    periods = '{70, 100, 128};
     worst = 0;
     foreach (periods[k]) slow_return_case(PORT_ZP, PORT_ZN, PORT_XN, 0, -1, periods[k], worst);
 

@@ -31,6 +31,10 @@ package abacus_tb_pkg;
   localparam int WAIT_LIMIT = 32;
   localparam int HOLD_LIMIT = 64;
 
+  // cycles after a run-out without a new reservation, and the longest return interval that has a bound
+  localparam int COOLING = 64;
+  localparam int SERVED_GAP = 128;
+
   localparam int MAX_PACKETS = 32768;
   localparam int MAX_ERRORS = 20;
   localparam int REG_TIMEOUT = 400;
