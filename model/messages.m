@@ -16,7 +16,7 @@ type
   units_t : 0..FLITS;
   length_t : SHORT..LONG;
   kind_t : enum { PACKET, CREDIT };
-  owner_t : enum { NOBODY, SOURCE, PHASE_CHANGE };
+  owner_t : enum { NOBODY, SOURCE, PHASE_CHANGE, CONTINUING };
 
   packet_t : record
     length : length_t;
@@ -147,27 +147,41 @@ begin
   return queue[n][v].count > 0 & queue[n][v].entry[0].left = left;
 end;
 
--- A reservation bars the whole ring output, both channels, to every input but its owner's.
-function reserved_by(n : node_t; owner : owner_t) : boolean;
+-- slots that the owner of a reservation needs
+function owner_need(n : node_t; v : vc_t) : units_t;
 begin
-  return reserved[n][0] = owner | reserved[n][1] = owner;
+  if reserved[n][v] = CONTINUING then
+    return units(queue[n][v].entry[0].length);
+  else
+    return enter_need();
+  endif;
 end;
 
-function output_free(n : node_t) : boolean;
+-- the source, or the ring input's two queues
+function ring_input(owner : owner_t) : boolean;
 begin
-  return reserved[n][0] = NOBODY & reserved[n][1] = NOBODY;
+  return owner = PHASE_CHANGE | owner = CONTINUING;
 end;
 
--- the phase change is held back by any owner but itself
+-- A reservation bars its own channel to all but its owner, and the other channel to the other
+-- inputs while the owner has its slots. The entering inputs are one source here, so a source never
+-- bars another source.
+function barred(n : node_t; v : vc_t; claimant : owner_t) : boolean;
+begin
+  return reserved[n][v] != NOBODY & reserved[n][v] != claimant
+    | reserved[n][1 - v] != NOBODY & free[n][1 - v] >= owner_need(n, 1 - v)
+      & ring_input(reserved[n][1 - v]) != ring_input(claimant);
+end;
+
 function change_allowed(n : node_t) : boolean;
 begin
-  return free[n][1] >= enter_need() & !reserved_by(n, SOURCE);
+  return free[n][1] >= enter_need() & !barred(n, 1, PHASE_CHANGE);
 end;
 
 function head_can_move(n : node_t; v : vc_t) : boolean;
 begin
   if head_left(n, v, 1) then
-    return output_free(n) & free[n][v] >= units(queue[n][v].entry[0].length);
+    return free[n][v] >= units(queue[n][v].entry[0].length) & !barred(n, v, CONTINUING);
   elsif v = 1 then
     return head_left(n, 1, 0);
   else
@@ -183,7 +197,7 @@ end;
 -- reservation ends by time or by the owner's grant
 function releasable(n : node_t; v : vc_t) : boolean;
 begin
-  return reserved[n][v] != NOBODY & (RELEASE_BY_TIME | free[n][v] >= enter_need());
+  return reserved[n][v] != NOBODY & (RELEASE_BY_TIME | free[n][v] >= owner_need(n, v));
 end;
 
 -- new packets only take room, so nothing moves again
@@ -196,6 +210,21 @@ begin
     !head_can_move(n, 0) & !head_can_move(n, 1)
     & !releasable(n, 0) & !releasable(n, 1)
   endforall;
+end;
+
+-- a packet that wants the output channel and lacks its slots
+function waiting(n : node_t; v : vc_t; owner : owner_t) : boolean;
+begin
+  switch owner
+  case SOURCE:
+    return (ALL_ENTRIES | v = 0) & free[n][v] < enter_need();
+  case PHASE_CHANGE:
+    return v = 1 & head_left(n, 0, 0) & free[n][1] < enter_need();
+  case CONTINUING:
+    return head_left(n, v, 1) & free[n][v] < units(queue[n][v].entry[0].length);
+  else
+    return false;
+  endswitch;
 end;
 
 startstate
@@ -216,14 +245,16 @@ end;
 ruleset n : node_t; v : vc_t; length : length_t; left : 0..1 do
   rule "enter"
     (ALL_ENTRIES | v = 0 & left = 1)
-    & free[n][v] >= enter_need() & !reserved_by(n, PHASE_CHANGE)
+    & free[n][v] >= enter_need() & !barred(n, v, SOURCE)
   ==>
   var p : packet_t;
   begin
     p.length := length;
     p.left := left;
     send(n, v, p);
-    reserved[n][v] := NOBODY;
+    if reserved[n][v] = SOURCE then
+      reserved[n][v] := NOBODY;
+    endif;
   end;
 endruleset;
 
@@ -237,6 +268,9 @@ ruleset n : node_t; v : vc_t do
     pop(n, v);
     p.left := 0;
     send(n, v, p);
+    if reserved[n][v] = CONTINUING then
+      reserved[n][v] := NOBODY;
+    endif;
   end;
 endruleset;
 
@@ -265,23 +299,25 @@ ruleset n : node_t do
   end;
 endruleset;
 
--- an entering source or a phase change has waited long enough
--- The reservation is taken only when it holds back a continuing packet that
--- could move while the owner cannot. Taken earlier it blocks nothing until
--- then, and taken while the owner is eligible it ends with the owner's
--- grant, so neither case adds a stuck state.
+-- a waiting packet reserves
+-- Only a packet that cannot move reserves. An owner that can move keeps its slots, because its
+-- channel is barred to everyone else, and its move ends the reservation.
+-- An entering packet or a phase change reserves only while a continuing packet on its channel
+-- could move, to keep the run within five minutes. Taken earlier, its reservation holds back
+-- nothing until then, so taking it at that point still reaches every stuck state.
 ruleset n : node_t; v : vc_t; owner : owner_t do
   rule "reserve"
-    output_free(n) & free[n][v] < enter_need()
-    & (owner = SOURCE & (ALL_ENTRIES | v = 0) | owner = PHASE_CHANGE & v = 1 & head_left(n, 0, 0))
-    & exists w : vc_t do head_left(n, w, 1) & free[n][w] >= units(queue[n][w].entry[0].length) endexists
+    reserved[n][0] = NOBODY & reserved[n][1] = NOBODY & waiting(n, v, owner)
+    & (owner = CONTINUING | head_left(n, v, 1) & free[n][v] >= units(queue[n][v].entry[0].length))
   ==>
   begin
     reserved[n][v] := owner;
   end;
 endruleset;
 
--- any timer value
+-- any hold time
+-- No cooling is kept after a time-out. The model is never forced to reserve, so it already holds
+-- every state in which a cooling output takes no reservation.
 ruleset n : node_t; v : vc_t do
   rule "reservation times out"
     RELEASE_BY_TIME & reserved[n][v] != NOBODY
