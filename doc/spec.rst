@@ -142,7 +142,7 @@ The reservation ends at the owner channel's grant. The grants of the other chann
 
 The hold level of the channel whose reservation ran out rises when the reserved output channel returns a slot (the ejection buffer a place) during the cooling, unless that channel is granted first, and it falls to 0 at the channel's grant. The return tells a slow output from a ring held up by reservations. A neighbor that returns one slot every G cycles, with G from 65 to 128, lets a reservation run out 64 cycles after a return, and returns the next slot within the cooling, so the next hold of 128 cycles serves it. In a loaded ring where every router holds its continuing packets back for an entering packet, no slot comes back anywhere until a reservation runs out. The freed slot then moves back through the ring, and it returns to the router whose reservation ran out only after it has passed every other router, each of which can hold it for a hold time. The hold time there stays at 64 cycles, and the ring moves at least once per hold time and in every cooling window. The level belongs to the waiting channel rather than to the output, because another owner's grant would otherwise reset it before the slow channel's turn came again. An output that returns slots more than 128 cycles apart is not served. A hold long enough for it would let a ring held up by reservations stand just as long.
 
-The time limit is what keeps reservations from deadlocking a ring. If every router of a ring held its continuing packets back for an entering packet with no time limit, no slot would come back anywhere. A reservation never lets a packet take a slot that the bubble rule forbids. The message model checks these rules (Protocol models), and the interface document gives the bound on a wait, and on how long a reservation holds a continuing packet back, that follows from them (Bubble rule).
+The time limit is what keeps reservations from deadlocking a ring. If every router of a ring held its continuing packets back for an entering packet with no time limit, no slot would come back anywhere. A reservation never lets a packet take a slot that the bubble rule forbids. The testbench's ring of eight routers, each injecting back to back, fails when 1,000 cycles pass with no delivery in the ring. The message model checks these rules (Protocol models), and the interface document gives the bound on a wait, and on how long a reservation holds a continuing packet back, that follows from them (Bubble rule).
 
 The reservation logic starts from registers only, the registered grant included, so that nothing is added behind the wavefront. The mask is a register per output and input. The bar of each output channel combines it with the owner's channel and slot class and the registered slot flags, all from registers, and enters on the data side of the slot multiplexer as before. A reservation stands from the second cycle after its channel reached the limit at the earliest, and ends in the cycle after its owner's grant.
 
@@ -289,15 +289,15 @@ Three Murphi models check the protocols before and beside the RTL. ``make model`
    * - ``messages.m``, slots counted
      - 3-node ring, 2 channels, 3 slots on channel 0 and 2 on channel 1, packets of 1 and 2 flits, reservations of the ring output for either channel that end by time
      - slots conserved, no arrival at a full queue, no state where nothing moves, the network always drains
-     - 1,269,585
+     - 1,618,780
    * - ``messages.m``, flits counted
      - the same, entries on channel 0 only
      - must fail: finds the deadlock of finding R1 in 13 steps
      - about 150,000 to 3,800,000, varying by run
    * - ``messages.m``, reservations without a time limit
      - the same, a reservation ends only with its owner's grant
-     - must fail: two nodes reserve their ring outputs and hold back every packet that could free a slot, in 6 steps
-     - 4,768
+     - must fail: every node's source reserves its ring output and holds back the packet that could free a slot, in 6 steps
+     - 9,152
    * - ``pipeline.m``, allocator
      - one output, 2 channels, 3 slots, 2-stage credit wire
      - count plus slots in flight plus slots held equals the total, no class-2 grant on the last slot, no grant from a stale count
@@ -309,7 +309,9 @@ Three Murphi models check the protocols before and beside the RTL. ``make model`
 
 The message model takes a ring of three nodes because four did not finish in five minutes, and three slots on channel 0 because three is the smallest count that shows the deadlock when flits are counted. With two slots an entry needs an empty queue, and counting in flits then gives no deadlock. Channel 1 has two slots per queue, so an injection or a phase change onto channel 1 needs the queue downstream empty, and a channel-1 queue never holds three packets. With three slots on both channels the model reached over 9.5 million states, and its liveness check then ran well past five minutes. Every packet carries a hop count. A channel-0 head continues or changes phase, and a channel-1 head continues on channel 1 or is ejected. The phase change gives a packet either count. Injection and a turn into the ring share one rule on each channel. With slots counted, the model keeps no packet length, because no rule reads it. The model keeps no ejection buffer, because a full buffer only delays an ejection and the search already takes every order of moves.
 
-Each node's ring output holds at most one reservation, for one of its two channels, and the model keeps its owner. Channel 0 is reserved by the node's entering source, and channel 1 by the entering source or by the phase change at the head of the ring input's channel-0 queue. While a reservation stands, it bars the whole output: the ring input's continuing packets on both channels are held back, and so is the claimant that does not own it. Where a phase change owns it, the packets behind it and the ring input's channel-1 packets for the output are held back too, since they are the owner input's own queues, and channel-1 packets can still be ejected. A reservation is taken only when it holds back a continuing packet that could move while the owner cannot. Taken earlier it would block nothing until then, and an owner that is already eligible stays eligible until its grant. Where both claimants could take a reservation, the model tries each. The reservation ends at its owner's grant, or at any moment, which covers every hold time and every doubling of it. The model is never forced to reserve, which covers the ``WAIT_LIMIT`` cycles without a new reservation after an end by time. A reservation that can still end does not count as a state where nothing moves, because the state after its release is checked in turn. With the time limit, the reservations add states but no failure. Without it, the model deadlocks in 6 steps. Two phase changes wait at node 1 for a channel-1 slot at node 2. Node 2's entering source reserves its output for channel 1 and holds back the continuing channel-1 packet that would free that slot, and node 0's entering source reserves its output for channel 0 and, because a reservation bars both channels, holds back node 0's continuing channel-1 packet as well. The counterexample is kept in ``tests/cases/messages_untimed_deadlock.trace``. The model leaves out reservations owned by continuing packets, which need one slot, fewer than any packet that they hold back, and reservations of the ejection output, which hold back only packets that leave the ring. The entering inputs of a node are modeled as one source and are not held back from each other, which hides nothing because they need the same two slots as the owner. It does not check that continuing packets move in the ``WAIT_LIMIT`` cycles after a timeout, because the liveness check has no fairness.
+Each node's ring output holds at most one reservation, for one of its two channels, and the model keeps its owner: the node's entering source, the phase change at the head of the ring input's channel-0 queue (for channel 1), or the continuing packet at the head of the ring input's queue of that channel. A packet reserves only while it wants the output channel and lacks its slots. A reservation bars its own channel to every packet but its owner, and the output's other channel to the other input only while the owner has the slots that it needs. The ring input's two queues are one input, as in the RTL, so the owner's other queue is not barred on the other channel. The reservation ends at its owner's move, or at any moment, which covers both hold times. Cooling is not kept, because it only blocks new reservations and the model is never forced to reserve. A reservation that can still end does not count as a state where nothing moves, because the state after its release is checked in turn. With the time limit, the reservations add states but no failure, and they cannot add one, since every stuck state then holds no reservation and is reached without them. The untimed variant is what checks the bars. It deadlocks in 6 steps: each node injects one channel-1 packet for one hop, which leaves one free channel-1 slot at every node, and each node's source then reserves channel 1 of its output and holds back the continuing channel-1 packet of its ring input, while no node has the two slots that its source needs. The counterexample is kept in ``tests/cases/messages_untimed_deadlock.trace``.
+
+An entering source or a phase change reserves only while a continuing packet of its channel could move, which keeps the run within five minutes (about 9.9 million states otherwise). Taken earlier, its reservation holds nothing back until then, so the restricted rule reaches every stuck state. The model leaves out reservations of the ejection output, which hold back only packets that leave the ring, and the one cycle in which a request that the link input had already registered can take a reserved channel. The entering inputs of a node are modeled as one source and are not held back from each other, which hides nothing because they need the same two slots as the owner. The model has no time, so it does not show how fast a loaded ring moves under the reservations or that continuing packets move during cooling, because the liveness check has no fairness. The ring bench covers these (Switch allocator).
 
 The message model leaves out order within a channel, which its whole-packet FIFO queues cannot break, the credit delay, which only lowers the sender's count and so cannot cause a deadlock or an overflow (the pipeline model covers the credit wire), and a phase-0 packet ejected at an intermediate equal to its destination. The bench covers these. The pipeline model leaves out reset, the LFSR, the stamp register, the ejection room and the wavefront, whose collisions it takes as a free choice between the two channels.
 
