@@ -300,7 +300,8 @@ module alloc_tb;
   localparam int TARGET_EJECT = 2 * NUM_LINKS;
   localparam int WAIT_LIMIT = 32;
   localparam int HOLD_LIMIT = 64;
-  localparam int HOLD_DOUBLINGS = 6;
+  localparam int HOLD_DOUBLINGS = 1;
+  localparam int COOLING = 64;
 
   int res_wait [P][2];
   int res_level [P][2];
@@ -308,31 +309,62 @@ module alloc_tb;
   bit res_seen_shown [P][2];
   int res_seen_target [P];
   int res_seen_src [P];
+  int res_wait_two [P][2];
+  int res_seen_two [P];
   bit res_holding [P][2];
   int res_hold_target [P][2];
   int res_owner [P];
   int res_owner_src [P];
   int res_owner_vc [P];
+  int res_owner_two [P];
   int res_last_owner [P];
   int res_last_src [P][P];
   int res_time [P];
   int res_hold_level [P];
   bit res_cooling [P];
+  int res_cool_owner [P];
 
   // reservation events per input or output, for the tests
   int takes [P];
   int contested;
   int both_claimed;
+  int crossed_claims;
   int ends_by_time [P];
   int ends_by_grant [P];
   int hold_restarts [P];
+  int rises [P];
+  int cool_grants [P];
+  int cooling_returns [P];
+
+  // grants and requests at a reserved link output, by the owner's readiness in the cycle of the
+  // allocation (-1 for no reservation)
+  int bar_ready [P];
+  int bar_owner [P];
+  int bar_vc [P];
+  int open_grants [P];
+  int closed_grants [P];
+  int reserved_grants [P];
+  int held_other [P];
+  int held_reserved [P];
 
   function automatic int res_target(int out, int vc);
     return out < NUM_LINKS ? 2 * out + vc : TARGET_EJECT;
   endfunction
 
-  function automatic bit res_barred(int source, int out);
-    return res_owner[out] >= 0 && res_owner[out] != source;
+  // owner holds the slots that its class needs
+  // This reads the testbench count, which is one lower than the allocator's slot flags in the cycle
+  // after a grant. The granted output is still held in that cycle, so no grant sees the difference.
+  function automatic bit res_owner_ready(int out);
+    return slots[out][res_owner_vc[out]] >= (res_owner_two[out] != 0 ? 2 : 1);
+  endfunction
+
+  // other inputs are kept off the reserved channel throughout, off the other channel while the owner
+  // has its slots, and off the ejection output throughout
+  function automatic bit res_barred(int source, int out, int vc);
+    if (res_owner[out] < 0 || res_owner[out] == source) begin
+      return 1'b0;
+    end
+    return out >= NUM_LINKS || vc == res_owner_vc[out] || res_owner_ready(out);
   endfunction
 
   // a link input does not offer a channel whose target its other channel holds
@@ -346,8 +378,10 @@ module alloc_tb;
     for (int i = 0; i < P; i++) begin
       res_seen_target[i] = -1;
       res_seen_src[i] = -1;
+      res_seen_two[i] = 0;
       for (int c = 0; c < 2; c++) begin
         res_wait[i][c] = 0;
+        res_wait_two[i][c] = 0;
         res_level[i][c] = 0;
         res_wait_target[i][c] = -1;
         res_seen_shown[i][c] = 1'b0;
@@ -359,6 +393,7 @@ module alloc_tb;
       res_owner[o] = -1;
       res_owner_src[o] = 0;
       res_owner_vc[o] = 0;
+      res_owner_two[o] = 0;
       res_last_owner[o] = P - 1;
       for (int i = 0; i < P; i++) begin
         res_last_src[o][i] = 0;
@@ -366,32 +401,45 @@ module alloc_tb;
       res_time[o] = 0;
       res_hold_level[o] = 0;
       res_cooling[o] = 1'b0;
+      res_cool_owner[o] = -1;
     end
   endtask
 
   task automatic res_clear_events();
     contested = 0;
     both_claimed = 0;
+    crossed_claims = 0;
     for (int i = 0; i < P; i++) begin
       takes[i] = 0;
       ends_by_time[i] = 0;
       ends_by_grant[i] = 0;
       hold_restarts[i] = 0;
+      rises[i] = 0;
+      cool_grants[i] = 0;
+      cooling_returns[i] = 0;
+      bar_ready[i] = -1;
+      open_grants[i] = 0;
+      closed_grants[i] = 0;
+      reserved_grants[i] = 0;
+      held_other[i] = 0;
+      held_reserved[i] = 0;
     end
   endtask
 
-  // requests of this cycle (target and channel, -1 for none), inputs whose request the allocator
-  // takes, registered grants, and the slots and place returned
-  task automatic res_step(int requested [P], int src [P], bit taking [P], logic [P-1:0] granted_now,
+  // requests of this cycle (target, channel and slot class, target -1 for none), inputs whose
+  // request the allocator takes, registered grants, and the slots and place returned
+  task automatic res_step(int requested [P], int src [P], int two [P], bit taking [P], logic [P-1:0] granted_now,
                           logic [NUM_LINKS-1:0][1:0] returns, bit freed);
     bit shown [P][2];
     bit granted [P][2];
     bit ready [P][2];
     bit timed_out [P][2];
+    bit slowed [P][2];
     bit returned [P];
     bit released [P];
     bit expired [P];
     bit cooled [P];
+    bit cool_owner_granted [P];
     bit open [P];
     int taker [P];
     int taker_src [P];
@@ -403,6 +451,7 @@ module alloc_tb;
         granted[i][c] = granted_now[i] && res_seen_src[i] == c;
         ready[i][c] = res_wait[i][c] == WAIT_LIMIT && !res_holding[i][c] && !granted[i][c];
         timed_out[i][c] = 1'b0;
+        slowed[i][c] = 1'b0;
       end
     end
 
@@ -414,10 +463,24 @@ module alloc_tb;
       released[o] = owner_now >= 0 && res_holding[owner_now][owner_src] && granted[owner_now][owner_src];
       expired[o] = owner_now >= 0 && res_time[o] == (HOLD_LIMIT << res_hold_level[o]) - 1 && !returned[o]
                 && !released[o];
-      cooled[o] = res_cooling[o] && res_time[o] == WAIT_LIMIT - 1;
+      cooled[o] = res_cooling[o] && res_time[o] == COOLING - 1;
       open[o] = (owner_now < 0 && !res_cooling[o]) || released[o];
       if (expired[o]) begin
         timed_out[owner_now][owner_src] = 1'b1;
+      end
+
+      // a return in the cooling after a run-out raises the level of the channel that ran out, unless
+      // that channel has been granted since
+      cool_owner_granted[o] = res_cool_owner[o] >= 0 && granted[res_cool_owner[o]][owner_src];
+      if (res_cooling[o] && res_cool_owner[o] >= 0 && returned[o]) begin
+        slowed[res_cool_owner[o]][owner_src] = 1'b1;
+        rises[o]++;
+      end
+      if (res_cooling[o] && cool_owner_granted[o]) begin
+        cool_grants[o]++;
+      end
+      if (res_cooling[o] && returned[o]) begin
+        cooling_returns[o]++;
       end
     end
 
@@ -443,6 +506,9 @@ module alloc_tb;
             taker[o] = i;
             taker_src[o] = (channel_claim[0] && channel_claim[1]) ? 1 - res_last_src[o][i] : (channel_claim[1] ? 1 : 0);
             taker_level[o] = res_level[i][taker_src[o]];
+            if (res_seen_src[i] != taker_src[o] && res_seen_two[i] != res_wait_two[i][taker_src[o]]) begin
+              crossed_claims++;
+            end
           end
         end
       end
@@ -461,7 +527,7 @@ module alloc_tb;
           if (shown[i][c] && res_wait[i][c] < WAIT_LIMIT) begin
             res_wait[i][c]++;
           end
-          if (timed_out[i][c] && res_level[i][c] < HOLD_DOUBLINGS) begin
+          if (slowed[i][c] && res_level[i][c] < HOLD_DOUBLINGS) begin
             res_level[i][c]++;
           end
         end
@@ -481,15 +547,20 @@ module alloc_tb;
         res_owner[o] = i;
         res_owner_src[o] = c;
         res_owner_vc[o] = res_wait_target[i][c] % 2;
+        res_owner_two[o] = res_wait_two[i][c];
         res_hold_level[o] = taker_level[o];
         res_last_owner[o] = i;
         res_last_src[o][i] = c;
         res_time[o] = 0;
         takes[i]++;
       end else if (released[o] || expired[o] || cooled[o]) begin
+        res_cool_owner[o] = expired[o] ? res_owner[o] : -1;
         res_owner[o] = -1;
         res_time[o] = 0;
         res_cooling[o] = expired[o];
+      end else if (res_cooling[o] && (returned[o] || cool_owner_granted[o])) begin
+        res_cool_owner[o] = -1;
+        res_time[o]++;
       end else if (res_owner[o] >= 0 && returned[o]) begin
         res_time[o] = 0;
         hold_restarts[o]++;
@@ -508,21 +579,25 @@ module alloc_tb;
       for (int c = 0; c < 2; c++) begin
         if (res_seen_shown[i][c]) begin
           res_wait_target[i][c] = res_seen_target[i];
+          res_wait_two[i][c] = res_seen_two[i];
         end
         res_seen_shown[i][c] = shown[i][c];
       end
       res_seen_target[i] = requested[i];
       res_seen_src[i] = src[i];
+      res_seen_two[i] = two[i];
     end
   endtask
 
-  // hold lengths of one watched input channel, and the grants of its other channel while it waits
-  // and while it holds
+  // hold lengths and levels of one watched input channel, and the grants of its other channel while
+  // it waits and while it holds
   int watch_input;
   int watch_channel;
   int hold_run;
+  int hold_run_level;
   int hold_count;
   int hold_lengths [16];
+  int hold_levels [16];
   int other_in_wait;
   int other_in_hold;
   int both_held;
@@ -543,9 +618,11 @@ module alloc_tb;
     end
     if (hold_valid[watch_input][watch_channel]) begin
       hold_run++;
+      hold_run_level = res_hold_level[res_hold_target[watch_input][watch_channel] / 2];
     end else if (hold_run > 0) begin
       if (hold_count < $size(hold_lengths)) begin
         hold_lengths[hold_count] = hold_run;
+        hold_levels[hold_count] = hold_run_level;
       end
       hold_count++;
       hold_run = 0;
@@ -614,6 +691,10 @@ module alloc_tb;
             fail($sformatf("hold_target of input %0d channel %0d is %0d, expected %0d", i, c, hold_target[i][c],
                            res_hold_target[i][c]));
           end
+          if (int'(u_alloc.level[i][c]) != res_level[i][c]) begin
+            fail($sformatf("hold level of input %0d channel %0d is %0d, expected %0d", i, c, u_alloc.level[i][c],
+                           res_level[i][c]));
+          end
         end
       end
       watch_step();
@@ -643,6 +724,15 @@ module alloc_tb;
             longest_wait_of[i][packet.channel] = cycle - packet.first_request;
           end
           grants_of[i][packet.channel]++;
+          if (packet.out < NUM_LINKS && bar_ready[packet.out] >= 0 && bar_owner[packet.out] != i) begin
+            if (packet.vc == bar_vc[packet.out]) begin
+              reserved_grants[packet.out]++;
+            end else if (bar_ready[packet.out] != 0) begin
+              closed_grants[packet.out]++;
+            end else begin
+              open_grants[packet.out]++;
+            end
+          end
           if (packet.out < NUM_LINKS) begin
             if (slots[packet.out][packet.vc] < (packet.two != 0 ? 2 : 1)) begin
               fail($sformatf("output %0d vc %0d granted with %0d free slots, two %0d", packet.out,
@@ -803,6 +893,11 @@ module alloc_tb;
       end
 
       // eligibility from the shadow state, and the expected grants
+      for (int o = 0; o < NUM_LINKS; o++) begin
+        bar_ready[o] = res_owner[o] >= 0 ? int'(res_owner_ready(o)) : -1;
+        bar_owner[o] = res_owner[o];
+        bar_vc[o] = res_owner_vc[o];
+      end
       for (int i = 0; i < P; i++) begin
         eligible_port[i] = '0;
         if (req_valid[i] && (!active[i] || last[i])) begin
@@ -816,7 +911,14 @@ module alloc_tb;
           end else begin
             fits = room >= packet.len;
           end
-          eligible_port[i][packet.out] = output_free && fits && !res_barred(i, packet.out);
+          eligible_port[i][packet.out] = output_free && fits && !res_barred(i, packet.out, packet.vc);
+          if (packet.out < NUM_LINKS && output_free && fits && res_barred(i, packet.out, packet.vc)) begin
+            if (packet.vc == res_owner_vc[packet.out]) begin
+              held_reserved[packet.out]++;
+            end else begin
+              held_other[packet.out]++;
+            end
+          end
         end
       end
       predict(eligible_port, lead, winners, win_out);
@@ -855,12 +957,14 @@ module alloc_tb;
       // reservations of this cycle
       begin
         int requested [P];
+        int two [P];
         bit taking [P];
         for (int i = 0; i < P; i++) begin
           requested[i] = front[i] >= 0 ? res_target(packets[front[i]].out, packets[front[i]].vc) : -1;
+          two[i] = front[i] >= 0 ? packets[front[i]].two : 0;
           taking[i] = !active[i] || last[i];
         end
-        res_step(requested, shown_src, taking, grant, slot_return, ej_free);
+        res_step(requested, shown_src, two, taking, grant, slot_return, ej_free);
       end
 
       // noc_out ready
@@ -1115,8 +1219,8 @@ module alloc_tb;
       fail("packet needing two slots blocked with two free");
     end
 
-    // The checks below come before the waiting packet reserves output 2, which would bar both of
-    // its channels to the other inputs.
+    // The checks below come before the waiting packet reserves output 2, which would bar its output
+    // channel to the other inputs.
     add_packet(0, 0, 2, 1, 1, 4);
     repeat (8) @(posedge clk);
     add_packet(4, 1, 2, 1, 0, 4);
@@ -1257,7 +1361,7 @@ module alloc_tb;
     while (doublings < HOLD_DOUBLINGS && (HOLD_LIMIT << doublings) < gap) begin
       doublings++;
     end
-    return 320 + (7 * doublings + 8) * (places * gap + 32);
+    return 320 + (7 * doublings + 8) * (places * gap + COOLING);
   endfunction
 
   task automatic wait_served(int id, int bound, string what);
@@ -1482,55 +1586,177 @@ module alloc_tb;
     finish_test($sformatf("hold restarts at each freed place, held %0d cycles", hold_lengths[0]));
   endtask
 
-  // zn channel 0 returns nothing, so the reservations of a two-slot packet run out one after another
+  // zn channel 0 returns a slot every 100 cycles and input 0's continuing packets take each one, so a
+  // two-slot packet needs a hold of 128 cycles, which it gets after a run-out with a return in cooling
   task automatic test_hold_doubling();
     int id;
-    int waited;
+    int final_hold;
+    int served;
+    reset_dut();
+    return_period[5][0] = 100;
+    add_stream(0, 0, 5, 0, 0, 2, 40);
+    repeat (300) @(posedge clk);
+    add_packet(2, 1, 5, 0, 1, 2);
+    id = next_id - 1;
+    watch(2, 1);
+    wait_served(id, wait_bound(2, 100), "packet at a neighbor that returns a slot every 100 cycles");
+    final_hold = hold_count > 0 && hold_count <= $size(hold_lengths) ? hold_count - 1 : 0;
+    if (hold_count != 2 || hold_levels[0] != 0 || hold_levels[1] != 1 || hold_lengths[1] <= 100) begin
+      fail($sformatf("%0d holds, the first at level %0d, the last at level %0d for %0d cycles", hold_count,
+                     hold_levels[0], hold_levels[final_hold], hold_lengths[final_hold]));
+    end
+
+    // the grant clears the level, so the next reservation at a silent output runs out after 64 cycles
+    served = hold_lengths[final_hold];
+    return_period[5][0] = 0;
+    drain(5000);
+    return_hold[5][0] = 1'b1;
+    add_stream(0, 0, 5, 0, 0, 2, SLOTS);
+    repeat (30) @(posedge clk);
+    add_packet(2, 1, 5, 0, 1, 2);
+    watch(2, 1);
+    wait_holds(1, 1000);
+    if (hold_lengths[0] != HOLD_LIMIT) begin
+      fail($sformatf("hold after the grant lasted %0d cycles, expected %0d", hold_lengths[0], HOLD_LIMIT));
+    end
+    return_hold[5][0] = 1'b0;
+    drain(2000);
+    finish_test($sformatf("hold of %0d cycles serves a return every 100 cycles, %0d cycles after a grant", served,
+                          hold_lengths[0]));
+  endtask
+
+  // one slot back on zn channel 0, which otherwise returns nothing, in the cooling that starts as the
+  // watched hold ends, taken there by a continuing packet
+  task automatic return_in_cooling();
+    repeat (20) @(posedge clk);
+    if (!res_cooling[5]) begin
+      fail("output 5 not cooling after a run-out");
+    end
+    return_hold[5][0] = 1'b0;
+    add_packet(0, 0, 5, 0, 0, 2);
+    @(posedge clk);
+    return_hold[5][0] = 1'b1;
+  endtask
+
+  // zn channel 0 returns nothing, except one slot in the coolings after the second and the fourth
+  // run-out
+  task automatic test_hold_level();
+    int id;
     reset_dut();
     return_hold[5][0] = 1'b1;
-    add_stream(0, 0, 5, 0, 0, 2, 6);
+    add_stream(0, 0, 5, 0, 0, 2, SLOTS);
     repeat (30) @(posedge clk);
     add_packet(2, 1, 5, 0, 1, 2);
     id = next_id - 1;
     watch(2, 1);
-    wait_holds(HOLD_DOUBLINGS + 2, 16000);
-    for (int k = 0; k < HOLD_DOUBLINGS + 2 && k < hold_count; k++) begin
-      int expected = HOLD_LIMIT << (k < HOLD_DOUBLINGS ? k : HOLD_DOUBLINGS);
-      if (hold_lengths[k] != expected) begin
-        fail($sformatf("hold %0d lasted %0d cycles, expected %0d", k, hold_lengths[k], expected));
-      end
-    end
-    if (ends_by_time[5] != HOLD_DOUBLINGS + 2) begin
-      fail($sformatf("%0d reservations ran out", ends_by_time[5]));
+    wait_holds(2, 1000);
+    if (hold_lengths[0] != HOLD_LIMIT || hold_lengths[1] != HOLD_LIMIT || rises[5] != 0) begin
+      fail($sformatf("holds of %0d and %0d cycles with no return, %0d levels raised", hold_lengths[0],
+                     hold_lengths[1], rises[5]));
     end
 
-    // returns resume while the next one stands, which then ends in the owner's grant
+    return_in_cooling();
+    wait_holds(4, 1000);
+    if (hold_lengths[2] != HOLD_LIMIT << 1 || hold_lengths[3] != HOLD_LIMIT << 1 || rises[5] != 1) begin
+      fail($sformatf("holds of %0d and %0d cycles after a return in cooling, %0d levels raised", hold_lengths[2],
+                     hold_lengths[3], rises[5]));
+    end
+
+    // the level is already at its limit
+    return_in_cooling();
+    wait_holds(5, 1000);
+    if (hold_lengths[4] != HOLD_LIMIT << HOLD_DOUBLINGS || rises[5] != 2 || ends_by_time[5] != 5) begin
+      fail($sformatf("hold of %0d cycles after a second return in cooling, %0d levels raised, %0d ran out",
+                     hold_lengths[4], rises[5], ends_by_time[5]));
+    end
+    return_hold[5][0] = 1'b0;
+    wait_served(id, 1000, "packet at a silent output");
+    drain(2000);
+    finish_test($sformatf("hold level, holds of %0d, %0d, %0d, %0d and %0d cycles", hold_lengths[0], hold_lengths[1],
+                          hold_lengths[2], hold_lengths[3], hold_lengths[4]));
+  endtask
+
+  // input 0 holds zn with a stalled packet until the cooling after input 2's run-out, then input 2 is
+  // granted there and input 0's slot comes back in the same cooling
+  task automatic test_cooling_grant();
+    int id;
+    int waited;
+    int returns;
+    reset_dut();
+    stall_pct[0] = 100;
+    add_packet(0, 0, 5, 0, 0, MAX_LEN);
+    repeat (5) @(posedge clk);
+    add_packet(2, 1, 5, 0, 1, 2);
+    id = next_id - 1;
+    watch(2, 1);
+    wait_holds(1, 1000);
+    repeat (10) @(posedge clk);
+    stall_pct[0] = 0;
+    wait_served(id, 1000, "packet behind a stalled packet");
     waited = 0;
-    while (!hold_valid[2][1] && waited < 1000) begin
+    while (res_cooling[5] && waited < 100) begin
       @(posedge clk);
       waited++;
     end
-    return_hold[5][0] = 1'b0;
-    wait_served(id, 100000, "packet at a silent output");
-    if (ends_by_grant[5] != 1 || hold_count != HOLD_DOUBLINGS + 3) begin
-      fail($sformatf("%0d ends in a grant after %0d holds", ends_by_grant[5], hold_count));
+    returns = cooling_returns[5];
+    if (hold_lengths[0] != HOLD_LIMIT || cool_grants[5] != 1 || returns == 0 || rises[5] != 0) begin
+      fail($sformatf("hold of %0d cycles, %0d grants and %0d returns in cooling, %0d levels raised", hold_lengths[0],
+                     cool_grants[5], returns, rises[5]));
     end
-    drain(2000);
 
-    // the next reservation there runs out after HOLD_LIMIT cycles again
+    // level 0, so a hold at a silent output lasts 64 cycles
+    drain(500);
     return_hold[5][0] = 1'b1;
-    add_stream(0, 0, 5, 0, 0, 2, 6);
+    add_stream(0, 0, 5, 0, 0, 2, SLOTS);
     repeat (30) @(posedge clk);
     add_packet(2, 1, 5, 0, 1, 2);
-    wait_holds(HOLD_DOUBLINGS + 4, 1000);
-    if (hold_lengths[HOLD_DOUBLINGS + 3] != HOLD_LIMIT || ends_by_time[5] != HOLD_DOUBLINGS + 3) begin
-      fail($sformatf("hold after the grant lasted %0d cycles, %0d ran out", hold_lengths[HOLD_DOUBLINGS + 3],
-                     ends_by_time[5]));
+    watch(2, 1);
+    wait_holds(1, 1000);
+    if (hold_lengths[0] != HOLD_LIMIT) begin
+      fail($sformatf("next hold lasted %0d cycles, expected %0d", hold_lengths[0], HOLD_LIMIT));
     end
     return_hold[5][0] = 1'b0;
     drain(2000);
-    finish_test($sformatf("hold doubles to %0d cycles and returns to %0d after a grant",
-                          hold_lengths[HOLD_DOUBLINGS], hold_lengths[HOLD_DOUBLINGS + 3]));
+    finish_test($sformatf("no level raised after a grant in cooling, %0d returns there", returns));
+  endtask
+
+  // xn channel 1 returns a slot every 20 cycles and input 0's continuing packets take each one, while
+  // input 4 streams to xn channel 0
+  // Inputs 2 and 3 send two-slot packets to xn channel 1 on channel 0, and continuing packets to xp on
+  // channel 1, each showing a random channel. A claim can then follow a cycle in which the input
+  // showed its continuing packet, whose slot class must not pass to the reservation.
+  task automatic test_bars();
+    int first;
+    reset_dut();
+    show_random = 1'b1;
+    return_period[1][1] = 20;
+    add_stream(0, 1, 1, 1, 0, 2, 80);
+    add_stream(4, 0, 1, 0, 0, 2, 1000);
+    add_stream(2, 1, 0, 1, 0, 2, 1000);
+    add_stream(3, 1, 0, 0, 0, 2, 1000);
+    repeat (200) @(posedge clk);
+    first = next_id;
+    for (int n = 0; n < 16; n++) begin
+      add_packet(2, 0, 1, 1, 1, 2);
+      add_packet(3, 0, 1, 1, 1, 2);
+    end
+    watch(3, 0);
+    for (int id = first; id < first + 32; id++) begin
+      wait_served(id, wait_bound(2, 20), $sformatf("two-slot packet of input %0d", packets[id].source));
+    end
+    if (hold_count < 16 || open_grants[1] < 16 || held_other[1] == 0 || held_reserved[1] == 0
+        || crossed_claims == 0) begin
+      fail($sformatf("%0d holds, %0d grants past a waiting owner, %0d and %0d requests held off, %0d crossed claims",
+                     hold_count, open_grants[1], held_other[1], held_reserved[1], crossed_claims));
+    end
+    if (closed_grants[1] != 0 || reserved_grants[1] != 0) begin
+      fail($sformatf("%0d grants of the other channel while the owner had its slots, %0d of the reserved channel",
+                     closed_grants[1], reserved_grants[1]));
+    end
+    return_period[1][1] = 0;
+    drain(5000);
+    finish_test($sformatf("bars of a reservation, %0d grants past a waiting owner, %0d crossed claims", open_grants[1],
+                          crossed_claims));
   endtask
 
   // random traffic against slow and silent neighbors, inputs that show a random channel, and phases
@@ -1539,6 +1765,8 @@ module alloc_tb;
     int gaps [4] = '{0, 7, 19, 45};
     int total;
     int ran_out;
+    int raised;
+    int passed_bar;
     reset_dut();
     return_delay = 2;
     return_jitter = 6;
@@ -1578,17 +1806,22 @@ module alloc_tb;
     drain(40000);
     total = 0;
     ran_out = 0;
+    raised = 0;
+    passed_bar = 0;
     for (int i = 0; i < P; i++) begin
       total += takes[i];
     end
     for (int o = 0; o < P; o++) begin
       ran_out += ends_by_time[o];
+      raised += rises[o];
+      passed_bar += open_grants[o];
     end
     if (total < 20 || contested == 0 || ran_out == 0) begin
       fail($sformatf("%0d reservations, %0d contested, %0d ran out", total, contested, ran_out));
     end
-    finish_test($sformatf("random traffic, slow neighbors, %0d reservations, %0d contested, %0d ran out", total,
-                          contested, ran_out));
+    finish_test($sformatf(
+        "random traffic, slow neighbors, %0d reservations, %0d contested, %0d ran out, %0d raised, %0d past a bar",
+        total, contested, ran_out, raised, passed_bar));
   endtask
 
   task automatic test_random(int seed_cycles);
@@ -1654,6 +1887,9 @@ module alloc_tb;
     test_rotation_both_channels();
     test_hold_restart();
     test_hold_doubling();
+    test_hold_level();
+    test_cooling_grant();
+    test_bars();
     test_random_slow(4000);
     test_throughput();
     test_random(3000);
