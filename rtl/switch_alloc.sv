@@ -171,9 +171,7 @@ module switch_alloc
   // in the cycle of that grant stands for that cycle only.
   // Each input channel keeps its own wait count, hold level and reservation, so the other channel's
   // grants neither clear them nor end the reservation, and a reservation that waits on a silent
-  // output does not keep the other channel from reserving. A reservation bars the whole output, both
-  // channels, so that packets of its other channel cannot keep the output busy whenever the owner is
-  // offered.
+  // output does not keep the other channel from reserving.
   logic [NUM_PORTS-1:0][1:0][COUNT_W-1:0] wait_count;
   logic [NUM_PORTS-1:0][1:0]              at_limit;
   logic [NUM_PORTS-1:0][1:0][LEVEL_W-1:0] level;
