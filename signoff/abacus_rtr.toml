@@ -37,7 +37,7 @@ top = "abacus_rtr_tb"
 files = ["tb/abacus_tb_pkg.sv", "tb/abacus_bench_pkg.sv", "tb/abacus_rtr_tb.sv"]
 plusargs = ["+test=starve_same_input", "+test=starve_same_input_free", "+test=starve_blocked_channel", "+test=reserve_rotation",
     "+test=eject_slow", "+test=starve_slow_return", "+test=reserve_every_output",
-    "+test=reserve_other_channel"]
+    "+test=reserve_other_channel", "+test=inject_slow_return"]
 
 # scan ports in functional mode, timed like a link port on the clock of their chain
 [[timing.port]]

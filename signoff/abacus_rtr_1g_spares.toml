@@ -41,7 +41,8 @@ files = ["$build/src/tb/abacus_tb_pkg.sv", "$build/src/tb/abacus_bench_pkg.sv", 
 plusargs = ["+test=neighbor_reset", "+test=both_reset", "+test=drain_reset", "+test=enable_held", "+test=cut_packet", "+test=restart_workload", "+test=model_traces",
     "+test=one_slot", "+test=long_link", "+test=announce_reset", "+test=starve_same_input", "+test=starve_same_input_free",
     "+test=starve_blocked_channel", "+test=reserve_rotation", "+test=eject_slow", "+test=starve_slow_return",
-    "+test=reserve_every_output", "+test=reserve_other_channel"]
+    "+test=reserve_every_output", "+test=reserve_other_channel",
+    "+test=inject_slow_return"]
 
 # scan ports in functional mode, timed like a link port on the clock of their chain
 [[timing.port]]

@@ -1725,25 +1725,25 @@ module abacus_rtr_tb;
   endtask
 
   // Six phase changes from zn take all but one slot of xn vc 1, whose neighbor then returns nothing, and
-  // a phase change from yp for xn vc 1 arrives in cycle 300 and reserves xn. Continuing packets from xp
-  // on vc 0 must keep leaving on xn while the owner waits for its second slot.
+  // a phase change from owner_in for xn vc 1 arrives in cycle 300 and reserves xn. Continuing packets
+  // from xp on vc 0 must keep leaving on xn while the owner waits for its second slot. With side_stream
+  // set, zn's vc 1 sends continuing packets to zp meanwhile, so zn offers both slot classes.
   localparam int OTHER_CHANNEL_GAP = 40;
 
-  task automatic run_reserve_other_channel();
+  task automatic other_channel_case(input int owner_in, input bit side_stream, inout int worst);
     int id;
-    int worst;
+    int served;
     int gap;
     longint first;
     longint last;
     longint previous;
-    write_node(8'h6b);
-    b.watchdog_cycles = b.cycle + 300 + 400 + serve_bound(8, 2) + 3000;
     start_case();
     b.dn_hold[PORT_XN][1] = 1'b1;
     for (int n = 0; n < SLOTS - 1; n++) b.script_link(PORT_ZN, b.create_link_packet(PORT_ZN, 0, PORT_XN, 1'b1, 0));
     stream(PORT_XP, PORT_XN, 0, 1'b0, 0);
-    id = b.create_link_packet(PORT_YP, 0, PORT_XN, 1'b1, 0);
-    script_at(PORT_YP, id, 300);
+    if (side_stream) stream(PORT_ZN, PORT_ZP, 1, 1'b0, 0);
+    id = b.create_link_packet(owner_in, 0, PORT_XN, 1'b1, 0);
+    script_at(owner_in, id, 300);
     wait_arrived(id);
     first = b.packets[id].in_cycle + RESERVED_FROM;
     last = first + 400;
@@ -1764,13 +1764,53 @@ module abacus_rtr_tb;
     $display("xn vc 0 continuing heads while %s waits for its second slot: longest gap %0d cycles", entering_name(id), gap);
     if (gap > OTHER_CHANNEL_GAP)
       b.fail($sformatf("no continuing packet on xn vc 0 for %0d cycles while a reservation of xn vc 1 waited for slots", gap));
+    if (gap > worst) worst = gap;
 
     b.dn_hold[PORT_XN][1] = 1'b0;
-    worst = 0;
-    wait_served(id, {entering_name(id), " once xn vc 1 returns its slots"}, serve_bound(8, 2), worst);
+    served = 0;
+    wait_served(id, {entering_name(id), " once xn vc 1 returns its slots"}, serve_bound(8, 2), served);
     b.up_channel[PORT_XP] = -1;
+    b.up_channel[PORT_ZN] = -1;
     end_case();
-    $display("FIGURE other_channel_gap_cycles %0d", gap);
+  endtask
+
+  task automatic run_reserve_other_channel();
+    int worst;
+    write_node(8'h6b);
+    b.watchdog_cycles = b.cycle + 2 * (300 + 400 + serve_bound(8, 2) + 3000);
+    worst = 0;
+    other_channel_case(PORT_YP, 1'b0, worst);
+    other_channel_case(PORT_ZN, 1'b1, worst);
+    $display("FIGURE other_channel_gap_cycles %0d", worst);
+  endtask
+
+  // an injected packet for out_port vc 0 in cycle 600, behind continuing packets from the opposite
+  // input, while out_port returns one slot every period cycles
+  task automatic inject_slow_case(input int out_port, input int period, inout int worst);
+    int id;
+    logic [7:0] dest;
+    dest = target_for(b.node_model, out_port, b.rand32());
+    setup_dest(dest, {4{dest}});
+    stream(out_port ^ 1, out_port, 0, 1'b0, 0);
+    pace_output(out_port, period);
+    start_case();
+    id = b.create_injected_packet(dest, 0);
+    while (b.cycle < b.pace_origin + 600) wait_cycles(1);
+    b.script_inject(id);
+    wait_served(id, $sformatf("injection into %s vc 0, one slot back every %0d cycles", port_name(out_port), period),
+                serve_bound(period, 2), worst);
+    end_case();
+  endtask
+
+  task automatic run_inject_slow_return();
+    int outputs [6];
+    int worst;
+    write_node(8'h6b);
+    b.watchdog_cycles = b.cycle + 6 * (600 + serve_bound(100, 2) + 3000);
+    outputs = '{PORT_XP, PORT_XN, PORT_YP, PORT_YN, PORT_ZP, PORT_ZN};
+    worst = 0;
+    foreach (outputs[k]) inject_slow_case(outputs[k], 100, worst);
+    if (worst >= 0) $display("FIGURE inject_slow_wait_cycles %0d", worst);
   endtask
 
   // resets asserted across a whole clock period: the register domain's during a write, the core's in traffic
@@ -1912,6 +1952,7 @@ module abacus_rtr_tb;
       "starve_slow_return": run_starve_slow_return();
       "reserve_every_output": run_reserve_every_output();
       "reserve_other_channel": run_reserve_other_channel();
+      "inject_slow_return": run_inject_slow_return();
       default: b.fail($sformatf("unknown test %s", b.test_name));
     endcase
     b.finish_run();

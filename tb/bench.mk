@@ -31,6 +31,7 @@ define BENCH_RUNS
 +test=starve_slow_return
 +test=reserve_every_output
 +test=reserve_other_channel
++test=inject_slow_return
 endef
 export BENCH_RUNS
 

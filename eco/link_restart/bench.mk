@@ -29,6 +29,7 @@ define RESTART_RUNS
 +test=starve_slow_return
 +test=reserve_every_output
 +test=reserve_other_channel
++test=inject_slow_return
 endef
 export RESTART_RUNS
 
