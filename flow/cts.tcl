@@ -148,6 +148,16 @@ estimate_parasitics -placement
 # sign-off wants a buffer between each input pin and its logic
 buffer_ports -inputs -buffer_cell BUFx4_ASAP7_75t_R
 
+# Timing repair may take out a reset pin's buffer, which leaves the pin on the synchronizer flops, so
+# the reset pins' buffers are kept as placed. Their paths have only the reset bound.
+foreach port {rst_core_n rst_reg_n} {
+    set loads [get_pins -of_objects [get_nets $port] -filter "direction == input"]
+    if {[llength $loads] != 1 || ![string match BUF* [get_property [get_cells -of_objects $loads] ref_name]]} {
+        error "$port drives [llength $loads] pins, not one buffer"
+    }
+    set_dont_touch [get_cells -of_objects $loads]
+}
+
 # port budgets follow the built tree
 estimate_timing placement
 report_stage cts_built
