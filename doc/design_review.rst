@@ -425,9 +425,9 @@ The mended reservations were reviewed as a plan, from the requirements, the plan
      - The bench runs of A1 to A6 check their waits against the bound for their return intervals.
    * - B5
      - In a ring in which every router holds a reservation, the doubling lets the ring move only in the cooling windows, once a hold time, until packets leave it.
-     - minor
-     - None. The ring does not deadlock, and the entering packets could not enter anyway while fewer than two slots are free. The specification states the consequence (Switch allocator).
-     - The message model's liveness check with the time limit.
+     - serious
+     - Rated minor at the review. A loaded ring of eight routers then stopped for thousands of cycles, and the finding was mended as C1 (Findings after release 1.4).
+     - As C1.
    * - B6
      - The boundary of G, when the hold count starts, the ejection buffer's depth and whether a barred channel spends its turn were not given.
      - minor
@@ -438,3 +438,23 @@ The mended reservations were reviewed as a plan, from the requirements, the plan
      - serious
      - The tie goes by the channel with which that input last took that output.
      - Unit bench ``alloc``, rotation test with both channels of two inputs, which fails on the allocator with the old tie-break and passes with the new one (256 ties, longest wait 280 cycles).
+
+Findings after release 1.4
+--------------------------
+
+One case of legal input was found after release 1.4 in which a loaded ring stopped delivering for thousands of cycles. The reservations were mended in ``rtl/``, which the link restart's patch carries unchanged, and both levels of the hand-off were laid out again (README, Release 1.5).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - An X ring of eight routers, each injecting 2-flit packets back to back to random nodes of the ring with intermediates in the ring. Every router's ring output was reserved in turn by its injection and by its continuing packet. A reservation barred both channels of the output, and each run-out doubled its owner's hold, up to 4,096 cycles, so the ring's one free slot moved once per hold time and the other channel's ring stood with it. 10 of 16 seeds had more than 1,000 cycles without a delivery, the longest 17,626 cycles.
+     - serious
+     - A channel's hold level rises only when its output returns a slot (a place) during the cooling after the channel's run-out, which a slow output does and a ring held up by reservations does not. The hold is 64 or 128 cycles and the cooling 64. A reservation bars the output's other channel only while its owner has the slots that it needs. Returns more than 128 cycles apart are no longer served, since a hold that long would let a held ring stand as long (interface, Bubble rule).
+     - Bench ``ring_load`` (seeds 1, 5, 28 and 30, and mixed lengths) at both levels, failing before the mend (longest stretches 8,756, 17,626, 1,304 and 4,094 cycles at 850 MHz) and passing after it. ``+test=reserve_other_channel`` (147 cycles without a packet of the other channel before, 2 after), with a second case whose owner's input offers both slot classes. ``+test=starve_slow_return`` with returns 128 cycles apart, and ``+test=inject_slow_return``, an injected packet behind continuing packets at each link output returning a slot every 100 cycles. Unit bench ``alloc``, hold level and bar tests. The message model with reservations of continuing packets (Protocol models).

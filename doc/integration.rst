@@ -777,3 +777,10 @@ The link restart's ECO (``abacus_rtr_restart``), the 1 GHz grade without spares 
 
 The reset limits of Bring-up (``rst_core_n`` released after edge ``F2`` of ``clk_reg``, and held low for at least three ``clk_reg`` cycles) hold for both databases.
 
+
+Release 1.5
+~~~~~~~~~~~
+
+Release 1.5 mends the switch allocator's reservations again, so that a loaded ring keeps moving (Abacus-RTR interface document, Bubble rule). Nothing changes at the ports, and the hand-off keeps the two databases of release 1.4, both laid out anew with the mend.
+
+For the network's designers two figures change. A reservation holds a packet that continues in its ring back from a free slot for at most 128 cycles after the last slot returned on that output channel, and an output takes no reservation for 64 cycles after one runs out there. The bound on the wait of an entering or long packet now holds for neighbors that return a slot (or a place of the ejection buffer) at least every 128 cycles, where release 1.4 gave it up to 4,096 cycles. Behind a neighbor whose returns are further apart, a packet that needs two slots can wait as long as packets that need one take every slot, as it would without reservations.
