@@ -10,7 +10,7 @@ from pathlib import Path
 
 SPARE_NAME = re.compile(r"^spare_c(\d+)_(\w+)$")
 TIE_NET = re.compile(r"^spare_c(\d+)_low$")
-REPEATER = re.compile(r"^(BUF|INV|HB)")
+REPEATER = re.compile(r"^(BUF|INV|HB|CKINV)")
 CLOCK_GATE = re.compile(r"^ICG")
 FLOP = re.compile(r"^(DFF|SDF)")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|FILL|DECAP)")
