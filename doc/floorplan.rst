@@ -52,9 +52,9 @@ rounded to 354 um by 177 um, whose core of 44,718 um2 holds the same cells at
 
 The allocator's reservations, added after the freeze for finding S2 of the
 second review, brought the cells after scan insertion to 10,874 um2 (51,555
-synthesized cells), 46.8% of the frozen core. Their mend in release 1.4 brings
-them to 11,259 um2 (54,864 synthesized cells), 47.6%, which is 1.6 points over
-the 46% from which the outline was derived. The outline stays frozen, since
+synthesized cells), 46.8% of the frozen core. With their mends of releases 1.4
+and 1.5 the cells take 11,231 um2 (54,040 synthesized cells), 47.6%, which is
+1.6 points over the 46% from which the outline was derived. The outline stays frozen, since
 every level drops into the same place in the chip.
 
 The floorplan check holds the stitched design of the 850 MHz level to 46% to

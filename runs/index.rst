@@ -281,3 +281,36 @@ Each row is one run of the flow. Setup slack is at SS with 5% OCV, 10% on the SR
      - 85,237
      - 13,577
      - 48.9% stitched
+   * - both levels, first release 1.5 run (record: Release 1.5)
+     - ``9c2ac5e``
+     - GDS, sign-off: 850 MHz SIGNOFF PASS, 1 GHz base SIGNOFF FAIL (``rst_core_n`` with no input buffer)
+     - +161.9 (850 MHz) in sign-off
+     - 0
+     - +12.6 (850 MHz)
+     - not read
+     - 0
+     - 80,040 (850 MHz)
+     - 12,816 (850 MHz)
+     - 47.6% stitched
+   * - 850 MHz level with the ring mend, release 1.5 run (record: Release 1.5)
+     - ``b6097e2``
+     - GDS, sign-off (SIGNOFF PASS, 28 checks), own checks, views
+     - +148.7 in sign-off
+     - 0
+     - +11.8
+     - not read
+     - 0
+     - 80,331
+     - 12,813
+     - 47.6% stitched
+   * - 1 GHz base with the ring mend, release 1.5 run (record: Release 1.5)
+     - ``b6097e2``
+     - GDS, sign-off (SIGNOFF PASS, 29 checks), own checks (spare check after ``ca68430``), views
+     - +40.0 in sign-off
+     - 0
+     - +12.7
+     - not read
+     - 0
+     - 85,195
+     - 13,685
+     - 48.9% stitched
