@@ -174,7 +174,7 @@ A packet is granted a link output only with enough free slots on the virtual cha
 
 The rule applies to link outputs only. A packet is granted the ejection output when the ejection buffer has room for the whole packet, whatever its class.
 
-A packet that needs two slots is not starved by packets that need one, and a long packet is not starved at the ejection output by short ones. Each channel of an input (each queue of a link input, and the injection FIFO) counts the cycles in which the allocator takes its request and does not grant it. After 32 such cycles the channel reserves the output of its request, for the output channel that the request uses. While the reservation stands, no other input is granted that output channel, and the owner's other channel is not offered for it, so returned slots or room build up for the owner. Other inputs are kept off the output's other channel only in the cycles in which the owner has the slots that it needs, so that channel's packets keep moving while the owner waits for slots. The ejection output has one channel and is kept from every other input. Each channel holds at most one reservation, and each output has at most one. Channels that wait for one output take its reservation in turn, starting with the input after the previous owner, and where both channels of one input wait, the one that did not hold it last goes first.
+At an output that returns a slot (the ejection output a place) at least every 128 cycles, a packet that needs two slots is not starved by packets that need one, and a long packet is not starved at the ejection output by short ones. Each channel of an input (each queue of a link input, and the injection FIFO) counts the cycles in which the allocator takes its request and does not grant it. After 32 such cycles the channel reserves the output of its request, for the output channel that the request uses. While the reservation stands, no other input is granted that output channel, and the owner's other channel is not offered for it, so returned slots or room build up for the owner. Other inputs are kept off the output's other channel only in the cycles in which the owner has the slots that it needs, so that channel's packets keep moving while the owner waits for slots. The ejection output has one channel and is kept from every other input. Each channel holds at most one reservation, and each output has at most one. Channels that wait for one output take its reservation in turn, starting with the input after the previous owner, and where both channels of one input wait, the one that did not hold it last goes first.
 
 A reservation ends when its owner is granted. It also ends, and is said to run out, when the reserved output channel returns no slot (the ejection output frees no place) for the hold time, counted from the start of the reservation or the last return. A return in the last cycle of the hold time keeps the reservation. After a run-out, no reservation is taken on that output for 64 cycles (cooling), so that packets that continue in their ring can take the slots that the owner held. The hold time is 64 cycles. It is 128 cycles for a channel whose reservation ran out and whose output then returned a slot (freed a place) during the cooling, and is 64 cycles again once that channel is granted. A return during the cooling shows an output that is slow. In a ring held up by reservations the next return comes only after the freed slot has passed the other routers of the ring, each of which can hold it, so there the hold time stays at 64 cycles. A reservation never lets a packet take a slot that the bubble rule forbids.
 
